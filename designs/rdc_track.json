@@ -1,0 +1,65 @@
+{
+  "top": "rdc_track",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/track/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rdc_cluster_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "tb/model/*.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_track0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=defects",
+      "+test=enable",
+      "+test=resets",
+      "+test=capture"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/model",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rdc_track/config.mk",
+    "sdc": [
+      "flow/sdc/rdc_track_func.sdc",
+      "flow/sdc/rdc_track_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Computer Arithmetic, Part III: Multiplication"
+    ]
+  }
+}

@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it,
+each working concrete cases through it. Every fault they could show is listed
+below with its fix and the test or run that covers it. Bench runs are named by
+their plusargs (``test=defects`` and so on). A fix marked as open is still
+listed in the README's table of misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A dropout that starts at sample 1,000 with N = 16 opened the window at
+       1,016, so samples 1,000 to 1,015 reached the loops unflagged and their
+       bits were not erased. Back-to-back defects inside one delay span also
+       closed the window early.
+     - serious
+     - Window edges are kept as sample indices in a FIFO, the opening is moved
+       earlier by the lead L, overlapping windows are merged, and D must be at
+       least L.
+     - ``test=defects``: dropout and asperity at D = L and D = 1,024, two
+       defects inside one delay span
+   * - R2
+     - Reseeding the phase after a 500-bit defect at +1% speed left it 0.8
+       sample stale, and near 0.5 UI the loop could settle one bit away and
+       slip every later byte.
+     - serious
+     - The phase is never reseeded. The NCO runs at the held frequency through
+       the window.
+     - ``test=defects``: defect lengths swept over one UI of phase drift, bit
+       count and byte alignment checked after each exit
+   * - R3
+     - A defect within K x S strobes of reset or enable, or a second defect
+       fewer than K snapshots after the first, reseeded from an entry never
+       written.
+     - serious
+     - A count of valid snapshots is cleared on reset and enable. With no valid
+       entry the loops keep their held values. The delay output is zero and
+       erased until D samples have been written.
+     - ``test=defects``: defect just after reset and after enable, two defects
+       closer than K snapshots
+   * - R4
+     - The gain loop took about 11 updates from dropout samples after its own
+       stage left the window, because its error comes from the slicer
+       downstream.
+     - serious
+     - Each error carries the window bit of its sample, which gates the update.
+       Reseeding waits until the last in-window error has drained.
+     - ``test=defects``: gain, baseline and taps read back through a defect
+       exit and compared with their values before the freeze
+   * - R5
+     - A disabled track kept driving ``det_valid``, froze ``defect_*`` into the
+       correlator, and sent the previous wrap's samples after enable.
+     - serious
+     - ``det_valid``, ``cap_valid`` and ``defect_flag`` flops sit on the
+       always-on branch and are cleared while disabled. The top masks them too.
+       On enable the datapath restarts empty and the stream searches for sync.
+     - ``test=enable``: disable mid-stream and inside a defect, then enable,
+       checking every output and both neighbour outputs
+   * - R6
+     - A core reset during an APB write left ``apb_pready`` low for the whole
+       reset and replayed the write afterwards. A read could return cleared
+       data with no error.
+     - serious
+     - ``rst_n`` is synchronized into ``pclk``. While the core is in reset every
+       access ends at once with ``apb_pslverr`` and a pending one is aborted.
+       Held data registers have no reset.
+     - ``test=resets``: ``rst_n`` in each cycle of an APB transfer, an access in
+       the first cycle after release, the sample clock stopped
+   * - R7
+     - Horizontal TopMetal2 straps never cross the horizontal Metal1 rails, so
+       the top's own cells floated.
+     - serious
+     - Metal1 rails and vertical TopMetal1 straps over the top's own areas,
+       tied to TopMetal2. No cells in the channels. The clock root buffer
+       sits in a powered west strip.
+     - CI placement run of the top with ``check_power_grid``, and the grid
+       check of the sign-off run
+   * - R8
+     - Track 3's interface is 2.4 to 3.9 mm from the north band, not 1.5 mm.
+     - minor
+     - The rule is about 4 mm of repeated wire, with a register stage at
+       mid-column where a path misses. ``reg_bus`` latency is set by the
+       farthest track.
+     - placed timing of ``rdc_cluster``
+   * - R9
+     - The sign-off ``utilisation_pct`` counts the macros and reads about 56%
+       where the plan says 52%.
+     - minor
+     - The plan's definition (cells over core less macros and keep-outs) is
+       stated and the sign-off figure noted beside it.
+     - the floorplan check in CI
+   * - R10
+     - At 14 taps with 16-bit accumulators the snapshot needs 288 bits of 256.
+     - minor
+     - Taps are stored as their 14 most significant bits, the phase is not
+       stored, four words a snapshot, ring of 64.
+     - snapshot layout in the track specification for 8 to 14 taps
+   * - R11
+     - The platform's dont-use list bars both clock gate cells.
+     - minor
+     - The set-up script writes its own cell lists.
+     - synthesis log shows ``sg13g2_slgcp_1`` in the netlist
+   * - R12
+     - The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` match no stock connect
+       pattern.
+     - minor
+     - Explicit global connects at both levels, ``VDDARRAY!`` to VDD.
+     - CI's unconnected-supply check
+   * - R13
+     - A word is written on cycle 4k+4 and read on 4k+6, so D below 7 reads
+       stale data.
+     - minor
+     - D runs from 7 to 1,024 and must be at least L.
+     - ``test=defects`` at the minimum D
+   * - R14
+     - A snapshot write and a reseed read both want the single port at a
+       defect exit.
+     - minor
+     - Reads go first, and the S count restarts after a reseed.
+     - ``test=defects``: an exit timed onto a due snapshot
+   * - R15
+     - Waiting for a stop that may never come would hang APB on a capture read.
+     - minor
+     - A capture read while running ends with ``apb_pslverr``.
+     - ``test=capture``: a read during a capture
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, with nothing run, gave the
+cases below. Each was taken into the specification before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The whole ``output_stream`` was gated by its track's enable, so a gate
+       closing while ``out_valid_N`` was 1 left it at 1 and the receiver took
+       the same byte every cycle. The same held for ``nbr_*_out`` behind the
+       correlator's gate.
+     - serious
+     - The ``out_*`` and ``nbr_*_out`` flops are on the ungated clock and are
+       cleared when their source is disabled.
+     - ``test=enable``: ``out_valid_N`` checked low in every cycle after a
+       disable, with disables placed on valid cycles
+   * - S2
+     - One FIFO head cannot serve loops at different pipeline depths: popping
+       it for the gain loop strips erasures from bits still in the detector.
+     - serious
+     - The window is compared once, at the delay output, and its bit travels
+       with each sample to every loop, error and detected bit.
+     - ``test=defects``: two windows 10 samples apart, erasures checked on
+       both
+   * - S3
+     - A bit slip during a long dropout shifted every later byte by one bit
+       with no erasure, because sync was searched only after enable.
+     - serious
+     - After an erasure run longer than ``RESYNC_LENGTH`` bits the stream
+       searches for sync again and marks its bytes erased until it is found.
+       Sync matches are ignored at other times.
+     - ``test=defects``: a long dropout followed by a resync pattern
+   * - S4
+     - Closely spaced defects with K = 2 dropped two snapshots at each freeze,
+       although no snapshot had been written since the last reseed, and
+       emptied the ring after 32 freezes.
+     - serious
+     - At a freeze only snapshots written since the last reseed are dropped, up
+       to K. A snapshot that served a reseed stays valid.
+     - ``test=defects``: a burst of closely spaced asperities, valid snapshot
+       count read back
+   * - S5
+     - ``presetn`` clearing the held address and data while the core sampled
+       them could write a wrong value. ``rst_n`` could clear read data after
+       the acknowledge had started to cross.
+     - serious
+     - Held address, write data and response flops have no reset and load only
+       when the handshake allows. Only the handshake control is reset.
+     - ``test=resets``: ``presetn`` asserted in each cycle of a crossing write,
+       registers read back afterwards

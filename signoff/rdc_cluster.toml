@@ -1,0 +1,36 @@
+include = "signoff/rdc_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rdc_cluster/1_synth.v"
+odb = "build/rdc_cluster/final.odb"
+gds = "build/rdc_cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rdc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rdc_cluster_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# the hardened partition, from its own run
+[[macro]]
+name = "rdc_track"
+lef = "build/rdc_track/views/rdc_track.lef"
+gds = "build/rdc_track/final.gds"
+lib = { slow = "build/rdc_track/views/rdc_track_slow.lib", typical = "build/rdc_track/views/rdc_track_typ.lib", fast = "build/rdc_track/views/rdc_track_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "outside resets, each released through its own synchronizer"
+
+[power]
+mode = "func"
