@@ -1,0 +1,195 @@
+# DARKHAN-RDC implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 4
+export FLOW_HOME PDK_ROOT
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+STAMP := scripts/stamp.sh
+TECH := build/tech
+TRACK := build/rdc_track
+CLUSTER := build/rdc_cluster
+
+.PHONY: all tech synth-track floorplan-track pdn-track global-place-track place-track \
+	views-track synth-cluster floorplan-cluster pdn-cluster place-cluster \
+	ci-flow ci-check-track check-floorplan check-floorplan-bad clean FORCE
+
+all: place-track place-cluster
+
+# Technology set-up
+
+TECH_FILES := $(addprefix $(TECH)/,dont_use_synth.txt dont_use_repair.txt cts_buffers.txt \
+	hold_cells.txt fill_cells.txt clock_gates.txt margins.tcl)
+
+tech: $(TECH)/margins.tcl
+
+$(TECH)/tech.stamp: FORCE
+	@$(STAMP) $@ scripts/tech_setup.tcl $(wildcard flow/stage_drift.txt)
+
+$(TECH)/margins.tcl: $(TECH)/tech.stamp
+	tclsh scripts/tech_setup.tcl $(TECH)
+
+# Synthesis through the flow's make, one level at a time
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$$(tr '\n' ' ' < $(TECH)/dont_use_synth.txt)" $(2)
+
+orfs_results = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+define synthesize
+	mkdir -p build/$(1)/logs
+	$(call orfs,$(1),clean_synth) > /dev/null
+	$(call orfs,$(1),synth) 2>&1 | tee build/$(1)/logs/1_synth.log > /dev/null
+	cp $(call orfs_results,$(1))/1_2_yosys.v build/$(1)/1_synth.v
+	cp $(call orfs_results,$(1))/1_synth.odb build/$(1)/1_synth.odb
+	grep -A3 "Chip area" build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base/synth_stat.txt
+endef
+
+# Own stages, each an OpenROAD script on the previous database. A stage fails
+# on any STA warning, which is how a constraint that matches nothing shows.
+define run_stage
+	mkdir -p $(dir $@)logs
+	DESIGN=$(1) STAGE_INPUT=$(2) $(OPENROAD) $(3) 2>&1 | tee $(dir $@)logs/$(basename $(notdir $(3))).log > /dev/null
+	! grep -E '\[WARNING STA-0[0-9]{3}\]' $(dir $@)logs/$(basename $(notdir $(3))).log
+endef
+
+COMMON_STAGE_INPUTS := flow/scripts/open.tcl $(TECH_FILES)
+
+# Placement picture from the DEF, macros' abstracts given by $(2)
+define picture
+	klayout -zz -rd def_path=$(1)/4_place.def -rd lefs="$(2)" -rd png=$(1)/reports/4_place.png \
+		-r scripts/layout_image.py
+endef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+# rdc_track
+
+TRACK_RTL = $(sort $(wildcard rtl/common/*.sv rtl/track/*.sv))
+TRACK_SETUP := flow/rdc_track/settings.tcl flow/sdc/rdc_track_func.sdc flow/sdc/rdc_track_shift.sdc $(COMMON_STAGE_INPUTS)
+
+synth-track: $(TRACK)/1_synth.odb
+floorplan-track: $(TRACK)/2_floorplan.odb
+pdn-track: $(TRACK)/3_pdn.odb
+global-place-track: $(TRACK)/4_1_global.odb
+place-track: $(TRACK)/4_place.odb
+
+$(TRACK)/synth.stamp: $(TECH)/margins.tcl FORCE
+	@$(STAMP) $@ $(TRACK_RTL) flow/rdc_track/config.mk flow/scripts/synth.tcl \
+		flow/sdc/rdc_track_func.sdc $(TECH)/dont_use_synth.txt
+
+$(TRACK)/1_synth.odb: $(TRACK)/synth.stamp
+	$(call synthesize,rdc_track)
+
+$(TRACK)/floorplan.stamp: $(TRACK)/1_synth.odb FORCE
+	@$(STAMP) $@ $< flow/rdc_track/floorplan.tcl flow/rdc_track/pins.tcl $(TRACK_SETUP)
+
+$(TRACK)/2_floorplan.odb: $(TRACK)/floorplan.stamp
+	$(call run_stage,rdc_track,1_synth.odb,flow/rdc_track/floorplan.tcl)
+
+$(TRACK)/pdn.stamp: $(TRACK)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/rdc_track/pdn.tcl $(TRACK_SETUP)
+
+$(TRACK)/3_pdn.odb: $(TRACK)/pdn.stamp
+	$(call run_stage,rdc_track,2_floorplan.odb,flow/rdc_track/pdn.tcl)
+
+$(TRACK)/global.stamp: $(TRACK)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/global_place.tcl flow/rdc_track/pins.tcl $(TRACK_SETUP)
+
+$(TRACK)/4_1_global.odb: $(TRACK)/global.stamp
+	$(call run_stage,rdc_track,3_pdn.odb,flow/scripts/global_place.tcl)
+
+$(TRACK)/place.stamp: $(TRACK)/4_1_global.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/detail_place.tcl flow/scripts/report_timing.tcl scripts/layout_image.py $(TRACK_SETUP)
+
+$(TRACK)/4_place.odb: $(TRACK)/place.stamp
+	$(call run_stage,rdc_track,4_1_global.odb,flow/scripts/detail_place.tcl)
+	$(call run_stage,rdc_track,4_place.odb,flow/scripts/report_timing.tcl)
+	$(call picture,$(TRACK),$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+# Timing views and abstract of the placed track, one corner to a session
+views-track: $(TRACK)/views/rdc_track.lef
+
+$(TRACK)/views/rdc_track.lef: $(TRACK)/4_place.odb flow/scripts/write_views.tcl
+	mkdir -p $(TRACK)/views $(TRACK)/logs
+	for corner in slow fast; do \
+		DESIGN=rdc_track STAGE_INPUT=4_place.odb VIEW_CORNER=$$corner \
+			$(OPENROAD) flow/scripts/write_views.tcl 2>&1 | tee $(TRACK)/logs/views_$$corner.log > /dev/null || exit 1; \
+	done
+
+# rdc_cluster, with the track as a hardened block
+
+CLUSTER_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+CLUSTER_SETUP := flow/rdc_cluster/settings.tcl flow/sdc/rdc_cluster_func.sdc flow/sdc/rdc_cluster_shift.sdc $(COMMON_STAGE_INPUTS)
+
+synth-cluster: $(CLUSTER)/1_synth.odb
+floorplan-cluster: $(CLUSTER)/2_floorplan.odb
+pdn-cluster: $(CLUSTER)/3_pdn.odb
+place-cluster: $(CLUSTER)/4_place.odb
+
+$(CLUSTER)/synth.stamp: $(TRACK)/views/rdc_track.lef FORCE
+	@$(STAMP) $@ $(CLUSTER_RTL) flow/rdc_cluster/config.mk flow/scripts/synth.tcl \
+		flow/sdc/rdc_cluster_func.sdc $(TECH)/dont_use_synth.txt $(TRACK)/views/rdc_track_slow.lib
+
+$(CLUSTER)/1_synth.odb: $(CLUSTER)/synth.stamp
+	$(call synthesize,rdc_cluster)
+
+$(CLUSTER)/floorplan.stamp: $(CLUSTER)/1_synth.odb FORCE
+	@$(STAMP) $@ $< flow/rdc_cluster/floorplan.tcl flow/rdc_cluster/pins.tcl $(CLUSTER_SETUP)
+
+$(CLUSTER)/2_floorplan.odb: $(CLUSTER)/floorplan.stamp
+	$(call run_stage,rdc_cluster,1_synth.odb,flow/rdc_cluster/floorplan.tcl)
+
+$(CLUSTER)/pdn.stamp: $(CLUSTER)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/rdc_cluster/pdn.tcl $(CLUSTER_SETUP)
+
+$(CLUSTER)/3_pdn.odb: $(CLUSTER)/pdn.stamp
+	$(call run_stage,rdc_cluster,2_floorplan.odb,flow/rdc_cluster/pdn.tcl)
+
+$(CLUSTER)/global.stamp: $(CLUSTER)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/global_place.tcl flow/rdc_cluster/pins.tcl $(CLUSTER_SETUP)
+
+$(CLUSTER)/4_1_global.odb: $(CLUSTER)/global.stamp
+	$(call run_stage,rdc_cluster,3_pdn.odb,flow/scripts/global_place.tcl)
+
+$(CLUSTER)/place.stamp: $(CLUSTER)/4_1_global.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/detail_place.tcl flow/scripts/report_timing.tcl scripts/layout_image.py $(CLUSTER_SETUP)
+
+$(CLUSTER)/4_place.odb: $(CLUSTER)/place.stamp
+	$(call run_stage,rdc_cluster,4_1_global.odb,flow/scripts/detail_place.tcl)
+	$(call run_stage,rdc_cluster,4_place.odb,flow/scripts/report_timing.tcl)
+	$(call picture,$(CLUSTER),$(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TRACK)/views/rdc_track.lef)
+
+# CI: the track through global placement, its checks, and the floorplan check
+
+ci-flow: ci-check-track check-floorplan check-floorplan-bad
+
+ci-check-track: $(TRACK)/4_1_global.odb
+	for mode in func shift; do \
+		DESIGN=rdc_track STAGE_INPUT=4_1_global.odb MODE=$$mode $(OPENROAD) scripts/ci_checks.tcl 2>&1 \
+			| tee $(TRACK)/logs/ci_checks_$$mode.log > /dev/null || exit 1; \
+		! grep -E '\[WARNING STA-0[0-9]{3}\]' $(TRACK)/logs/ci_checks_$$mode.log || exit 1; \
+	done
+
+check-floorplan: $(TRACK)/4_1_global.odb
+	DESIGN=rdc_track $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TRACK)/logs/check_floorplan.log
+
+# The check must fail on a floorplan setting that misses its target.
+check-floorplan-bad: $(TRACK)/4_1_global.odb
+	if DESIGN=rdc_track SETTINGS_OVERRIDE=tests/cases/floorplan_bad_settings.tcl \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(TRACK)/logs/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a wrong setting"; exit 1; \
+	else \
+		grep "FAIL" $(TRACK)/logs/check_floorplan_bad.log; \
+	fi
+
+clean:
+	rm -rf $(TECH) $(TRACK) $(CLUSTER)
+
+FORCE:

@@ -1,0 +1,367 @@
+Track datapath arithmetic
+-------------------------
+
+The track datapath runs on the output of the root clock gate and is held in
+reset while the track is disabled. Its reset is released through
+``reset_sync`` two ``clk`` edges after the registered ``track_enable`` rises,
+so every enable starts the datapath from its reset state: the sample index is
+0 at the first sample taken, the delay is empty, the window FIFO is empty and
+the count of valid snapshots is 0. Registers, the register bus slave and the
+``det_*``, ``defect_flag`` and ``cap_valid`` port flops run on the always-on
+branch. Cycle numbers below count ``clk`` edges, and "strobe" means a bit
+strobe from the NCO.
+
+Number formats
+~~~~~~~~~~~~~~
+
+All values are two's complement unless marked unsigned. An LSB is one step of
+``sample_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Width
+     - Unit or format
+     - Notes
+   * - sample index
+     - 16
+     - samples, unsigned, wraps
+     - 0 for the first sample after reset or enable
+   * - baseline
+     - 12 (accumulator 16)
+     - 1/16 LSB (accumulator 1/256 LSB)
+     - reset 0, saturating
+   * - gain
+     - 12 (accumulator 16)
+     - unsigned Q2.10 (accumulator Q2.14)
+     - reset 1.0, saturating at 0 and full scale
+   * - gain output, equalizer output, interpolator output
+     - 10
+     - 1/2 LSB
+     - rounded and saturated
+   * - tap value
+     - 12 (accumulator 16)
+     - Q1.10, the accumulator's 12 MSBs
+     - saturating; ``TAP_i`` reads the 12-bit value sign-extended
+   * - mu
+     - 8
+     - unsigned, 1/256 sample
+     - 0 when the NCO value is negative
+   * - NCO value, nominal step, frequency integrator
+     - 24
+     - samples, Q2.22
+     - nominal step 0x471C72 (10/9); NCO reset 1.0, frequency reset 0
+   * - slicer error
+     - 11
+     - 1/2 LSB
+     - interpolated sample minus 80 times the decision
+   * - phase error
+     - 12
+     - 1/2 LSB
+     - Mueller-Muller, see below
+   * - predictor coefficients
+     - 8
+     - Q1.6
+     - ``PRED_1``, ``PRED_2``
+   * - branch metric
+     - 8
+     - unsigned
+     - at most 240
+   * - state metric
+     - 12
+     - unsigned, wraps
+     - reset 0
+
+The equalized PR4 levels are 0 and +-80 (half LSB), so an input with levels
+0 and +-40 LSB needs unit gain. The slicer decides +1 at 40 and above, -1 at
+-40 and below, and 0 between.
+
+Every shift by a ``LOOP_SHIFT`` field rounds toward zero, so an update has no
+bias. For the gain, baseline and taps this is a dead zone: an error smaller
+than 2 to the power of the shift moves nothing.
+
+Pipeline and latencies
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - ``sample_in`` pin
+     - input register
+     - 1
+   * - input register (sample i)
+     - delay output register (sample i)
+     - D + 2
+   * - delay output register
+     - gain output register
+     - 3
+   * - gain output register
+     - equalizer output register
+     - 3
+   * - equalizer output register
+     - interpolator input register (tap 0)
+     - 1
+   * - interpolator input register
+     - interpolator output register
+     - 4
+   * - interpolator output register
+     - slicer error and phase error registers
+     - 1
+   * - interpolator input register
+     - mu register (NCO)
+     - 7
+   * - interpolator output register
+     - gain and baseline registers updated
+     - 2
+   * - interpolator output register
+     - tap registers updated
+     - 3
+   * - interpolator output register (sample j + 36)
+     - ``det_bit`` (bit j)
+     - 7
+   * - input register
+     - window FIFO entry of a defect decided on that sample
+     - 4
+
+The interpolator uses the equalizer outputs x(-1) to x(2) in its input
+register, and mu places the bit instant between x(0) and x(1). The LMS delay is
+therefore fixed in cycles, not strobes: the error of the sample in the
+interpolator output register in cycle c changes the taps from cycle c + 3. The
+timing loop of 7 cycles leaves one cycle of the allowed 8 unused.
+
+Equalizer
+~~~~~~~~~
+
+The output is the sum of ``tap_i`` times the gain output delayed by i samples,
+rounded to half an LSB and saturated to 10 bits. The main tap
+(``EQ_TAPS/2 - 1``) stays at 1.0 and is not adapted, because the gain loop
+already sets the amplitude and two loops on one degree of freedom drift
+against each other. Every other accumulator takes
+
+``acc_i -= sign(e) * sign(x) * (|e| >> LMS_SHIFT)``
+
+once per strobe outside a window, where e is the slicer error and x is the
+gain output that stood at tap i when the error's sample was formed. That is
+the sample that served as x(0) in the interpolator, or x(1) when mu is 128 or
+more. The error is registered once for each group of four taps.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator is a Catmull-Rom cubic in Farrow form. Its sub-filters give
+twice the polynomial coefficients, which need only shifts and adds:
+
+* ``2 c0 = 2 x(0)``
+* ``2 c1 = x(1) - x(-1)``
+* ``2 c2 = 2 x(-1) - 5 x(0) + 4 x(1) - x(2)``
+* ``2 c3 = x(2) - x(-1) + 3 (x(0) - x(1))``
+
+Three Horner steps follow, each ``v = round(v * mu / 256) + 2 c``, and the
+result is halved, rounded and saturated to 10 bits. The window bit of the
+interpolated sample is the OR of the window bits of its four inputs, and the
+equalizer output carries the OR over all of its taps.
+
+Timing recovery
+~~~~~~~~~~~~~~~
+
+The NCO value n is the distance from the current sample to the next bit
+instant. A strobe is given in every cycle where n < 1, with mu from the
+fraction of n. Each cycle
+
+``n = n - 1 + (strobe ? step + f : 0) + p``
+
+where f is the frequency integrator and p the proportional term of the
+previous error. The phase error of strobe k is
+
+``t_k = y_k d_(k-1) - y_(k-1) d_k``
+
+with y the interpolated sample and d the slicer decision. With
+``t' = t_k * 4096`` in Q2.22, ``p = t' >> KP_SHIFT`` and
+``f += t' >> KI_SHIFT``. Both are 0 or held when either sample carried the
+window bit. A reseed loads f and never n.
+
+Detector
+~~~~~~~~
+
+The state is the last four bits, the newest in bit 0, with 1 for a positive
+NRZ level. For a branch with bits ``b(k-4)`` to ``b(k)`` the target
+differences are ``d0 = b(k) - b(k-2)``, ``d1 = b(k-1) - b(k-3)`` and
+``d2 = b(k-2) - b(k-4)``. The whitened sample, in eighths of an LSB, is
+
+``W = 4 z(k) - (P1 z(k-1) + P2 z(k-2)) >> 4``
+
+with z the interpolated sample and ``P1``, ``P2`` the raw register values.
+For each (d1, d2) the predictor part of the target is added and the result
+is taken to whole LSB and saturated to 8 bits,
+
+``u = sat8((W + 5 P1 d1 + 5 P2 d2) >> 3)``
+
+and the branch metric is ``min(|u - 40 d0|, 31)^2 >> 2``, at most 240. It is
+0 for a sample that carried the window bit, so the best path before a window
+survives it. Only 21 distinct metrics exist, and the 32 branches select among
+them. The ACS picks the smaller candidate by the sign of the 12-bit difference
+(the lower predecessor on a tie). The metric spread stays below
+4 x 240 + 240, well inside the 2,048 that modulo comparison allows.
+
+Survivors hold 32 bits behind the four state bits. At each strobe the bit
+leaves from the oldest position of the state that had the smallest metric two
+cycles earlier. A bit is erased when its sample, or any of the 36 samples
+before it, carried the window bit. The 36 bits whose samples reach the
+detector after a reseed are erased as well, because the loops jump there.
+
+Defects and windows
+~~~~~~~~~~~~~~~~~~~
+
+``|x|`` of -128 is 128. The dropout envelope of sample i is the largest
+``|x|`` of samples i - 3 to i. Every sample of an asperity, every sample of a
+dropout from the one that completes the count, and every cycle with
+``xtrack_hold`` registered gives a window. For an asperity or a held cycle with
+index i it is ``[i - L, i + T]``. For the sample that completes a dropout run
+that began at f it is ``[f - L, i + T]``. The window bit is decided at the
+delay output for the sample index ``i - D - 2``, where i is the index in the
+input register, and the FIFO head is removed in the cycle that the output
+reaches its end. ``DEFECTS`` counts the first sample of each asperity run and
+each completed dropout, saturating at 0xFFFF.
+
+Look-ahead delay
+~~~~~~~~~~~~~~~~
+
+Sample 4k + j goes to byte j of word k. The word is written to address
+``(k mod 256)`` in the cycle after its last sample, which is phase 0 of the
+index. On phase 2 the word at address ``(index / 4 + 1 - (D + 1) / 4) mod 256``
+is read. Every output sample is taken from that word and the one read four
+cycles before. The output is 0 with the window bit set until the sample with
+index 0 reaches the output, and ``STATUS[1]`` is set from then on.
+
+Snapshots
+~~~~~~~~~
+
+A snapshot is the 256-bit image below, split into four words. Snapshot n of
+the ring is at addresses 4n to 4n + 3, word 0 first. The words are written in
+four cycles that follow the strobe that completes the count, each with the
+loop state of its own cycle.
+
+.. list-table:: Snapshot image
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 11:0
+     - gain, Q2.10
+   * - 23:12
+     - baseline, 1/16 LSB
+   * - 47:24
+     - frequency integrator
+   * - 48 + 14 i + 13 : 48 + 14 i
+     - accumulator bits 15:2 of tap i, for i from 0 to ``EQ_TAPS`` - 1
+   * - 255 : 48 + 14 ``EQ_TAPS``
+     - 0
+
+.. list-table:: Snapshot words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - ``EQ_TAPS`` 8
+     - ``EQ_TAPS`` 10
+     - ``EQ_TAPS`` 12
+     - ``EQ_TAPS`` 14
+   * - 0
+     - 63:0
+     - gain, baseline, frequency, tap 0, tap 1 [1:0]
+     - same
+     - same
+     - same
+   * - 1
+     - 127:64
+     - tap 1 [13:2], taps 2 to 4, tap 5 [9:0]
+     - same
+     - same
+     - same
+   * - 2
+     - 191:128
+     - tap 5 [13:10], taps 6 and 7, zero from bit 160
+     - tap 5 [13:10], taps 6 to 9, zero from bit 188
+     - tap 5 [13:10], taps 6 to 9, tap 10 [3:0]
+     - same as 12
+   * - 3
+     - 255:192
+     - 0
+     - 0
+     - tap 10 [13:4], tap 11, zero from bit 216
+     - tap 10 [13:4], taps 11 to 13, zero from bit 244
+
+A freeze is the first cycle in which the delay output carries the window bit,
+and the loops are released ``EQ_TAPS`` + 20 cycles after the delay output
+leaves the window, which covers the longest path from the delay output to a
+loop register. Between freeze and release no strobe is counted towards S and
+no snapshot is written, so every snapshot that survives a freeze was taken
+before it. At the release the newest valid snapshot, if any, is read in four
+cycles and loaded into the loops together two cycles after the last read:
+gain and baseline accumulators get the stored value with four zero fraction
+bits, the taps get the stored 14 bits with two zero bits, the main tap keeps
+1.0, and the frequency integrator gets all 24 bits.
+
+Capture words
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CAP_SOURCE``
+     - ``cap_data``
+     - ``cap_valid``
+   * - 0
+     - [31:16] sample index, [7:0] sample, both of the input register
+     - every cycle
+   * - 1
+     - [16] window bit, [9:0] equalizer output
+     - every cycle
+   * - 2
+     - [31:16] erasure marks, [15:0] detected bits, the oldest in bit 15
+     - every 16 detected bits
+   * - 3
+     - [31:20] gain, [19:8] baseline, [7:0] frequency integrator [17:10]
+     - at each snapshot
+
+Register defaults
+~~~~~~~~~~~~~~~~~
+
+Values written outside a field's range are clamped: D to 7 to 1,024, N to at
+least 4 and S to at least 16. ``DELAY`` reads back the clamped value, and the
+datapath copies it only while the track is disabled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+     - Fields
+   * - ``DELAY``
+     - 0x0000_0200
+     - D 512
+   * - ``WINDOW``
+     - 0x0010_0060
+     - L 96, T 16
+   * - ``ASPERITY``
+     - 0x0000_006E
+     - threshold 110
+   * - ``DROPOUT``
+     - 0x0010_000C
+     - threshold 12, N 16
+   * - ``SNAPSHOT``
+     - 0x0002_0040
+     - S 64, K 2
+   * - ``LOOP_SHIFT``
+     - 0x000A_2222
+     - gain 2, baseline 2, LMS 2, Kp 2, Ki 10
+   * - ``PREDICTOR``
+     - 0x0000_0000
+     - ``PRED_1`` 0, ``PRED_2`` 0
+   * - ``CAP_SOURCE``
+     - 0x0000_0000
+     - samples

@@ -1,0 +1,46 @@
+# rdc_cluster settings by stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set track_views build/rdc_track/views
+set capture_ram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set track_master rdc_track
+
+# timing views by corner
+set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${capture_ram_master}_slow_1p08V_125C.lib $track_views/rdc_track_slow.lib]
+set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${capture_ram_master}_fast_1p32V_m55C.lib $track_views/rdc_track_fast.lib]
+set modes {func shift}
+
+# floorplan
+set west_strip 30.24
+set east_column 100.32
+set track_channel 20.16
+set north_band_margin 10.08
+set sram_keepout 40.0
+set core_margin_x 5.28
+set core_margin_y 7.56
+set north_band_utilization 0.45
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# routing
+set signal_layers Metal2-TopMetal1
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# power grid
+set rail_width 0.44
+set strap_topmetal1 {width 2.2 pitch 75.6 offset 13.6}
+set strap_topmetal2 {width 4.0 pitch 60.0 offset 20.0}
+set sram_strap_metal5 {width 2.0 pitch 15.0 offset 5.0}
+
+# scan
+set scan_port_first 32
+set scan_max_length 500
+set scan_chains 4
+
+# placement
+set place_density 0.55

@@ -1,0 +1,48 @@
+# rdc_track settings by stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set delay_ram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set snapshot_ram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# timing views by corner
+set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${delay_ram_master}_slow_1p08V_125C.lib \
+    $sram_dir/lib/${snapshot_ram_master}_slow_1p08V_125C.lib]
+set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${delay_ram_master}_fast_1p32V_m55C.lib \
+    $sram_dir/lib/${snapshot_ram_master}_fast_1p32V_m55C.lib]
+set modes {func shift}
+
+# floorplan
+set core_utilization 0.52
+# die edge to core, on the site grid
+set core_margin_x 5.28
+set core_margin_y 7.56
+set sram_gap 10.08
+set sram_keepout 40.0
+set sram_orientation R0
+set east_band 50.0
+
+# pins
+set west_pins {sample_in[*]}
+set clock_pin clk
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# routing
+set signal_layers Metal2-Metal5
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# power grid
+set rail_width 0.44
+set strap_topmetal1 {width 2.2 pitch 75.6 offset 13.6}
+set sram_strap_metal5 {width 2.0 pitch 15.0 offset 5.0}
+
+# scan
+set scan_port_first 0
+set scan_max_length 500
+set scan_chains 8
+
+# placement
+set place_density 0.62

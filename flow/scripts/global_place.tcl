@@ -1,0 +1,141 @@
+# Global placement, pins, scan chains and electrical repair
+
+source flow/scripts/open.tcl
+set block [ord::get_db_block]
+
+# First placement without pins, then pins next to their cells
+global_placement -skip_io -density $place_density
+source flow/$design/pins.tcl
+
+# Scan chains
+# Chains are stitched by location, one clock domain to a chain. Each starts at
+# a buffer on its scan_in port and ends at a buffer on its scan_out port, which
+# the stitcher finds by name. The RTL drives scan_out from tie cells, which are
+# removed first.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [expr {$scan_port_first + $chain}]
+    set in_term [$block findBTerm "scan_in\[$port\]"]
+    set out_term [$block findBTerm "scan_out\[$port\]"]
+    set in_net [$in_term getNet]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block scan_in_port_$port]
+        $in_term connect $in_net
+    }
+    set out_net [$out_term getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
+    set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm X] connect [odb::dbNet_create $block scan_in_buffered_$chain]
+    set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+    [$out_buffer findITerm X] connect $out_net
+    foreach {buffer term} [list $in_buffer $in_term $out_buffer $out_term] {
+        set pin_box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+        set x [expr {max([[$block getCoreArea] xMin], min([$pin_box xMin], [[$block getCoreArea] xMax] - 4000))}]
+        set y [expr {max([[$block getCoreArea] yMin], min([$pin_box yMin], [[$block getCoreArea] yMax] - 4000))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# The chain count is fixed by the ports and chains never mix clocks, so the
+# chain length is the shortest that gives each clock domain whole chains
+# within that count.
+proc clock_root {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set domain_flops {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        dict incr domain_flops [clock_root [[$inst findITerm CLK] getNet]]
+    }
+}
+puts "scan flops by clock: $domain_flops"
+set chain_length 1
+while 1 {
+    set planned 0
+    dict for {root count} $domain_flops {
+        incr planned [expr {($count + $chain_length - 1) / $chain_length}]
+    }
+    if {$planned <= $scan_chains} {
+        break
+    }
+    incr chain_length
+}
+if {$chain_length > $scan_max_length} {
+    error "scan chains of $chain_length flops are over $scan_max_length"
+}
+set_dft_config -max_length $chain_length -max_chains $scan_chains -clock_mixing no_mix \
+    -scan_enable_name_pattern scan_en -scan_in_name_pattern "scan_in_buffer_{}/X" \
+    -scan_out_name_pattern "scan_out_buffer_{}/A"
+report_dft_plan
+execute_dft_plan
+
+# A port pair left without flops is joined straight through, so that no
+# scan_out buffer floats.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set out_input [[$block findInst scan_out_buffer_$chain] findITerm A]
+    if {[$out_input getNet] eq "NULL"} {
+        $out_input connect [$block findNet scan_in_buffered_$chain]
+    }
+}
+
+# Clock gates from synthesis have their test enable tied low. They are joined
+# to scan_en here, so that every register is clocked during shift.
+set scan_enable [$block findNet scan_en]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set tie [$test_enable getNet]
+    if {$tie eq "NULL" || $tie eq $scan_enable} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    if {[llength [$tie getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+    }
+}
+
+# Timing-driven placement
+global_placement -timing_driven -routability_driven -density $place_density -incremental
+
+# Electrical repair and setup repair with the placement margin
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::setup_margin(place) -skip_last_gasp
+global_connect
+
+report_design_area
+report_tns
+report_wns
+write_db $build_dir/4_1_global.odb

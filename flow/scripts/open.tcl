@@ -1,0 +1,41 @@
+# Session set-up shared by every stage: views, database, constraints, parasitics
+
+set design $::env(DESIGN)
+set build_dir build/$design
+source flow/$design/settings.tcl
+source build/tech/margins.tcl
+
+proc read_list {path} {
+    set channel [open $path r]
+    set names [split [string trim [read $channel]]]
+    close $channel
+    return $names
+}
+
+set corners {slow fast}
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corners [list $::env(VIEW_CORNER)]
+    set ::writing_views 1
+}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $liberty($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build_dir/$::env(STAGE_INPUT)
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
+read_sdc flow/sdc/${design}_${mode}.sdc
+source $platform_dir/setRC.tcl
+
+set_dont_use [read_list build/tech/dont_use_repair.txt]
+# The netlist from synthesis has no tracks yet.
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal $signal_layers
+    foreach {layer adjustment} $layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

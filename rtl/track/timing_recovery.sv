@@ -1,0 +1,140 @@
+// Mueller-Muller timing recovery: slicer, phase detector, PI loop filter and
+// the NCO that gives the interpolator its phase mu and the bit strobe. The NCO
+// holds the distance from the current sample to the next bit instant, in
+// samples, and takes one nominal bit period per strobe.
+module timing_recovery (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic signed [9:0]  sample,
+  input  logic               sample_valid,
+  input  logic               sample_hold,
+  input  logic               sample_late,
+  input  logic [3:0]         kp_shift,
+  input  logic [3:0]         ki_shift,
+  input  logic               reseed_load,
+  input  logic signed [23:0] reseed_frequency,
+  output logic [7:0]         mu,
+  output logic               strobe,
+  output logic signed [10:0] error,
+  output logic signed [1:0]  decision,
+  output logic               error_valid,
+  output logic               error_hold,
+  output logic               error_late,
+  output logic signed [23:0] frequency,
+  output logic               phase_update
+);
+
+  // Nominal bit period over sample period, 7.5 ns over 1/120 MHz, Q2.22
+  localparam logic signed [23:0] NOMINAL_STEP = 24'sh471C72;
+  localparam logic signed [23:0] ONE_SAMPLE = 24'sh400000;
+  localparam logic signed [9:0]  THRESHOLD = 10'sd40;
+  localparam logic signed [10:0] LEVEL = 11'sd80;
+
+  // Slicer
+  logic signed [1:0] decision_now;
+
+  always_comb begin
+    if (sample >= THRESHOLD) begin
+      decision_now = 2'sd1;
+    end else if (sample <= -THRESHOLD) begin
+      decision_now = -2'sd1;
+    end else begin
+      decision_now = 2'sd0;
+    end
+  end
+
+  // Phase detector and slicer error
+  logic signed [9:0]  previous_sample;
+  logic signed [1:0]  previous_decision;
+  logic               previous_hold;
+  logic signed [11:0] phase_error;
+  logic               phase_valid;
+  logic               phase_hold;
+  logic signed [10:0] term_now;
+  logic signed [10:0] term_previous;
+
+  assign term_now = (previous_decision == 2'sd0) ? 11'sd0 :
+                    (previous_decision == 2'sd1) ? 11'(sample) : -11'(sample);
+  assign term_previous = (decision_now == 2'sd0) ? 11'sd0 :
+                         (decision_now == 2'sd1) ? 11'(previous_sample) : -11'(previous_sample);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_sample <= '0;
+      previous_decision <= '0;
+      previous_hold <= 1'b1;
+      phase_error <= '0;
+      phase_valid <= 1'b0;
+      phase_hold <= 1'b0;
+      error <= '0;
+      decision <= '0;
+      error_valid <= 1'b0;
+      error_hold <= 1'b0;
+      error_late <= 1'b0;
+    end else begin
+      phase_valid <= sample_valid;
+      error_valid <= sample_valid;
+      if (sample_valid) begin
+        previous_sample <= sample;
+        previous_decision <= decision_now;
+        previous_hold <= sample_hold;
+        phase_error <= 12'(term_now) - 12'(term_previous);
+        phase_hold <= sample_hold || previous_hold;
+        error <= 11'(sample) - LEVEL * 11'(decision_now);
+        decision <= decision_now;
+        error_hold <= sample_hold;
+        error_late <= sample_late;
+      end
+    end
+  end
+
+  // Loop filter
+  logic signed [23:0] phase_scaled;
+  logic signed [23:0] proportional;
+
+  assign phase_scaled = 24'(phase_error) <<< 12;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency <= '0;
+      proportional <= '0;
+      phase_update <= 1'b0;
+    end else begin
+      phase_update <= phase_valid;
+      if (reseed_load) begin
+        frequency <= reseed_frequency;
+      end else if (phase_valid && !phase_hold) begin
+        frequency <= frequency + shift_toward_zero(phase_scaled, ki_shift);
+      end
+      if (phase_valid && !phase_hold) begin
+        proportional <= shift_toward_zero(phase_scaled, kp_shift);
+      end else begin
+        proportional <= '0;
+      end
+    end
+  end
+
+  // NCO
+  logic signed [23:0] next_bit;
+  logic signed [23:0] bit_step;
+
+  assign strobe = (next_bit[23:22] == 2'b00) || next_bit[23];
+  assign mu = next_bit[23] ? 8'd0 : next_bit[21:14];
+  assign bit_step = strobe ? NOMINAL_STEP + frequency : 24'sd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bit <= ONE_SAMPLE;
+    end else begin
+      next_bit <= next_bit - ONE_SAMPLE + bit_step + proportional;
+    end
+  end
+
+  function automatic logic signed [23:0] shift_toward_zero(input logic signed [23:0] value,
+                                                           input logic [3:0] amount);
+    logic signed [23:0] bias;
+    bias = value[23] ? 24'((25'd1 << amount) - 25'd1) : 24'sd0;
+    return (value + bias) >>> amount;
+  endfunction
+
+endmodule
