@@ -30,12 +30,15 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_track0",
     "plusargs": [
-      "+test=workload",
+      "+test=registers",
+      "+test=workload +seed=1",
       "+test=idle",
-      "+test=defects",
-      "+test=enable",
-      "+test=resets",
-      "+test=capture"
+      "+test=defects +part=main +seed=2",
+      "+test=defects +part=main +seed=7",
+      "+test=defects +part=drift +seed=3",
+      "+test=enable +seed=4",
+      "+test=resets +seed=5",
+      "+test=capture +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

@@ -325,18 +325,20 @@ and the phase is never reseeded.
   1.0), baseline signed 12 bits in 1/16 LSB (reset 0). Decision-directed updates
   from the detector's slicer error, with step sizes ``2^-GAIN_SHIFT`` and
   ``2^-BASE_SHIFT``.
-* ``fir_equalizer``: ``EQ_TAPS`` taps (default 10), 16-bit tap accumulators,
-  tap value the 12 most significant bits, main tap at index ``EQ_TAPS/2 - 1``
-  reset to 1.0 and the others to 0. Sign-data LMS, ``c_i += mu * e *
-  sign(x_{k-i})`` with mu ``2^-LMS_SHIFT``. The error is registered and copied
-  once for each group of four taps, and the update is applied 4 strobes after
-  the error's sample (the LMS delay).
+* ``fir_equalizer``: ``EQ_TAPS`` taps (8 in this cluster), 16-bit tap
+  accumulators, tap value the 12 most significant bits. The main tap is fixed at
+  1.0 and the others adapt by sign-data LMS with step ``2^-LMS_SHIFT``, because
+  the gain loop already sets the amplitude. The error is registered and copied
+  once for each group of taps, and reaches the taps 3 cycles after the
+  interpolator's output register (the LMS delay).
 * ``interpolator`` and ``timing_recovery``: 4-point cubic Farrow, mu in 8 bits.
   Mueller-Muller phase error on the slicer decisions, PI filter (``KP_SHIFT``,
   ``KI_SHIFT``), NCO with a 24-bit step (nominal bit period over sample period).
 * Latency from the interpolator's input register to the mu register is at most
-  8 cycles: Farrow sub-filters 1, three Horner multiply-add steps 3, phase
-  detector 1, loop filter 1, NCO 1, spare 1.
+  8 cycles. The plan was Farrow sub-filters 1, three Horner steps 3, phase
+  detector 1, loop filter 1, NCO 1 and a spare. Serial Horner steps missed
+  7.5 ns, so mu squared and cubed are formed ahead of the data and the
+  interpolator takes 3 cycles, which makes the loop 6 cycles.
 
 Detector
 ~~~~~~~~
@@ -347,9 +349,10 @@ the last four bits. Branch metrics for all 32 branches are computed in a
 feed-forward pipeline ahead of the recursion. The add-compare-select recursion
 closes in one cycle, with 12-bit state metrics and modulo normalization, so no
 normalization sits in the loop. Survivors are kept by register exchange, 32
-bits deep, and the bit leaves from the best state's path. A bit whose sample
-carried the window bit is marked erased, and so is every bit of the survivor
-depth after the window while the paths remerge (``det_erasure``).
+bits deep, and the bit leaves from the best state's path. A bit is marked
+erased (``det_erasure``) when the interpolated sample it came from carries the
+window bit. The exact reach of an erasure around a window is given in the
+track datapath section below.
 
 Snapshot ring
 ~~~~~~~~~~~~~
@@ -525,3 +528,7 @@ Register bus
 track's ``reg_req`` line. A track answers with ``reg_ack`` two cycles after its
 ``reg_req``. The top adds the same register stages for every track, so the
 bridge sees a fixed latency set by the farthest track.
+
+.. include:: spec_track.rst
+
+.. include:: spec_top.rst

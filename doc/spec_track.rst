@@ -8,7 +8,11 @@ so every enable starts the datapath from its reset state: the sample index is
 0 at the first sample taken, the delay is empty, the window FIFO is empty and
 the count of valid snapshots is 0. Registers, the register bus slave and the
 ``det_*``, ``defect_flag`` and ``cap_valid`` port flops run on the always-on
-branch. Cycle numbers below count ``clk`` edges, and "strobe" means a bit
+branch. The root gate is also open while ``rst_n`` is asserted, so every
+datapath register takes its reset value on a clock edge as well as through its
+asynchronous reset. The datapath synchronizer can power up low, and then its
+reset output never falls, which a two-state simulator would not treat as a
+reset. Cycle numbers below count ``clk`` edges, and "strobe" means a bit
 strobe from the NCO.
 
 Number formats
@@ -43,7 +47,7 @@ All values are two's complement unless marked unsigned. An LSB is one step of
    * - tap value
      - 12 (accumulator 16)
      - Q1.10, the accumulator's 12 MSBs
-     - saturating; ``TAP_i`` reads the 12-bit value sign-extended
+     - saturating, ``TAP_i`` reads the 12-bit value sign-extended
    * - mu
      - 8
      - unsigned, 1/256 sample
@@ -101,22 +105,22 @@ Pipeline and latencies
      - 3
    * - gain output register
      - equalizer output register
-     - 3
+     - 4
    * - equalizer output register
      - interpolator input register (tap 0)
      - 1
    * - interpolator input register
      - interpolator output register
-     - 4
+     - 3
    * - interpolator output register
      - slicer error and phase error registers
      - 1
    * - interpolator input register
      - mu register (NCO)
-     - 7
+     - 6
    * - interpolator output register
      - gain and baseline registers updated
-     - 2
+     - 3
    * - interpolator output register
      - tap registers updated
      - 3
@@ -129,18 +133,34 @@ Pipeline and latencies
 
 The interpolator uses the equalizer outputs x(-1) to x(2) in its input
 register, and mu places the bit instant between x(0) and x(1). The LMS delay is
-therefore fixed in cycles, not strobes: the error of the sample in the
+fixed in cycles rather than strobes. The error of the sample in the
 interpolator output register in cycle c changes the taps from cycle c + 3. The
-timing loop of 7 cycles leaves one cycle of the allowed 8 unused.
+timing loop of 6 cycles leaves two cycles of the allowed 8 unused. The integral
+path of the loop filter registers its step once more before it reaches the
+frequency integrator, so a phase error changes the NCO step one cycle after it
+changes the phase.
 
 Equalizer
 ~~~~~~~~~
 
 The output is the sum of ``tap_i`` times the gain output delayed by i samples,
 rounded to half an LSB and saturated to 10 bits. The main tap
-(``EQ_TAPS/2 - 1``) stays at 1.0 and is not adapted, because the gain loop
-already sets the amplitude and two loops on one degree of freedom drift
-against each other. Every other accumulator takes
+(``EQ_TAPS/2 - 1``) is the constant 1.0 rather than a register, because the
+gain loop already sets the amplitude and two loops on one degree of freedom
+drift against each other. Its ``TAP_i`` always reads 0x400.
+
+Each product of an adapted tap is a radix-4 Booth product (five partial
+products of the tap value), and every partial product is cut below bit 6 of
+the 22-bit product, that is below 1/16 of the output's half LSB, before it is
+added. The products are registered as 16 bits. The sum adds back one unit of
+bit 6 for each adapted tap, which is the mean of what the cut drops, together
+with the rounding half. Over all operand values one cut product lies between
+-0.104 and +0.063 half LSB from the exact one (standard deviation 0.035), so
+with 8 taps the seven adapted products move the sum by -0.73 to +0.44 half LSB
+at worst and by 0.09 half LSB (one standard deviation) in practice, against a
+rounding step of 1.
+
+ Every other accumulator takes
 
 ``acc_i -= sign(e) * sign(x) * (|e| >> LMS_SHIFT)``
 
@@ -160,10 +180,23 @@ twice the polynomial coefficients, which need only shifts and adds:
 * ``2 c2 = 2 x(-1) - 5 x(0) + 4 x(1) - x(2)``
 * ``2 c3 = x(2) - x(-1) + 3 (x(0) - x(1))``
 
-Three Horner steps follow, each ``v = round(v * mu / 256) + 2 c``, and the
-result is halved, rounded and saturated to 10 bits. The window bit of the
-interpolated sample is the OR of the window bits of its four inputs, and the
-equalizer output carries the OR over all of its taps.
+The powers of mu are formed ahead of the coefficients, so that no stage
+holds more than one multiply. The input register also takes
+``m2 = (mu^2 + 32) >> 6``, the sub-filter stage forms
+``m3 = (m2 mu + 128) >> 8`` (both Q0.10), and the next stage registers the
+three products. Each is a radix-4 Booth product with mu, m2 or m3 as the
+recoded operand, and every partial product is cut before it is added: below
+bit 6 for ``p1 = 2c1 mu`` and below bit 7 for ``p2 = 2c2 m2`` and
+``p3 = 2c3 m3``. The output stage sums
+
+``y = (2c0 * 1024 + p1 * 4 + p2 + p3 + 1570) >> 11``
+
+and saturates it to 10 bits. The constant is the rounding half (1024) plus the
+mean of the cut bits (62 for p1, scaled by 4, and 149 each for p2 and p3).
+Over all operand values the result lies between -0.49 and +0.27 half LSB from
+the sum of exact products, with a standard deviation of 0.09 half LSB. The window bit of the interpolated sample is the
+OR of the window bits of its four inputs, and the equalizer output carries the
+OR over all of its taps.
 
 Timing recovery
 ~~~~~~~~~~~~~~~
@@ -209,9 +242,29 @@ them. The ACS picks the smaller candidate by the sign of the 12-bit difference
 
 Survivors hold 32 bits behind the four state bits. At each strobe the bit
 leaves from the oldest position of the state that had the smallest metric two
-cycles earlier. A bit is erased when its sample, or any of the 36 samples
-before it, carried the window bit. The 36 bits whose samples reach the
-detector after a reseed are erased as well, because the loops jump there.
+cycles earlier.
+
+A bit is erased when the interpolated sample that it was decided from carried
+the window bit, and otherwise only among the 36 bits that leave the survivors
+first after reset or enable. The window bit of an interpolated sample is the
+OR over its four inputs, each of which carries the OR over the equalizer's
+taps, so it reaches ``EQ_TAPS/2 + 1`` samples to each side of the bit's own
+sample s (the last sample taken at or before the bit instant). With 8 taps a
+bit is erased exactly when one of the samples s - 5 to s + 5 lies in a window,
+so an erasure run covers its window and 5 samples on each side.
+
+Verification should allow one more sample for the phase error of the timing
+loop. A bit may be erased only if its sample lies within 6 samples before a
+window or within 6 samples after its end. A bit whose sample lies inside a
+window, or within 4 samples of either edge, is always erased.
+
+Bits after a window or after a reseed are not erased. Every state leaves a
+window with the same metric, so the first bits after it are decided from the
+samples that follow, as after reset. The reseed lands only after the last
+in-window error has drained, and it moves the loops by no more than they drift
+between two snapshots. In simulation at offsets of +0.3% to +1%, with dropouts
+of up to 1,500 samples, asperities and held windows, neither case gave a
+detection error.
 
 Defects and windows
 ~~~~~~~~~~~~~~~~~~~

@@ -11,17 +11,15 @@ set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${capture_ram_master}_slow_1p08V_125C.lib $track_views/rdc_track_slow.lib]
 set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${capture_ram_master}_fast_1p32V_m55C.lib $track_views/rdc_track_fast.lib]
-set modes {func shift}
 
 # floorplan
 set west_strip 30.24
-set east_column 100.32
+set east_column 200.16
 set track_channel 20.16
 set north_band_margin 10.08
 set sram_keepout 40.0
 set core_margin_x 5.28
 set core_margin_y 7.56
-set north_band_utilization 0.45
 
 # pins
 set pin_layer_horizontal Metal3

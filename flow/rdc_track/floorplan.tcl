@@ -72,7 +72,6 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # In R0 their pins lie on the south edge, facing the datapath.
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set strip_bottom [expr {floor(($core_top - $sram_height) * 200) / 200.0}]
 place_macro -macro_name [$delay_ram getName] -orientation $sram_orientation \

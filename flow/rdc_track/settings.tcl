@@ -12,7 +12,6 @@ set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${delay_ram_master}_fast_1p32V_m55C.lib \
     $sram_dir/lib/${snapshot_ram_master}_fast_1p32V_m55C.lib]
-set modes {func shift}
 
 # floorplan
 set core_utilization 0.52

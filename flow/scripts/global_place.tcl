@@ -3,6 +3,11 @@
 source flow/scripts/open.tcl
 set block [ord::get_db_block]
 
+# Test controls left free
+# Repair takes a port under case analysis for a constant, so scan_en would
+# keep one driver for every scan flop and the shift paths would get no repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # First placement without pins, then pins next to their cells
 global_placement -skip_io -density $place_density
 source flow/$design/pins.tcl
@@ -133,6 +138,31 @@ global_placement -timing_driven -routability_driven -density $place_density -inc
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::setup_margin(place) -skip_last_gasp
+
+# Buffer chains
+# repair_timing can string dozens of rebuffer cells in series on one path
+# (3.8 ns on the first track run). Every rebuffer that only feeds another is
+# taken out, and the paths are repaired again without new buffers.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+        continue
+    }
+    set driver_net [[$inst findITerm A] getNet]
+    foreach iterm [$driver_net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match rebuffer* [$driver getName]] &&
+            [llength [$driver_net getITerms]] == 2} {
+            lappend chained [$driver getName]
+        }
+    }
+}
+puts "[llength $chained] chained rebuffer cells removed"
+if {[llength $chained]} {
+    remove_buffers {*}[lsort -unique $chained]
+    repair_timing -setup -setup_margin $::setup_margin(place) -skip_last_gasp \
+        -sequence unbuffer,sizeup,swap,clone,split
+}
 global_connect
 
 report_design_area

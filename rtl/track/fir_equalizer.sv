@@ -1,10 +1,11 @@
-// Adaptive FIR equalizer at the sample rate with sign-data LMS. Products are
-// registered, then summed. The slicer error arrives once per bit strobe, is
-// scaled and registered once for each group of four taps, and updates every
-// tap but the main one against the sign of the input sample that lined up
-// with that tap when the error's sample left the filter.
+// Adaptive FIR equalizer at the sample rate with sign-data LMS. Truncated
+// Booth products are registered, then summed in two halves and in full. The
+// slicer error arrives once per bit strobe, is scaled and registered once for
+// each group of four taps, and updates every tap but the main one against the
+// sign of the input sample that lined up with that tap when the error's
+// sample left the filter.
 module fir_equalizer #(
-  parameter int EQ_TAPS = 10
+  parameter int EQ_TAPS = 8
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -16,7 +17,10 @@ module fir_equalizer #(
   input  logic                     error_late,
   input  logic [3:0]               lms_shift,
   input  logic                     reseed_load,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The snapshot image keeps a field for the main tap, which is never loaded.
   input  logic [EQ_TAPS*14-1:0]    reseed_taps,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic signed [9:0]        sample_out,
   output logic                     out_hold,
   output logic [EQ_TAPS*12-1:0]    taps,
@@ -63,8 +67,10 @@ module fir_equalizer #(
     assign tap_msbs[i*14 +: 14] = accumulator[i][15:2];
   end
 
-  // Products
-  logic signed [21:0] product [EQ_TAPS];
+  // Products, truncated below bit PRODUCT_CUT
+  localparam int PRODUCT_CUT = 6;
+
+  logic signed [15:0] product [EQ_TAPS];
   logic               product_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -75,29 +81,48 @@ module fir_equalizer #(
       product_hold <= 1'b0;
     end else begin
       for (int i = 0; i < EQ_TAPS; i++) begin
-        product[i] <= 22'(line[i]) * 22'($signed(accumulator[i][15:4]));
+        product[i] <= tap_product(line[i], accumulator[i][15:4]);
       end
       product_hold <= |line_hold;
     end
   end
 
-  // Sum, rounded to half LSB and saturated
-  logic signed [25:0] sum;
+  // Two half sums, then the total rounded to half LSB and saturated. The
+  // constant holds the rounding half and one unit for each adapted tap, which
+  // is the mean of the partial-product bits that the truncation drops.
+  localparam int HALF = EQ_TAPS / 2;
+  localparam logic signed [19:0] SUM_OFFSET = 20'sd8 + 20'(EQ_TAPS - 1);
+
+  logic signed [19:0] half_sum [2];
+  logic               sum_hold;
+  logic signed [19:0] lower_sum;
+  logic signed [19:0] upper_sum;
 
   always_comb begin
-    sum = 26'sd512;
+    lower_sum = SUM_OFFSET;
+    upper_sum = '0;
     for (int i = 0; i < EQ_TAPS; i++) begin
-      sum = sum + 26'(product[i]);
+      if (i < HALF) begin
+        lower_sum = lower_sum + 20'(product[i]);
+      end else begin
+        upper_sum = upper_sum + 20'(product[i]);
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      half_sum[0] <= '0;
+      half_sum[1] <= '0;
+      sum_hold <= 1'b0;
       sample_out <= '0;
       out_hold <= 1'b0;
     end else begin
-      sample_out <= saturate(sum >>> 10);
-      out_hold <= product_hold;
+      half_sum[0] <= lower_sum;
+      half_sum[1] <= upper_sum;
+      sum_hold <= product_hold;
+      sample_out <= saturate((half_sum[0] + half_sum[1]) >>> 4);
+      out_hold <= sum_hold;
     end
   end
 
@@ -129,28 +154,23 @@ module fir_equalizer #(
   end
 
   // Update, main tap held at 1.0
-  logic [EQ_TAPS-1:0] tap_decrease;
+  for (genvar i = 0; i < EQ_TAPS; i++) begin : g_update
+    if (i == MAIN_TAP) begin : g_main
+      assign accumulator[i] = MAIN_VALUE;
+    end else begin : g_adapted
+      logic sample_negative;
+      logic decrease;
 
-  for (genvar i = 0; i < EQ_TAPS; i++) begin : g_direction
-    logic sample_negative;
+      assign sample_negative = step_late[i/4] ? sign_line[SIGN_OFFSET + i - 1] : sign_line[SIGN_OFFSET + i];
+      assign decrease = (step_negative[i/4] == sample_negative);
 
-    assign sample_negative = step_late[i/4] ? sign_line[SIGN_OFFSET + i - 1] : sign_line[SIGN_OFFSET + i];
-    assign tap_decrease[i] = (step_negative[i/4] == sample_negative);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < EQ_TAPS; i++) begin
-        accumulator[i] <= (i == MAIN_TAP) ? MAIN_VALUE : 16'sd0;
-      end
-    end else begin
-      for (int i = 0; i < EQ_TAPS; i++) begin
-        if (i == MAIN_TAP) begin
-          accumulator[i] <= MAIN_VALUE;
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          accumulator[i] <= '0;
         end else if (reseed_load) begin
           accumulator[i] <= {reseed_taps[i*14 +: 14], 2'b00};
         end else if (step_valid[i/4]) begin
-          accumulator[i] <= add_saturate(accumulator[i], step[i/4], tap_decrease[i]);
+          accumulator[i] <= add_saturate(accumulator[i], step[i/4], decrease);
         end
       end
     end
@@ -169,10 +189,32 @@ module fir_equalizer #(
     return 16'(result);
   endfunction
 
-  function automatic logic signed [9:0] saturate(input logic signed [25:0] value);
-    if (value > 26'sd511) begin
+  // Radix-4 Booth product in units of 2^PRODUCT_CUT. Each partial product is
+  // cut before it is added, so its low bits never reach the adders.
+  function automatic logic signed [15:0] tap_product(input logic signed [9:0] sample,
+                                                     input logic signed [11:0] tap);
+    logic [10:0]        digits;
+    logic signed [21:0] row;
+    logic signed [21:0] sum;
+    digits = {sample, 1'b0};
+    sum = '0;
+    for (int j = 0; j < 5; j++) begin
+      case (digits[2*j +: 3])
+        3'b001, 3'b010: row = 22'(tap);
+        3'b011: row = 22'(tap) <<< 1;
+        3'b100: row = -(22'(tap) <<< 1);
+        3'b101, 3'b110: row = -22'(tap);
+        default: row = '0;
+      endcase
+      sum = sum + ((row <<< (2 * j)) >>> PRODUCT_CUT);
+    end
+    return 16'(sum);
+  endfunction
+
+  function automatic logic signed [9:0] saturate(input logic signed [19:0] value);
+    if (value > 20'sd511) begin
       return 10'sd511;
-    end else if (value < -26'sd512) begin
+    end else if (value < -20'sd512) begin
       return -10'sd512;
     end
     return 10'(value);

@@ -20,7 +20,7 @@ module gain_baseline (
   output logic [11:0]        baseline
 );
 
-  // Gain in Q2.14, baseline in 1/256 LSB; the registers show their 12 MSBs
+  // Gain in Q2.14 and baseline in 1/256 LSB, shown by their 12 MSBs
   logic [15:0]        gain_accumulator;
   logic signed [15:0] baseline_accumulator;
 
@@ -73,17 +73,36 @@ module gain_baseline (
     end
   end
 
-  // Updates
+  // Update steps, registered
   logic [10:0] error_magnitude;
-  logic        update;
   logic [10:0] gain_step;
   logic [10:0] base_step;
+  logic        gain_update;
+  logic        gain_decrease;
+  logic        base_update;
+  logic        base_decrease;
 
   assign error_magnitude = error[10] ? 11'(-error) : 11'(error);
-  assign update = error_valid && !error_hold;
-  assign gain_step = error_magnitude >> gain_shift;
-  assign base_step = error_magnitude >> base_shift;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_step <= '0;
+      base_step <= '0;
+      gain_update <= 1'b0;
+      gain_decrease <= 1'b0;
+      base_update <= 1'b0;
+      base_decrease <= 1'b0;
+    end else begin
+      gain_step <= error_magnitude >> gain_shift;
+      base_step <= error_magnitude >> base_shift;
+      gain_update <= error_valid && !error_hold && (decision != 2'sd0);
+      gain_decrease <= (error[10] == decision[1]);
+      base_update <= error_valid && !error_hold;
+      base_decrease <= error[10];
+    end
+  end
+
+  // Updates
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_accumulator <= 16'h4000;
@@ -91,11 +110,13 @@ module gain_baseline (
     end else if (reseed_load) begin
       gain_accumulator <= {reseed_gain, 4'b0000};
       baseline_accumulator <= {reseed_baseline, 4'b0000};
-    end else if (update) begin
-      if (decision != 2'sd0) begin
-        gain_accumulator <= step_gain(gain_accumulator, gain_step, error[10] == decision[1]);
+    end else begin
+      if (gain_update) begin
+        gain_accumulator <= step_gain(gain_accumulator, gain_step, gain_decrease);
       end
-      baseline_accumulator <= step_baseline(baseline_accumulator, base_step, error[10]);
+      if (base_update) begin
+        baseline_accumulator <= step_baseline(baseline_accumulator, base_step, base_decrease);
+      end
     end
   end
 

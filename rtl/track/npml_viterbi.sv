@@ -10,7 +10,6 @@ module npml_viterbi (
   input  logic signed [9:0] sample,
   input  logic              sample_valid,
   input  logic              sample_hold,
-  input  logic              loops_reseeded,
   input  logic signed [7:0] pred_1,
   input  logic signed [7:0] pred_2,
   output logic              bit_out,
@@ -21,9 +20,6 @@ module npml_viterbi (
   localparam int STATES = 16;
   localparam int DEPTH = 32;
   localparam int MEMORY = DEPTH + 4;
-
-  // Levels are 0 and +-80 (half LSB), so one step of the NRZ difference is
-  // 40 LSB, or 320 in the quarter units of the whitening step.
 
   // Sample history
   logic signed [9:0] sample_0;
@@ -73,7 +69,7 @@ module npml_viterbi (
     end
   end
 
-  // Predictor terms of the expected values, times 80 in quarter units
+  // Predictor terms of the target, 80 times the coefficient in quarter units
   logic signed [10:0] pred_term_1;
   logic signed [10:0] pred_term_2;
 
@@ -88,7 +84,7 @@ module npml_viterbi (
   end
 
   // Whitened sample plus the predictor part of each branch, one per (d1, d2),
-  // in LSB and saturated to 8 bits; beyond that every metric is clipped.
+  // in LSB. Saturating to 8 bits loses nothing, because the metrics clip first.
   logic signed [14:0] whitened;
   logic signed [7:0]  partial [3][3];
   logic               valid_3;
@@ -117,7 +113,7 @@ module npml_viterbi (
     end
   end
 
-  // Error magnitude per (d0, d1, d2) in LSB, clipped to 5 bits
+  // Error magnitude per (d0, d1, d2), one target step being 40 LSB
   logic [4:0] magnitude [3][3][3];
   logic       valid_4;
   logic       hold_4;
@@ -146,7 +142,7 @@ module npml_viterbi (
     end
   end
 
-  // Squared error, 8-bit branch metrics; zero inside a window
+  // Squared error, zero inside a window
   logic [7:0] branch_metric [3][3][3];
   logic       valid_5;
   logic       hold_5;
@@ -252,27 +248,14 @@ module npml_viterbi (
     end
   end
 
-  // Erasure marks, path-independent. The paths held at reset are erased, and
-  // so is the survivor depth after a reseed, because the loops jump there.
-  logic [5:0]        erase_count;
+  // Erasure marks, path-independent. The paths held at reset are erased.
   logic [MEMORY-1:0] erase_line;
-  logic              erase_now;
-
-  assign erase_now = hold_5 || (erase_count != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      erase_count <= 6'(MEMORY);
       erase_line <= '1;
-    end else begin
-      if (loops_reseeded || (valid_5 && hold_5)) begin
-        erase_count <= 6'(MEMORY);
-      end else if (valid_5 && (erase_count != '0)) begin
-        erase_count <= erase_count - 6'd1;
-      end
-      if (valid_5) begin
-        erase_line <= {erase_line[MEMORY-2:0], erase_now};
-      end
+    end else if (valid_5) begin
+      erase_line <= {erase_line[MEMORY-2:0], hold_5};
     end
   end
 

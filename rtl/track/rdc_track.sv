@@ -3,7 +3,7 @@
 // its reset state with an empty delay. Registers, the register bus slave and
 // the valid and defect port flops stay on the always-on branch.
 module rdc_track #(
-  parameter int EQ_TAPS = 10
+  parameter int EQ_TAPS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,7 +35,7 @@ module rdc_track #(
   localparam int DRAIN_CYCLES = EQ_TAPS + 20;
 
   // Interpolator input register to mu register
-  localparam int TIMING_LOOP_CYCLES = 7;
+  localparam int TIMING_LOOP_CYCLES = 6;
 
   assign scan_out = '0;
 
@@ -52,9 +52,17 @@ module rdc_track #(
     end
   end
 
+  // The root gate also opens while rst_n is asserted, so that every datapath
+  // register takes its reset value on a clock edge as well. The datapath
+  // synchronizer can power up low, and then its asynchronous reset never has
+  // an edge for a two-state simulator to act on.
+  logic root_enable;
+
+  assign root_enable = enable || !rst_n;
+
   clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (root_enable),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -337,7 +345,6 @@ module rdc_track #(
     .sample         (interpolated),
     .sample_valid   (interpolated_valid),
     .sample_hold    (interpolated_hold),
-    .loops_reseeded (reseed_load),
     .pred_1         (pred_1),
     .pred_2         (pred_2),
     .bit_out        (detected_bit),

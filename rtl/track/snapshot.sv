@@ -4,7 +4,7 @@
 // up to K, and once the window has drained the newest valid snapshot is read
 // back and loaded into the loops in one cycle. Reads win the port.
 module snapshot #(
-  parameter int EQ_TAPS = 10,
+  parameter int EQ_TAPS = 8,
   parameter int DRAIN_CYCLES = 34
 ) (
   input  logic                  clk,

@@ -88,29 +88,40 @@ module timing_recovery (
     end
   end
 
-  // Loop filter
+  // Loop filter. The integral step is registered before it is accumulated,
+  // so the frequency path is one cycle longer than the proportional one.
   logic signed [23:0] phase_scaled;
   logic signed [23:0] proportional;
+  logic signed [23:0] integral_step;
+  logic               integral_valid;
 
   assign phase_scaled = 24'(phase_error) <<< 12;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frequency <= '0;
       proportional <= '0;
+      integral_step <= '0;
+      integral_valid <= 1'b0;
       phase_update <= 1'b0;
     end else begin
       phase_update <= phase_valid;
-      if (reseed_load) begin
-        frequency <= reseed_frequency;
-      end else if (phase_valid && !phase_hold) begin
-        frequency <= frequency + shift_toward_zero(phase_scaled, ki_shift);
-      end
+      integral_valid <= phase_valid && !phase_hold;
+      integral_step <= shift_toward_zero(phase_scaled, ki_shift);
       if (phase_valid && !phase_hold) begin
         proportional <= shift_toward_zero(phase_scaled, kp_shift);
       end else begin
         proportional <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency <= '0;
+    end else if (reseed_load) begin
+      frequency <= reseed_frequency;
+    end else if (integral_valid) begin
+      frequency <= frequency + integral_step;
     end
   end
 

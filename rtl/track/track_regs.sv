@@ -1,6 +1,6 @@
 // Track control and status registers on the always-on clock
 module track_regs #(
-  parameter int EQ_TAPS = 10
+  parameter int EQ_TAPS = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
