@@ -17,7 +17,8 @@ CLUSTER := build/rdc_cluster
 
 .PHONY: all tech synth-track floorplan-track pdn-track global-place-track place-track \
 	views-track synth-cluster floorplan-cluster pdn-cluster place-cluster \
-	ci-flow ci-check-track check-floorplan check-floorplan-bad clean FORCE
+	ci-flow ci-check-track check-floorplan check-floorplan-bad clean FORCE \
+	ci ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster
 
 all: place-track place-cluster
 
@@ -188,6 +189,28 @@ check-floorplan-bad: $(TRACK)/4_1_global.odb
 	else \
 		grep "FAIL" $(TRACK)/logs/check_floorplan_bad.log; \
 	fi
+
+# Continuous integration: the sign-off command on the sources of both levels,
+# the track through global placement, and the early constraint check of
+# each level. The function runs and the flow go side by side.
+
+SIGNOFF_CORES ?= 4
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci: ci-lock
+	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster
+
+ci-lock:
+	signoff lock
+
+ci-function-rdc_track ci-function-rdc_cluster: ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_$*_function
+
+ci-early-track: ci-flow
+	signoff run signoff/rdc_track.toml --early $(TRACK)/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_track_early
+
+ci-early-cluster: $(CLUSTER)/1_synth.odb
+	signoff run signoff/rdc_cluster.toml --early $(CLUSTER)/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_cluster_early
 
 clean:
 	rm -rf $(TECH) $(TRACK) $(CLUSTER)

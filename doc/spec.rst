@@ -42,203 +42,13 @@ two-flop synchronizer in their own domain. ``rst_n`` is synchronized into
 APB side knows that the core is in reset). ``presetn`` is synchronized into
 ``pclk`` only.
 
-.. list-table:: Minimum reset lengths
-   :header-rows: 1
+Reset lengths and the outcome of a reset of one domain alone are given in
+:doc:`interface`.
 
-   * - Reset
-     - Minimum assertion
-     - Why
-   * - ``rst_n``
-     - 100 ns
-     - four ``pclk`` periods, so that the ``pclk`` copy of the core reset is seen
-       and a pending APB access is aborted, and 13 ``clk`` periods
-   * - ``presetn``
-     - 100 ns
-     - four ``pclk`` periods and four ``clk`` periods, so that the bridge's
-       request and acknowledge synchronizers are cleared on both sides
+Ports
+-----
 
-A reset of one domain alone:
-
-* ``rst_n`` alone clears the core and all four tracks. While it is asserted,
-  and until its ``pclk`` copy is released, every APB access completes in its
-  access phase with ``apb_pslverr`` = 1 and read data 0, and an access that was
-  waiting for the core is aborted the same way. Output ports of the core are
-  driven low.
-* ``presetn`` alone clears the APB slave and the ``pclk`` half of the bridge.
-  The core keeps running. A request that the core has already taken completes
-  in the core. The held address, write data and response registers have no
-  reset, so a reset of one side never changes what the other side samples.
-
-Ports of ``rdc_cluster``
-------------------------
-
-Every port is registered in a flop next to its pin, except the clocks, resets and
-the samples. Samples go straight to each track's ``sample_in`` pin, where the
-track's input flop takes them about 30 um from the cluster pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Edge
-     - Function
-   * - ``clk``, ``rst_n``
-     - in
-     - 1
-     - west, channel between tracks 1 and 2
-     - core clock and reset
-   * - ``afe_sample_0`` .. ``afe_sample_3``
-     - in
-     - 8
-     - west, opposite each track
-     - two's complement samples, one per ``clk`` cycle
-   * - ``out_data_0`` .. ``out_data_3``
-     - out
-     - 8
-     - east, opposite each track
-     - detected byte, first detected bit in bit 7
-   * - ``out_valid_0`` .. ``out_valid_3``
-     - out
-     - 1
-     - east
-     - one-cycle strobe per byte, no back-pressure
-   * - ``out_erasure_0`` .. ``out_erasure_3``
-     - out
-     - 1
-     - east
-     - the byte holds at least one erased bit, valid with ``out_valid_N``
-   * - ``pclk``, ``presetn``
-     - in
-     - 1
-     - north
-     - APB clock and reset
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
-     - in
-     - 1
-     - north
-     - APB control
-   * - ``apb_paddr``
-     - in
-     - 16
-     - north
-     - byte address, bits 1:0 ignored
-   * - ``apb_pwdata``, ``apb_prdata``
-     - in, out
-     - 32
-     - north
-     - APB data
-   * - ``apb_pready``, ``apb_pslverr``
-     - out
-     - 1
-     - north
-     - APB response
-   * - ``nbr_north_in``, ``nbr_south_in``
-     - in
-     - 4
-     - north, south
-     - the neighbouring cluster's four track defect flags
-   * - ``nbr_north_out``, ``nbr_south_out``
-     - out
-     - 4
-     - north, south
-     - this cluster's four track defect flags (same value on both)
-   * - ``scan_en``, ``test_mode``
-     - in
-     - 1
-     - north
-     - scan shift enable, test mode
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 36
-     - north
-     - chains 0 to 31 run through the tracks (eight each, track t has chains
-       8t to 8t+7), chains 32 to 35 are the top's own
-
-Budgets in ``func``: samples 3.4 ns input delay, byte streams 3.0 ns output
-delay, APB 8 ns input and output delay on ``pclk``, defect flags 4.1 ns input
-and output delay, all from the mean clock arrival at the registers. Every input
-is driven by ``sg13g2_buf_2`` and every output drives 20 fF.
-
-Ports of ``rdc_track``
-----------------------
-
-Every track data port is a flop on the track side. ``sample_in`` is on the
-west edge, every other pin on the east edge, with ``clk`` at its middle. No pin
-is on the north edge, which the SRAM strip blocks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Function
-   * - ``clk``
-     - in
-     - 1
-     - core clock
-   * - ``rst_n``
-     - in
-     - 1
-     - core reset, already synchronized by the top (asynchronous assertion)
-   * - ``test_mode``, ``scan_en``
-     - in
-     - 1
-     - test controls
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 8
-     - scan chains
-   * - ``track_enable``
-     - in
-     - 1
-     - opens the root clock gate of the datapath
-   * - ``sample_in``
-     - in
-     - 8
-     - sample from the front end, two's complement
-   * - ``det_bit``, ``det_valid``, ``det_erasure``
-     - out
-     - 1
-     - detected bit, its strobe, and its erasure mark
-   * - ``defect_flag``
-     - out
-     - 2
-     - bit 0 asperity, bit 1 dropout, as seen on the undelayed samples
-   * - ``xtrack_hold``
-     - in
-     - 1
-     - hold from the correlator, acts like the track's own defect
-   * - ``reg_req``, ``reg_write``
-     - in
-     - 1
-     - register request strobe (one cycle) and direction
-   * - ``reg_addr``
-     - in
-     - 6
-     - register word address
-   * - ``reg_wdata``, ``reg_rdata``
-     - in, out
-     - 32
-     - register data
-   * - ``reg_ack``
-     - out
-     - 1
-     - response strobe, exactly two cycles after ``reg_req``
-   * - ``cap_data``
-     - out
-     - 32
-     - diagnostic word chosen by ``CAP_SOURCE``
-   * - ``cap_valid``
-     - out
-     - 1
-     - ``cap_data`` is new this cycle
-
-``det_valid``, ``cap_valid`` and ``defect_flag`` are flops on the always-on
-clock branch and are cleared while ``track_enable`` is 0. The top also masks
-them with its own copy of the enable.
+The ports of ``rdc_cluster`` and ``rdc_track`` are listed in :doc:`interface`.
 
 Track datapath
 --------------
@@ -374,131 +184,7 @@ after a reseed.
 Register map
 ------------
 
-APB addresses are byte addresses. Every register is 32 bits. An unmapped
-address reads 0 and ignores writes without error.
-
-.. list-table:: Cluster registers
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Fields
-   * - 0x0000
-     - ``ID``
-     - RO
-     - 0x5244_4301
-   * - 0x0004
-     - ``TRACK_ENABLE``
-     - RW
-     - [3:0] one bit per track, reset 0
-   * - 0x0008
-     - ``CORR_CTRL``
-     - RW
-     - [0] enable, [1] count north flags, [2] count south flags, [7:4] threshold
-       (number of flags, reset 2), [15:8] hold extension in cycles (reset 16)
-   * - 0x000C
-     - ``SYNC_PATTERN``
-     - RW
-     - [15:0] sync pattern, reset 0xA5C3
-   * - 0x0010
-     - ``RESYNC_LENGTH``
-     - RW
-     - [15:0] an erasure run longer than this many bits restarts the sync
-       search, 0 never, reset 256
-   * - 0x0014
-     - ``CAP_CTRL``
-     - RW
-     - [1:0] track, [3:2] trigger (0 at once, 1 the track's defect flag, 2 its
-       ``xtrack_hold``), [8] start (write 1), [9] stop (write 1)
-   * - 0x0018
-     - ``CAP_POST``
-     - RW
-     - [9:0] words recorded after the trigger, 1 to 512, reset 256
-   * - 0x001C
-     - ``CAP_STATUS``
-     - RO
-     - [0] running, [1] triggered, [2] done, [24:16] next write address
-   * - 0x0400 + 0x100 t + 4 r
-     - track t register r
-     - see below
-     - carried by ``reg_bus``
-   * - 0x1000 + 8 w
-     - capture word w, bits 31:0
-     - RO
-     - w from 0 to 511; read while running gives ``apb_pslverr``
-   * - 0x1004 + 8 w
-     - capture word w, bits 63:32
-     - RO
-     -
-
-.. list-table:: Track registers (word address r)
-   :header-rows: 1
-
-   * - r
-     - Name
-     - Access
-     - Fields
-   * - 0
-     - ``DELAY``
-     - RW
-     - [10:0] D, 7 to 1,024, reset 512
-   * - 1
-     - ``WINDOW``
-     - RW
-     - [10:0] lead L (reset 96), [26:16] trail T (reset 16)
-   * - 2
-     - ``ASPERITY``
-     - RW
-     - [7:0] threshold, reset 110
-   * - 3
-     - ``DROPOUT``
-     - RW
-     - [7:0] threshold (reset 12), [21:16] count N, 4 to 63 (reset 16)
-   * - 4
-     - ``SNAPSHOT``
-     - RW
-     - [9:0] S, 16 to 1,023 (reset 64), [17:16] K (reset 2)
-   * - 5
-     - ``LOOP_SHIFT``
-     - RW
-     - [3:0] gain, [7:4] baseline, [11:8] LMS, [15:12] Kp, [19:16] Ki
-   * - 6
-     - ``PREDICTOR``
-     - RW
-     - [7:0] ``PRED_1``, [15:8] ``PRED_2``, signed Q1.6
-   * - 7
-     - ``CAP_SOURCE``
-     - RW
-     - [1:0] 0 samples, 1 equalizer output, 2 detected bits, 3 loop state
-   * - 8
-     - ``GAIN``
-     - RO
-     - current gain
-   * - 9
-     - ``BASELINE``
-     - RO
-     - current baseline
-   * - 10
-     - ``FREQUENCY``
-     - RO
-     - timing loop frequency integrator
-   * - 11
-     - ``STATUS``
-     - RO
-     - [0] window open, [1] delay filled, [8:2] valid snapshots, [31:16]
-       reseed count
-   * - 12
-     - ``DEFECTS``
-     - RO
-     - [15:0] asperities, [31:16] dropouts, since enable
-   * - 16 + i
-     - ``TAP_i``
-     - RO
-     - tap i, sign-extended
-
-Track registers sit on the always-on branch, so a disabled track can be
-programmed and read. Writes to read-only registers are ignored.
+The register map is given in :doc:`interface`.
 
 Output streams
 --------------

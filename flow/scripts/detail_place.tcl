@@ -2,7 +2,9 @@
 
 source flow/scripts/open.tcl
 
-detailed_placement
+# repair_design drops wire buffers along long nets, and at the top some land
+# over a track, up to a track's width (about 2,700 sites) from a free row
+detailed_placement -max_displacement {3000 200}
 optimize_mirroring
 check_placement -verbose
 
