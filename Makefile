@@ -119,7 +119,7 @@ views-track: $(TRACK)/views/rdc_track.lef
 
 $(TRACK)/views/rdc_track.lef: $(TRACK)/4_place.odb flow/scripts/write_views.tcl
 	mkdir -p $(TRACK)/views $(TRACK)/logs
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		DESIGN=rdc_track STAGE_INPUT=4_place.odb VIEW_CORNER=$$corner \
 			$(OPENROAD) flow/scripts/write_views.tcl 2>&1 | tee $(TRACK)/logs/views_$$corner.log > /dev/null || exit 1; \
 	done

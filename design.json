@@ -49,7 +49,9 @@
       "+test=defects +part=drift +seed=3",
       "+test=enable +seed=4",
       "+test=resets +seed=5",
-      "+test=capture +seed=6"
+      "+test=capture +seed=6",
+      "+test=workload +seed=4",
+      "+test=resets +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
@@ -63,8 +65,7 @@
   "flow": {
     "config": "flow/rdc_cluster/config.mk",
     "sdc": [
-      "flow/sdc/rdc_cluster_func.sdc",
-      "flow/sdc/rdc_cluster_shift.sdc"
+      "flow/sdc/rdc_cluster_func.sdc"
     ]
   },
   "goal": {

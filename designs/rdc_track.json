@@ -38,7 +38,9 @@
       "+test=defects +part=drift +seed=3",
       "+test=enable +seed=4",
       "+test=resets +seed=5",
-      "+test=capture +seed=6"
+      "+test=capture +seed=6",
+      "+test=workload +seed=4",
+      "+test=resets +seed=11"
     ]
   },
   "spec": "doc/spec.rst",
@@ -51,8 +53,7 @@
   "flow": {
     "config": "flow/rdc_track/config.mk",
     "sdc": [
-      "flow/sdc/rdc_track_func.sdc",
-      "flow/sdc/rdc_track_shift.sdc"
+      "flow/sdc/rdc_track_func.sdc"
     ]
   },
   "goal": {

@@ -240,9 +240,15 @@ them. The ACS picks the smaller candidate by the sign of the 12-bit difference
 (the lower predecessor on a tie). The metric spread stays below
 4 x 240 + 240, well inside the 2,048 that modulo comparison allows.
 
-Survivors hold 32 bits behind the four state bits. At each strobe the bit
-leaves from the oldest position of the state that had the smallest metric two
-cycles earlier.
+Survivors hold 30 bits behind the four state bits. The search for the state
+with the smallest metric takes two strobes, and it carries the oldest survivor
+bit of each candidate along with its metric. The bit that leaves at a strobe
+is therefore the oldest bit of the best path two strobes earlier, which is the
+bit 32 strobes behind the state bits. Note that a state index found two
+strobes ago must not be used to read the current survivors, because the
+survivors have moved on since and that index then names a different path. A
+long run of zeros in one interleave of PR4 keeps two paths apart for more than
+30 strobes, and a stale index then picks the worse one.
 
 A bit is erased when the interpolated sample that it was decided from carried
 the window bit, and otherwise only among the 36 bits that leave the survivors

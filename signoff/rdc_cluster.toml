@@ -27,6 +27,20 @@ lef = "build/rdc_track/views/rdc_track.lef"
 gds = "build/rdc_track/final.gds"
 lib = { slow = "build/rdc_track/views/rdc_track_slow.lib", typical = "build/rdc_track/views/rdc_track_typ.lib", fast = "build/rdc_track/views/rdc_track_fast.lib" }
 
+# scan ports in func are held by case analysis and get a short budget there;
+# in shift every port has a quarter of the 40 ns period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
@@ -34,3 +48,4 @@ reason = "outside resets, each released through its own synchronizer"
 
 [power]
 mode = "func"
+workload = "test=workload,seed=1"

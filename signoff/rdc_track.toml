@@ -22,3 +22,29 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [power]
 mode = "func"
+workload = "test=workload,seed=1"
+
+# Port budgets of the partition, derived from the top floorplan: the top keeps
+# 2.5 ns of each cycle for its own wire, interface flop and the skew between
+# levels; samples get the cluster's 3.4 ns plus 0.2 ns of top wire.
+[[timing.port]]
+name = "sample_in*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20.0

@@ -9,6 +9,9 @@ set snapshot_ram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${delay_ram_master}_slow_1p08V_125C.lib \
     $sram_dir/lib/${snapshot_ram_master}_slow_1p08V_125C.lib]
+set liberty(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${delay_ram_master}_typ_1p20V_25C.lib \
+    $sram_dir/lib/${snapshot_ram_master}_typ_1p20V_25C.lib]
 set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${delay_ram_master}_fast_1p32V_m55C.lib \
     $sram_dir/lib/${snapshot_ram_master}_fast_1p32V_m55C.lib]

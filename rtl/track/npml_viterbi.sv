@@ -3,7 +3,7 @@
 // from the whitened sample and per-branch constants, so the add-compare-select
 // step is the only logic between two state metric registers. State metrics
 // wrap in 12 bits and are compared by the sign of their difference, and
-// survivors are exchanged in registers 32 bits deep behind the 4 state bits.
+// survivors are exchanged in registers 30 bits deep behind the 4 state bits.
 module npml_viterbi (
   input  logic              clk,
   input  logic              rst_n,
@@ -18,8 +18,8 @@ module npml_viterbi (
 );
 
   localparam int STATES = 16;
-  localparam int DEPTH = 32;
-  localparam int MEMORY = DEPTH + 4;
+  localparam int DEPTH = 30;
+  localparam int MEMORY = DEPTH + 6;
 
   // Sample history
   logic signed [9:0] sample_0;
@@ -217,12 +217,14 @@ module npml_viterbi (
     end
   end
 
-  // Best state, two compare levels per stage
+  // Best state, two compare levels per stage. The search runs on strobes and
+  // carries the oldest survivor bit of each candidate with it, because a state
+  // index two strobes old no longer names the same path in the survivors.
   logic [3:0][11:0] quarter_metric;
-  logic [3:0][3:0]  quarter_state;
+  logic [3:0]       quarter_bit;
   logic [3:0][11:0] quarter_metric_next;
   logic [3:0][3:0]  quarter_state_next;
-  logic [3:0]       best_state;
+  logic             best_bit;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -239,12 +241,14 @@ module npml_viterbi (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_metric <= '0;
-      quarter_state <= '0;
-      best_state <= '0;
-    end else begin
+      quarter_bit <= '0;
+      best_bit <= 1'b0;
+    end else if (valid_5) begin
       quarter_metric <= quarter_metric_next;
-      quarter_state <= quarter_state_next;
-      best_state <= best_of_quarters(quarter_metric, quarter_state);
+      for (int q = 0; q < 4; q++) begin
+        quarter_bit[q] <= survivor[quarter_state_next[q]][DEPTH-1];
+      end
+      best_bit <= quarter_bit[best_quarter(quarter_metric)];
     end
   end
 
@@ -268,7 +272,7 @@ module npml_viterbi (
     end else begin
       bit_valid <= valid_5;
       if (valid_5) begin
-        bit_out <= survivor[best_state][DEPTH-1];
+        bit_out <= best_bit;
         bit_erasure <= erase_line[MEMORY-1];
       end
     end
@@ -287,17 +291,16 @@ module npml_viterbi (
     return 1'(12'(a - b) >> 11);
   endfunction
 
-  function automatic logic [3:0] best_of_quarters(input logic [3:0][11:0] metrics,
-                                                  input logic [3:0][3:0] states);
+  function automatic logic [1:0] best_quarter(input logic [3:0][11:0] metrics);
     logic [11:0] metric_a;
     logic [11:0] metric_b;
-    logic [3:0]  state_a;
-    logic [3:0]  state_b;
-    state_a = metric_less(metrics[1], metrics[0]) ? states[1] : states[0];
-    metric_a = metric_less(metrics[1], metrics[0]) ? metrics[1] : metrics[0];
-    state_b = metric_less(metrics[3], metrics[2]) ? states[3] : states[2];
-    metric_b = metric_less(metrics[3], metrics[2]) ? metrics[3] : metrics[2];
-    return metric_less(metric_b, metric_a) ? state_b : state_a;
+    logic [1:0]  quarter_a;
+    logic [1:0]  quarter_b;
+    quarter_a = metric_less(metrics[1], metrics[0]) ? 2'd1 : 2'd0;
+    metric_a = metrics[quarter_a];
+    quarter_b = metric_less(metrics[3], metrics[2]) ? 2'd3 : 2'd2;
+    metric_b = metrics[quarter_b];
+    return metric_less(metric_b, metric_a) ? quarter_b : quarter_a;
   endfunction
 
   // Quarter units of the equalized sample are 1/8 LSB

@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack is at the slow corner in
+``func`` (setup) and at the fast corner (hold), with placement parasitics and
+ideal clocks. Area is standard-cell area without macros. A record of each run
+that decided something is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1, commit ``e8a5c89`` RTL, EQ_TAPS 10
+     - rdc_track
+     - detailed placement
+     - -0.77, then +0.049
+     - -24.8, then 0
+     - -0.184
+     - 0 (trial route)
+     - not run
+     - 530,761
+     - ``track_first_placement.rst``
+   * - P2, commit ``e8a5c89``
+     - rdc_cluster
+     - global placement, 100 um east column
+     - not read
+     - not read
+     - not read
+     - 25,987 (trial route)
+     - not run
+     - not read
+     - ``cluster_east_column.rst``
+   * - P3, commit ``e8a5c89``
+     - rdc_cluster
+     - detailed placement, 200 um east column
+     - +0.393
+     - 0
+     - -0.202
+     - 0 (trial route)
+     - not run
+     - 127,360
+     - ``cluster_east_column.rst``
+   * - P4, commit ``7d6b24e``, EQ_TAPS 8
+     - rdc_track
+     - detailed placement
+     - +0.149
+     - 0
+     - -0.182
+     - not run
+     - not run
+     - 468,543
+     - ``track_eq_taps.rst``
+   * - P5, commit ``7d6b24e``
+     - rdc_cluster
+     - detailed placement (DPL-0036 before the fix)
+     - +0.302
+     - 0
+     - -0.155
+     - not run
+     - not run
+     - 125,576
+     - ``cluster_wire_buffers.rst``
+
+Function runs of the sign-off command are recorded in ``mutants_first.rst``.
