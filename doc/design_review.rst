@@ -191,3 +191,43 @@ cases below. Each was taken into the specification before the RTL.
        when the handshake allows. Only the handshake control is reset.
      - ``test=resets``: ``presetn`` asserted in each cycle of a crossing write,
        registers read back afterwards
+
+Found during the work
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - With ``clk`` stopped and an access in flight, a ``presetn`` pulse is
+       never seen by the core half of the bridge, so the old response can be
+       delivered to the next transfer. If ``rst_n`` is released while ``clk``
+       is stopped, an access waits for ever, because there is no time-out.
+     - minor
+     - None in the RTL. The interface requires both clocks to run around a
+       reset release.
+     - not tested
+   * - W2
+     - The detector read the current survivor registers with a best-state
+       number two strobes old, so after a long null run in one interleave it
+       sent a bit from the wrong path (one wrong byte at +1.0%).
+     - serious
+     - The best-state search carries each candidate's oldest survivor bit with
+       its metric.
+     - ``test=workload,seed=4``
+   * - W3
+     - After a core reset and re-enable at +0.77%, the equalizer adapts to the
+       preamble tone and misequalizes the first 500 data bits, and the sync
+       search matches there.
+     - serious
+     - Tap adaptation is held while the last 15 decisions follow the tone
+       rule d(k) = -d(k-2), which holds at either stable sampling phase of the
+       tone. The timing loop can still settle on the tone's other phase,
+       which costs a few hundred bits of large slicer error after the tone.
+     - ``test=resets,seed=11``

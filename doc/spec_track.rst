@@ -169,6 +169,17 @@ gain output that stood at tap i when the error's sample was formed. That is
 the sample that served as x(0) in the interpolator, or x(1) when mu is 128 or
 more. The error is registered once for each group of four taps.
 
+The taps are also held during a preamble tone. On a single frequency the
+taps can shift the phase of the tone as well as the timing loop can, so
+sign-data LMS wanders off to taps that suit only the tone, and the first few
+hundred bits of data that follow are then read with a large slicer error. A
+1100 tone makes every decision the negative of the one two bits before, at
+either sampling phase (+, +, -, - or 0, +, 0, -). The slicer counts the bits
+in a row that follow this rule, and an error does not update the taps when
+the 15 bits before it all followed it. Random data gives such a run with a
+probability of about 2 to the power of -15 per bit. A run of zero decisions
+counts as well, which does no harm.
+
 Interpolator
 ~~~~~~~~~~~~
 

@@ -4,9 +4,8 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = rdc_track
 export DESIGN_NICKNAME = rdc_track
 
-RTL_TRACK_DIR ?= $(PROJECT_DIR)/rtl/track
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
-                       $(sort $(wildcard $(RTL_TRACK_DIR)/*.sv))
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/track/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/flow/sdc/rdc_track_func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl

@@ -15,6 +15,7 @@ module fir_equalizer #(
   input  logic                     error_valid,
   input  logic                     error_hold,
   input  logic                     error_late,
+  input  logic                     error_tone,
   input  logic [3:0]               lms_shift,
   input  logic                     reseed_load,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -147,7 +148,7 @@ module fir_equalizer #(
       for (int g = 0; g < GROUPS; g++) begin
         step[g] <= 10'(error_magnitude >> lms_shift);
         step_negative[g] <= error[10];
-        step_valid[g] <= error_valid && !error_hold;
+        step_valid[g] <= error_valid && !error_hold && !error_tone;
         step_late[g] <= error_late;
       end
     end

@@ -231,6 +231,7 @@ module rdc_track #(
   logic               error_valid;
   logic               error_hold;
   logic               error_late;
+  logic               error_tone;
 
   // Reseed
   logic                  reseed_load;
@@ -279,6 +280,7 @@ module rdc_track #(
     .error_valid (error_valid),
     .error_hold  (error_hold),
     .error_late  (error_late),
+    .error_tone  (error_tone),
     .lms_shift   (lms_shift),
     .reseed_load (reseed_load),
     .reseed_taps (reseed_taps),
@@ -330,6 +332,7 @@ module rdc_track #(
     .error_valid      (error_valid),
     .error_hold       (error_hold),
     .error_late       (error_late),
+    .error_tone       (error_tone),
     .frequency        (frequency),
     .phase_update     (phase_update)
   );

@@ -20,6 +20,7 @@ module timing_recovery (
   output logic               error_valid,
   output logic               error_hold,
   output logic               error_late,
+  output logic               error_tone,
   output logic signed [23:0] frequency,
   output logic               phase_update
 );
@@ -52,11 +53,20 @@ module timing_recovery (
   logic               phase_hold;
   logic signed [10:0] term_now;
   logic signed [10:0] term_previous;
+  logic signed [1:0]  older_decision;
+  logic [3:0]         tone_run;
+  logic               tone_bit;
 
   assign term_now = (previous_decision == 2'sd0) ? 11'sd0 :
                     (previous_decision == 2'sd1) ? 11'(sample) : -11'(sample);
   assign term_previous = (decision_now == 2'sd0) ? 11'sd0 :
                          (decision_now == 2'sd1) ? 11'(previous_sample) : -11'(previous_sample);
+
+  // Tone run. A preamble tone repeats every four bits, so each decision is
+  // the negative of the one two bits before. We flag the error of a long run
+  // of such bits so that the equalizer does not adapt on one frequency, where
+  // its taps can trade phase with the timing loop and drift without bound.
+  assign tone_bit = (decision_now == -older_decision);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,6 +81,9 @@ module timing_recovery (
       error_valid <= 1'b0;
       error_hold <= 1'b0;
       error_late <= 1'b0;
+      older_decision <= '0;
+      tone_run <= '0;
+      error_tone <= 1'b0;
     end else begin
       phase_valid <= sample_valid;
       error_valid <= sample_valid;
@@ -84,6 +97,13 @@ module timing_recovery (
         decision <= decision_now;
         error_hold <= sample_hold;
         error_late <= sample_late;
+        older_decision <= previous_decision;
+        error_tone <= (tone_run == 4'hF);
+        if (!tone_bit) begin
+          tone_run <= '0;
+        end else if (tone_run != 4'hF) begin
+          tone_run <= tone_run + 4'd1;
+        end
       end
     end
   end
