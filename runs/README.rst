@@ -69,5 +69,25 @@ that decided something is in the file named in the last column.
      - not run
      - 125,576
      - ``cluster_wire_buffers.rst``
+   * - P6, commit ``c2175bb``
+     - rdc_track
+     - detailed placement
+     - +0.105
+     - 0
+     - -0.184
+     - not run
+     - not run
+     - 472,245
+     - ``placed_excerpts.rst``
+   * - P7, commit ``c2175bb``
+     - rdc_cluster
+     - detailed placement
+     - +0.427
+     - 0
+     - -0.194
+     - not run
+     - not run
+     - 125,754
+     - ``placed_excerpts.rst``
 
 Function runs of the sign-off command are recorded in ``mutants_first.rst``.

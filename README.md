@@ -10,16 +10,16 @@ The picture is the placed track (the delay and snapshot SRAMs along the north ed
 
 ## Targets and measured results
 
-Figures are from commit `7d6b24e` unless stated, `make place-track place-cluster` at 6 threads, placement parasitics and ideal clocks, slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, scan flops and clock gates in.
+Figures are from commit `c2175bb` (runs P6 and P7 in `runs/`) unless stated, `make place-track place-cluster` at 6 threads, placement parasitics and ideal clocks, slow corner (1.08 V, 125 C) with 5% OCV and 225 ps setup uncertainty, scan flops and clock gates in.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock | 7.5 ns, slow corner | track WNS +0.149 ns, TNS 0; cluster WNS +0.302 ns, TNS 0 (placed) | met at placement; no sign-off timing yet |
-| Hold, fast corner | 50 ps uncertainty | track -0.182 ns, cluster -0.155 ns (placed, before hold repair) | open: hold repair comes with the clock tree |
-| Sustained workload | 120 Mb/s per track | 120.33 Mb/s (`FIGURE track_mbps`, bench run `test=workload,seed=1`) | met in RTL simulation |
-| Cell count | about 79,000 with ten SRAMs | 4 x 32,320 + 6,657 = 135,937 placed cells | over the estimate, see below |
-| Track size | about 17,000 cells, ceiling 34,000 | 32,320 placed cells (EQ_TAPS 8), 468,543 um2 | over the estimate, under the ceiling |
-| Top's own logic | about 11,000 cells | 6,657 placed cells | under the estimate |
+| Core clock | 7.5 ns, slow corner | track WNS +0.105 ns, TNS 0; cluster WNS +0.427 ns, TNS 0 (placed) | met at placement; no sign-off timing yet |
+| Hold, fast corner | 50 ps uncertainty | track -0.184 ns, cluster -0.194 ns (placed, before hold repair) | open: hold repair comes with the clock tree |
+| Sustained workload | 120 Mb/s per track | 120.33 Mb/s (`FIGURE track_mbps`, bench run `test=workload,seed=1`, `signoff run --only bench`) | met in RTL simulation |
+| Cell count | about 79,000 with ten SRAMs | 4 x 33,060 + 6,673 = 138,913 placed cells | over the estimate, see below |
+| Track size | about 17,000 cells, ceiling 34,000 | 33,060 placed cells (EQ_TAPS 8), 472,245 um2 | over the estimate, under the ceiling |
+| Top's own logic | about 11,000 cells | 6,673 placed cells | under the estimate |
 | Track outline | about 1,260 x 680 um at 52% | 1272.00 x 842.94 um die at 52% | larger, from the cell area |
 | Die | about 1,420 x 3,200 um | 1512.96 x 3855.60 um (5.83 mm2) | larger, from the track size and a 200 um east column |
 | Channels between tracks | at most 25 um | 20 um | met |
