@@ -35,7 +35,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts, Yosys (with `re
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants` on both levels, the track through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), the floorplan check and its bad-input test, and `signoff run --early` on both levels |
+| `make ci` | the test command (`.ci/run` calls it on a clean clone, 10 min 40 s on this machine at commit `372c527`): `signoff run --only lock,design,bench,mutants` on both levels, the track through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), the floorplan check and its bad-input test, and `signoff run --early` on both levels |
 | `make place-track place-cluster` | both levels through detailed placement, with reports and pictures in `build/<level>/reports` |
 | `make views-track` | abstract LEF and Liberty of the placed track, one corner a session |
 | `make clean` | removes the build |
@@ -57,7 +57,7 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts, Yosys (with `re
 ## Open items
 
 - No clock tree, routing, GDS, hand-off views of the routed track, power, IR drop, RC fit or margin table yet.
-- Mutant scores are below the bars at both levels (see `runs/`).
+- Mutant scores are 24 of 30 at both levels, below the bar of 26 (see `runs/mutants_first.rst`).
 - The track is about twice its planned size and the die about 30% over its planned area.
 - The plan's 100 um east column gave 25,987 global-route overflows at the top. It is 200 um wide here.
 - Metal5 straps cannot cross the track's standard-cell area without cutting the rails of the other net, so they sit over the SRAMs only and the rails join TopMetal1 directly.
