@@ -255,7 +255,10 @@ Survivors hold 30 bits behind the four state bits. The search for the state
 with the smallest metric takes two strobes, and it carries the oldest survivor
 bit of each candidate along with its metric. The bit that leaves at a strobe
 is therefore the oldest bit of the best path two strobes earlier, which is the
-bit 32 strobes behind the state bits. Note that a state index found two
+bit 32 strobes behind the state bits. The search is a tournament of
+pairwise compares by the sign of the 12-bit difference: states 4q and 4q+1,
+then 4q+2 and 4q+3, then the two winners, and the same again over the four
+quarters. At every compare the lower-numbered candidate wins a tie. Note that a state index found two
 strobes ago must not be used to read the current survivors, because the
 survivors have moved on since and that index then names a different path. A
 long run of zeros in one interleave of PR4 keeps two paths apart for more than
