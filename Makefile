@@ -16,11 +16,12 @@ TRACK := build/rdc_track
 CLUSTER := build/rdc_cluster
 
 .PHONY: all tech synth-track floorplan-track pdn-track global-place-track place-track \
-	views-track synth-cluster floorplan-cluster pdn-cluster place-cluster \
+	views-track synth-cluster cts-track global-route-track route-track final-track gds-track \
+	cts-cluster global-route-cluster route-cluster final-cluster gds-cluster floorplan-cluster pdn-cluster place-cluster \
 	ci-flow ci-check-track check-floorplan check-floorplan-bad clean FORCE \
-	ci ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster
+	signoff signoff-rdc_track signoff-rdc_cluster ci ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster
 
-all: place-track place-cluster
+all: gds-track views-track gds-cluster
 
 # Technology set-up
 
@@ -61,7 +62,7 @@ define run_stage
 	! grep -E '\[WARNING STA-0[0-9]{3}\]' $(dir $@)logs/$(basename $(notdir $(3))).log
 endef
 
-COMMON_STAGE_INPUTS := flow/scripts/open.tcl $(TECH_FILES)
+COMMON_STAGE_INPUTS := flow/scripts/open.tcl flow/scripts/buffer_chains.tcl $(TECH_FILES)
 
 # Placement picture from the DEF, macros' abstracts given by $(2)
 define picture
@@ -69,6 +70,47 @@ define picture
 		-r scripts/layout_image.py
 endef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+# Stages after placement, the same at both levels: clock tree, global route,
+# detailed route, final database with netlist and parasitics, GDS.
+# $(1) level, $(2) build folder, $(3) set-up files, $(4) macro LEFs, $(5) macro GDS
+define backend
+$(2)/cts.stamp: $(2)/4_place.odb FORCE
+	@$$(STAMP) $$@ $$< flow/scripts/cts.tcl $(3)
+
+$(2)/5_cts.odb: $(2)/cts.stamp
+	$$(call run_stage,$(1),4_place.odb,flow/scripts/cts.tcl)
+
+$(2)/grt.stamp: $(2)/5_cts.odb FORCE
+	@$$(STAMP) $$@ $$< flow/scripts/global_route.tcl $(3)
+
+$(2)/6_grt.odb: $(2)/grt.stamp
+	$$(call run_stage,$(1),5_cts.odb,flow/scripts/global_route.tcl)
+
+$(2)/route.stamp: $(2)/6_grt.odb FORCE
+	@$$(STAMP) $$@ $$< flow/scripts/detail_route.tcl $(3)
+
+$(2)/7_route.odb: $(2)/route.stamp
+	$$(call run_stage,$(1),6_grt.odb,flow/scripts/detail_route.tcl)
+
+$(2)/final.stamp: $(2)/7_route.odb FORCE
+	@$$(STAMP) $$@ $$< flow/scripts/finish.tcl $(3)
+
+$(2)/final.odb: $(2)/final.stamp
+	$$(call run_stage,$(1),7_route.odb,flow/scripts/finish.tcl)
+
+$(2)/gds.stamp: $(2)/final.odb FORCE
+	@$$(STAMP) $$@ $(2)/final.def scripts/write_gds.sh $(4) $(5)
+
+$(2)/final.gds: $(2)/gds.stamp
+	scripts/write_gds.sh $(1) "$(4)" "$(5)" 2>&1 | tee $(2)/logs/gds.log > /dev/null
+endef
+
+SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+TRACK_MACRO_LEFS := $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+TRACK_MACRO_GDS := $(SRAM_GDS)/RM_IHPSG13_1P_256x32_c2_bm_bist.gds $(SRAM_GDS)/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+CLUSTER_MACRO_LEFS := $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TRACK)/views/rdc_track.lef
+CLUSTER_MACRO_GDS := $(SRAM_GDS)/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(TRACK)/views/final.gds
 
 # rdc_track
 
@@ -114,20 +156,32 @@ $(TRACK)/4_place.odb: $(TRACK)/place.stamp
 	$(call run_stage,rdc_track,4_place.odb,flow/scripts/report_timing.tcl)
 	$(call picture,$(TRACK),$(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
-# Timing views and abstract of the placed track, one corner to a session
+$(eval $(call backend,rdc_track,$(TRACK),$(TRACK_SETUP),$(TRACK_MACRO_LEFS),$(TRACK_MACRO_GDS)))
+cts-track: $(TRACK)/5_cts.odb
+global-route-track: $(TRACK)/6_grt.odb
+route-track: $(TRACK)/7_route.odb
+final-track: $(TRACK)/final.odb
+gds-track: $(TRACK)/final.gds
+
+# Hand-off views of the routed track, one corner to a session
 views-track: $(TRACK)/views/rdc_track.lef
 
-$(TRACK)/views/rdc_track.lef: $(TRACK)/4_place.odb flow/scripts/write_views.tcl
+$(TRACK)/views.stamp: $(TRACK)/final.odb FORCE
+	@$(STAMP) $@ $< $(TRACK)/final.spef flow/scripts/write_views.tcl $(TRACK_SETUP)
+
+$(TRACK)/views/rdc_track.lef: $(TRACK)/views.stamp
 	mkdir -p $(TRACK)/views $(TRACK)/logs
 	for corner in slow typ fast; do \
-		DESIGN=rdc_track STAGE_INPUT=4_place.odb VIEW_CORNER=$$corner \
+		DESIGN=rdc_track STAGE_INPUT=final.odb VIEW_CORNER=$$corner \
 			$(OPENROAD) flow/scripts/write_views.tcl 2>&1 | tee $(TRACK)/logs/views_$$corner.log > /dev/null || exit 1; \
 	done
+	cp $(TRACK)/final.v $(TRACK)/final.spef $(TRACK)/final.gds $(TRACK)/views/
+	cp flow/sdc/rdc_track_func.sdc $(TRACK)/views/rdc_track.sdc
 
 # rdc_cluster, with the track as a hardened block
 
 CLUSTER_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
-CLUSTER_SETUP := flow/rdc_cluster/settings.tcl flow/sdc/rdc_cluster_func.sdc flow/sdc/rdc_cluster_shift.sdc $(COMMON_STAGE_INPUTS)
+CLUSTER_SETUP := flow/rdc_cluster/settings.tcl flow/rdc_cluster/clock_trunk.tcl flow/sdc/rdc_cluster_func.sdc flow/sdc/rdc_cluster_shift.sdc $(COMMON_STAGE_INPUTS)
 
 synth-cluster: $(CLUSTER)/1_synth.odb
 floorplan-cluster: $(CLUSTER)/2_floorplan.odb
@@ -166,6 +220,13 @@ $(CLUSTER)/4_place.odb: $(CLUSTER)/place.stamp
 	$(call run_stage,rdc_cluster,4_1_global.odb,flow/scripts/detail_place.tcl)
 	$(call run_stage,rdc_cluster,4_place.odb,flow/scripts/report_timing.tcl)
 	$(call picture,$(CLUSTER),$(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TRACK)/views/rdc_track.lef)
+
+$(eval $(call backend,rdc_cluster,$(CLUSTER),$(CLUSTER_SETUP),$(CLUSTER_MACRO_LEFS),$(CLUSTER_MACRO_GDS)))
+cts-cluster: $(CLUSTER)/5_cts.odb
+global-route-cluster: $(CLUSTER)/6_grt.odb
+route-cluster: $(CLUSTER)/7_route.odb
+final-cluster: $(CLUSTER)/final.odb
+gds-cluster: $(CLUSTER)/final.gds
 
 # CI: the track through global placement, its checks, and the floorplan check
 
@@ -209,10 +270,50 @@ ci-function-rdc_track ci-function-rdc_cluster: ci-function-%:
 ci-early-track: ci-flow
 	signoff run signoff/rdc_track.toml --early $(TRACK)/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_track_early
 
-ci-early-cluster: $(CLUSTER)/1_synth.odb
-	signoff run signoff/rdc_cluster.toml --early $(CLUSTER)/1_synth.v -j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_cluster_early
+# The cluster's early check in CI runs on a netlist synthesized against the
+# placed track's views, so that CI does not wait for the track's routing.
+CI_CLUSTER := build/ci_cluster
+PLACED_VIEWS := $(TRACK)/views_placed
+
+$(PLACED_VIEWS)/rdc_track.lef: $(TRACK)/4_place.odb flow/scripts/write_views.tcl
+	mkdir -p $(PLACED_VIEWS) $(TRACK)/logs
+	for corner in slow typ fast; do \
+		DESIGN=rdc_track STAGE_INPUT=4_place.odb VIEW_CORNER=$$corner VIEW_DIR=$(PLACED_VIEWS) \
+			$(OPENROAD) flow/scripts/write_views.tcl 2>&1 | tee $(TRACK)/logs/views_placed_$$corner.log > /dev/null || exit 1; \
+	done
+
+$(CI_CLUSTER)/1_synth.v: $(PLACED_VIEWS)/rdc_track.lef $(CLUSTER_RTL) flow/rdc_cluster/config.mk flow/scripts/synth.tcl \
+		flow/sdc/rdc_cluster_func.sdc $(TECH)/dont_use_synth.txt
+	mkdir -p $(CI_CLUSTER)/logs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rdc_cluster/config.mk \
+		WORK_HOME=$(CURDIR)/$(CI_CLUSTER)/orfs PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+		TRACK_VIEWS=$(CURDIR)/$(PLACED_VIEWS) DONT_USE_CELLS="$$(tr '\n' ' ' < $(TECH)/dont_use_synth.txt)" \
+		synth 2>&1 | tee $(CI_CLUSTER)/logs/1_synth.log > /dev/null
+	cp $(CI_CLUSTER)/orfs/results/ihp-sg13g2/rdc_cluster/base/1_2_yosys.v $@
+
+ci-early-cluster: $(CI_CLUSTER)/1_synth.v
+	signoff run signoff/rdc_cluster.toml --early $(CI_CLUSTER)/1_synth.v -D track_views=$(PLACED_VIEWS) \
+		-j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_cluster_early
+
+# Sign-off of both levels, from the sources to GDS, and the project's checks.
+# Every part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_RUN_CORES ?= 8
+PROJECT_CHECKS ?= check-floorplan check-floorplan-bad
+
+signoff:
+	$(MAKE) --no-print-directory -k signoff-rdc_track signoff-rdc_cluster $(PROJECT_CHECKS)
+
+signoff-rdc_track: gds-track views-track
+signoff-rdc_cluster: gds-cluster signoff-rdc_track
+
+signoff-rdc_track signoff-rdc_cluster: signoff-%:
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) 2>&1 | tee build/signoff/$*.log
 
 clean:
 	rm -rf $(TECH) $(TRACK) $(CLUSTER)
 
 FORCE:
+
+# Project checks that the sign-off command does not make, one file per group
+include $(sort $(wildcard mk/*.mk))

@@ -1,6 +1,10 @@
 include = "signoff/rdc_cluster.limits.toml"
 design = "design.json"
 
+[vars]
+# CI reads the views of the placed track
+track_views = "build/rdc_track/views"
+
 [files]
 synth = "build/rdc_cluster/1_synth.v"
 odb = "build/rdc_cluster/final.odb"
@@ -23,9 +27,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # the hardened partition, from its own run
 [[macro]]
 name = "rdc_track"
-lef = "build/rdc_track/views/rdc_track.lef"
+lef = "$track_views/rdc_track.lef"
 gds = "build/rdc_track/final.gds"
-lib = { slow = "build/rdc_track/views/rdc_track_slow.lib", typical = "build/rdc_track/views/rdc_track_typ.lib", fast = "build/rdc_track/views/rdc_track_fast.lib" }
+lib = { slow = "$track_views/rdc_track_slow.lib", typical = "$track_views/rdc_track_typ.lib", fast = "$track_views/rdc_track_fast.lib" }
 
 # scan ports in func are held by case analysis and get a short budget there;
 # in shift every port has a quarter of the 40 ns period

@@ -14,8 +14,8 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 export ABC_AREA = 1
 
 # The track enters as a black box, with the abstract and timing views written
-# from its placed database.
-TRACK_VIEWS = $(PROJECT_DIR)/build/rdc_track/views
+# from its routed database. CI synthesizes from the placed track's views.
+TRACK_VIEWS ?= $(PROJECT_DIR)/build/rdc_track/views
 export SYNTH_BLACKBOXES = rdc_track
 
 # SRAM views from the kit

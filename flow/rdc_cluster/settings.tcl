@@ -27,6 +27,8 @@ set pin_layer_vertical Metal4
 
 # routing
 set signal_layers Metal2-TopMetal1
+# clock trunk and tree on the upper pair, the trunk on horizontal Metal5
+set clock_layers Metal4-Metal5
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # power grid
@@ -42,3 +44,16 @@ set scan_chains 4
 
 # placement
 set place_density 0.55
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffer_distance 100
+set cts_cluster_diameter 60
+
+# hold repair, at every corner, on top of the constraints' 0.05 ns uncertainty
+set hold_margin 0.05
+
+# antenna repair
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set antenna_guard_masters [list $track_master]

@@ -48,3 +48,16 @@ set scan_chains 8
 
 # placement
 set place_density 0.62
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffer_distance 100
+set cts_cluster_diameter 60
+
+# hold repair, at every corner, on top of the constraints' 0.05 ns uncertainty
+set hold_margin 0.05
+
+# antenna repair
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set antenna_guard_masters {}

@@ -34,7 +34,11 @@ source $platform_dir/setRC.tcl
 set_dont_use [read_list build/tech/dont_use_repair.txt]
 # The netlist from synthesis has no tracks yet.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
-    set_routing_layers -signal $signal_layers
+    if {[info exists clock_layers]} {
+        set_routing_layers -signal $signal_layers -clock $clock_layers
+    } else {
+        set_routing_layers -signal $signal_layers
+    }
     foreach {layer adjustment} $layer_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }

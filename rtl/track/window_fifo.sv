@@ -18,9 +18,14 @@ module window_fifo (
   logic [2:0]  read_pointer;
   logic [2:0]  write_pointer;
   logic [3:0]  count;
-  logic [2:0]  newest;
 
-  assign newest = write_pointer - 3'd1;
+  // Newest window
+  // A copy of the newest entry and its index are kept in registers, so the
+  // merge test does not go through the pointer decrement and the 8-way read
+  // mux before the write enables (7 ns at the slow corner).
+  logic [2:0]  newest;
+  logic [15:0] newest_start;
+  logic [15:0] newest_end;
   assign head_valid = (count != 4'd0);
   assign head_start = window_start[read_pointer];
   assign head_end = window_end[read_pointer];
@@ -33,12 +38,15 @@ module window_fifo (
   logic        later_end;
   logic        earlier_start;
 
-  assign touches = 1'(16'(window_end[newest] + 16'd1 - push_start) >> 15) == 1'b0;
+  assign touches = 1'(16'(newest_end + 16'd1 - push_start) >> 15) == 1'b0;
   assign pop_newest = pop && (count == 4'd1);
-  assign merge = push && (count != 4'd0) && !pop_newest && (touches || (count == 4'd8));
+  logic        merge_test;
+
+  assign merge_test = push && (count != 4'd0) && (touches || (count == 4'd8));
+  assign merge = merge_test && !pop_newest;
   assign append = push && !merge;
-  assign later_end = 1'(16'(window_end[newest] - push_end) >> 15);
-  assign earlier_start = 1'(16'(push_start - window_start[newest]) >> 15);
+  assign later_end = 1'(16'(newest_end - push_end) >> 15);
+  assign earlier_start = 1'(16'(push_start - newest_start) >> 15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,12 +57,20 @@ module window_fifo (
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      newest <= 3'd7;
+      newest_start <= '0;
+      newest_end <= '0;
     end else begin
-      if (append) begin
+      // The entries are written without waiting for pop, which comes late
+      // from the head compare. A push below eight entries always writes the
+      // free entry at the write pointer, and a merge test always writes the
+      // newest entry. Whichever of the two the pop decision rejects lies
+      // outside the live entries and is never read.
+      if (push && (count != 4'd8)) begin
         window_start[write_pointer] <= push_start;
         window_end[write_pointer] <= push_end;
-        write_pointer <= write_pointer + 3'd1;
-      end else if (merge) begin
+      end
+      if (merge_test) begin
         if (earlier_start) begin
           window_start[newest] <= push_start;
         end
@@ -62,10 +78,33 @@ module window_fifo (
           window_end[newest] <= push_end;
         end
       end
+
+      if (append) begin
+        write_pointer <= write_pointer + 3'd1;
+        newest <= write_pointer;
+        newest_start <= push_start;
+        newest_end <= push_end;
+      end else if (merge) begin
+        if (earlier_start) begin
+          newest_start <= push_start;
+        end
+        if (later_end) begin
+          newest_end <= push_end;
+        end
+      end
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
       count <= count + 4'(append) - 4'(pop);
+    end
+  end
+
+  // The copies always equal the entry that the write pointer last filled.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (newest == 3'(write_pointer - 3'd1) && newest_start == window_start[newest] &&
+              newest_end == window_end[newest])
+        else $error("newest window copy differs from its entry");
     end
   end
 

@@ -1,0 +1,67 @@
+# Clock trees, then setup and hold repair on propagated clocks
+
+source flow/scripts/open.tcl
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Test controls left free, as in placement, so that the shift paths get hold
+# repair as well as the functional ones.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Tree
+# IHP's Liberty allows a fanout of 8, which binds the tree too: leaf clusters
+# of 8 at most, and buffers at most 100 um apart from the root. Macro clock
+# pins (SRAMs, and at the top the tracks, whose views carry their own tree's
+# insertion delay) are balanced with that delay counted. Below each clock gate
+# the tree builder makes a tree of its own; balance_levels keeps the gated
+# and always-on branches at the same number of levels.
+repair_clock_inverters
+set tree_nets {}
+if {[file exists flow/$design/clock_trunk.tcl]} {
+    source flow/$design/clock_trunk.tcl
+}
+set net_args {}
+if {[llength $tree_nets]} {
+    set net_args [list -clk_nets $tree_nets]
+}
+set tree_buffers [read_list build/tech/cts_buffers.txt]
+clock_tree_synthesis {*}$net_args -buf_list $tree_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {3000 200}
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow > $report_dir/5_cts_skew.rpt
+report_clock_skew -hold -scenes fast >> $report_dir/5_cts_skew.rpt
+foreach {scene side check} {slow max setup fast min hold slow min hold} {
+    puts [format "before repair, %s at %s: worst slack %.3f ns, total negative slack %.3f ns" $check $scene \
+        [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]
+}
+
+# Repair with the tree's margin, setup first, then hold at every corner.
+repair_design
+repair_timing -setup -setup_margin $::setup_margin(cts) -skip_last_gasp
+source flow/scripts/buffer_chains.tcl
+remove_buffer_chains $::setup_margin(cts)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
+    -max_buffer_percent 20
+detailed_placement -max_displacement {3000 200}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach {scene side check} {slow max setup fast min hold slow min hold} {
+    puts [format "after repair, %s at %s: worst slack %.3f ns, total negative slack %.3f ns" $check $scene \
+        [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/5_cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/5_cts_hold.rpt
+report_design_area
+write_db $build_dir/5_cts.odb

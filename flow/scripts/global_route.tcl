@@ -1,0 +1,92 @@
+# Global routing, repair on global-route parasitics, antenna repair
+
+source flow/scripts/open.tcl
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Guard diodes at hardened blocks
+# The abstract of a hardened block states no antenna areas, so the checker
+# cannot see a long top-level wire on one of its inputs, nor the gates that
+# one of its outputs drives. Each such pin and gate gets a diode beside it.
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set guards 0
+proc place_guard {net x y} {
+    global block diode_master guards
+    set diode [odb::dbInst_create $block $diode_master antenna_guard_$guards]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr guards
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $antenna_guard_masters} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                place_guard $net $x $y
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {$load ne $iterm && [$load isInputSignal] &&
+                    [[[$load getInst] getMaster] getType] eq "CORE"} {
+                    set location [[$load getInst] getLocation]
+                    place_guard $net [lindex $location 0] [lindex $location 1]
+                }
+            }
+        }
+    }
+}
+puts "$guards guard diodes at hardened blocks"
+if {$guards} {
+    detailed_placement -max_displacement {3000 200}
+    global_connect
+}
+
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/6_grt_congestion.rpt
+estimate_parasitics -global_routing
+foreach {scene side check} {slow max setup fast min hold slow min hold} {
+    puts [format "before repair, %s at %s: worst slack %.3f ns, total negative slack %.3f ns" $check $scene \
+        [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]
+}
+
+# Repair on global-route parasitics, with the global-route margin
+repair_design
+repair_timing -setup -setup_margin $::setup_margin(grt) -skip_last_gasp
+source flow/scripts/buffer_chains.tcl
+remove_buffer_chains $::setup_margin(grt)
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
+    -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement -max_displacement {3000 200}
+global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
+
+# Antennas, on the global routes
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+check_antennas -report_file $report_dir/6_grt_antennas.rpt
+
+estimate_parasitics -global_routing
+foreach {scene side check} {slow max setup fast min hold slow min hold} {
+    puts [format "after repair, %s at %s: worst slack %.3f ns, total negative slack %.3f ns" $check $scene \
+        [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]
+}
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/6_grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $report_dir/6_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_grt_drv.rpt
+report_design_area
+write_db $build_dir/6_grt.odb
