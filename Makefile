@@ -16,12 +16,12 @@ TRACK := build/rdc_track
 CLUSTER := build/rdc_cluster
 
 .PHONY: all tech synth-track floorplan-track pdn-track global-place-track place-track \
-	views-track synth-cluster cts-track global-route-track route-track final-track gds-track \
-	cts-cluster global-route-cluster route-cluster final-cluster gds-cluster floorplan-cluster pdn-cluster place-cluster \
+	views-track synth-cluster cts-track global-route-track route-track eco-track final-track gds-track \
+	cts-cluster global-route-cluster route-cluster eco-cluster final-cluster gds-cluster views-cluster floorplan-cluster pdn-cluster place-cluster \
 	ci-flow ci-check-track check-floorplan check-floorplan-bad clean FORCE \
 	signoff signoff-rdc_track signoff-rdc_cluster ci ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster
 
-all: gds-track views-track gds-cluster
+all: gds-track views-track gds-cluster views-cluster
 
 # Technology set-up
 
@@ -93,11 +93,17 @@ $(2)/route.stamp: $(2)/6_grt.odb FORCE
 $(2)/7_route.odb: $(2)/route.stamp
 	$$(call run_stage,$(1),6_grt.odb,flow/scripts/detail_route.tcl)
 
-$(2)/final.stamp: $(2)/7_route.odb FORCE
+$(2)/eco.stamp: $(2)/7_route.odb FORCE
+	@$$(STAMP) $$@ $$< flow/scripts/eco.tcl $(3)
+
+$(2)/7_eco.odb: $(2)/eco.stamp
+	$$(call run_stage,$(1),7_route.odb,flow/scripts/eco.tcl)
+
+$(2)/final.stamp: $(2)/7_eco.odb FORCE
 	@$$(STAMP) $$@ $$< flow/scripts/finish.tcl $(3)
 
 $(2)/final.odb: $(2)/final.stamp
-	$$(call run_stage,$(1),7_route.odb,flow/scripts/finish.tcl)
+	$$(call run_stage,$(1),7_eco.odb,flow/scripts/finish.tcl)
 
 $(2)/gds.stamp: $(2)/final.odb FORCE
 	@$$(STAMP) $$@ $(2)/final.def scripts/write_gds.sh $(4) $(5)
@@ -160,6 +166,7 @@ $(eval $(call backend,rdc_track,$(TRACK),$(TRACK_SETUP),$(TRACK_MACRO_LEFS),$(TR
 cts-track: $(TRACK)/5_cts.odb
 global-route-track: $(TRACK)/6_grt.odb
 route-track: $(TRACK)/7_route.odb
+eco-track: $(TRACK)/7_eco.odb
 final-track: $(TRACK)/final.odb
 gds-track: $(TRACK)/final.gds
 
@@ -169,7 +176,7 @@ views-track: $(TRACK)/views/rdc_track.lef
 $(TRACK)/views.stamp: $(TRACK)/final.odb FORCE
 	@$(STAMP) $@ $< $(TRACK)/final.spef flow/scripts/write_views.tcl $(TRACK_SETUP)
 
-$(TRACK)/views/rdc_track.lef: $(TRACK)/views.stamp
+$(TRACK)/views/rdc_track.lef: $(TRACK)/views.stamp $(TRACK)/final.gds
 	mkdir -p $(TRACK)/views $(TRACK)/logs
 	for corner in slow typ fast; do \
 		DESIGN=rdc_track STAGE_INPUT=final.odb VIEW_CORNER=$$corner \
@@ -225,8 +232,24 @@ $(eval $(call backend,rdc_cluster,$(CLUSTER),$(CLUSTER_SETUP),$(CLUSTER_MACRO_LE
 cts-cluster: $(CLUSTER)/5_cts.odb
 global-route-cluster: $(CLUSTER)/6_grt.odb
 route-cluster: $(CLUSTER)/7_route.odb
+eco-cluster: $(CLUSTER)/7_eco.odb
 final-cluster: $(CLUSTER)/final.odb
 gds-cluster: $(CLUSTER)/final.gds
+
+# Hand-off views of the routed cluster
+views-cluster: $(CLUSTER)/views/rdc_cluster.lef
+
+$(CLUSTER)/views.stamp: $(CLUSTER)/final.odb FORCE
+	@$(STAMP) $@ $< $(CLUSTER)/final.spef flow/scripts/write_views.tcl $(CLUSTER_SETUP)
+
+$(CLUSTER)/views/rdc_cluster.lef: $(CLUSTER)/views.stamp $(CLUSTER)/final.gds
+	mkdir -p $(CLUSTER)/views $(CLUSTER)/logs
+	for corner in slow typ fast; do \
+		DESIGN=rdc_cluster STAGE_INPUT=final.odb VIEW_CORNER=$$corner \
+			$(OPENROAD) flow/scripts/write_views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$$corner.log > /dev/null || exit 1; \
+	done
+	cp $(CLUSTER)/final.v $(CLUSTER)/final.spef $(CLUSTER)/final.gds $(CLUSTER)/views/
+	cp flow/sdc/rdc_cluster_func.sdc $(CLUSTER)/views/rdc_cluster.sdc
 
 # CI: the track through global placement, its checks, and the floorplan check
 
@@ -298,10 +321,12 @@ ci-early-cluster: $(CI_CLUSTER)/1_synth.v
 # Sign-off of both levels, from the sources to GDS, and the project's checks.
 # Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_RUN_CORES ?= 8
-PROJECT_CHECKS ?= check-floorplan check-floorplan-bad
+PROJECT_CHECKS ?= check-floorplan check-floorplan-bad scan-flush scan-flush-bad reset-x-check reset-x-check-bad \
+	loop-latency loop-latency-bad channel-width channel-width-bad ir-split ir-split-bad idle-power idle-power-bad \
+	flat-timing clock-report rc-correlation rc-correlation-bad margin-table margin-table-bad
 
 signoff:
-	$(MAKE) --no-print-directory -k signoff-rdc_track signoff-rdc_cluster $(PROJECT_CHECKS)
+	$(MAKE) --no-print-directory -k signoff-rdc_track signoff-rdc_cluster $(PROJECT_CHECKS) views-cluster
 
 signoff-rdc_track: gds-track views-track
 signoff-rdc_cluster: gds-cluster signoff-rdc_track

@@ -10,6 +10,14 @@ synth = "build/rdc_cluster/1_synth.v"
 odb = "build/rdc_cluster/final.odb"
 gds = "build/rdc_cluster/final.gds"
 
+
+# scan chains are stitched at global placement, on ports that the RTL ties low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and the clock gates' test enables are joined after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/rdc_cluster_func.sdc"]

@@ -6,6 +6,20 @@ synth = "build/rdc_track/1_synth.v"
 odb = "build/rdc_track/final.odb"
 gds = "build/rdc_track/final.gds"
 
+
+# scan chains are stitched at global placement, on ports that the RTL ties low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and the clock gates' test enables are joined after synthesis"
+
+# the register bus carries 32 data bits, and no track register field uses bits 31 to 27
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the shared register bus is 32 bits wide and no track register field uses bits 31 to 27"
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/rdc_track_func.sdc"]

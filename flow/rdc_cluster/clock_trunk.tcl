@@ -1,6 +1,7 @@
 # Cluster clock trunk: root buffer in the west strip next to the clk pin, a
 # trunk along the channel between tracks 1 and 2 to a spine buffer in the east
-# column, where the tree builder takes over for the tracks, SRAMs and registers.
+# column. The tree builder takes over below the spine buffer, for the tracks,
+# SRAMs, clock gates and registers, and balances them there.
 
 set block [ord::get_db_block]
 set block_dbu [$block getDbUnitsPerMicron]
@@ -46,11 +47,3 @@ foreach inst [list $root $spine] {
 puts [format "clock trunk at y %.2f um, root %s, spine %s" [expr {$trunk_y / double($block_dbu)}] \
     [$root getLocation] [$spine getLocation]]
 
-# Nets for the tree builder: the spine, every clock gate's output and pclk
-set tree_nets [list clock_spine]
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
-lappend tree_nets [[[$block findBTerm pclk] getNet] getName]

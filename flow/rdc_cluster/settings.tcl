@@ -11,6 +11,8 @@ set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${capture_ram_master}_slow_1p08V_125C.lib $track_views/rdc_track_slow.lib]
 set liberty(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${capture_ram_master}_fast_1p32V_m55C.lib $track_views/rdc_track_fast.lib]
+set liberty(typ) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${capture_ram_master}_typ_1p20V_25C.lib $track_views/rdc_track_typ.lib]
 
 # floorplan
 set west_strip 30.24
@@ -41,6 +43,7 @@ set sram_strap_metal5 {width 2.0 pitch 15.0 offset 5.0}
 set scan_port_first 32
 set scan_max_length 500
 set scan_chains 4
+set scan_out_gated 1
 
 # placement
 set place_density 0.55
@@ -50,8 +53,15 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffer_distance 100
 set cts_cluster_diameter 60
 
+# electrical repair, with room for the extracted wires
+set slew_margin 10
+set cap_margin 10
+
 # hold repair, at every corner, on top of the constraints' 0.05 ns uncertainty
-set hold_margin 0.05
+set hold_margin 0.08
+# routed-database ECO, hold margin on extracted parasitics
+set eco_hold_margin 0.03
+set hold_buffer_percent 60
 
 # antenna repair
 set antenna_diode sg13g2_antennanp

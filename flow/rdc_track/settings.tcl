@@ -54,8 +54,15 @@ set cts_root_buffer sg13g2_buf_16
 set cts_buffer_distance 100
 set cts_cluster_diameter 60
 
+# electrical repair, with room for the extracted wires
+set slew_margin 10
+set cap_margin 10
+
 # hold repair, at every corner, on top of the constraints' 0.05 ns uncertainty
-set hold_margin 0.05
+set hold_margin 0.08
+# routed-database ECO, hold margin on extracted parasitics
+set eco_hold_margin 0.03
+set hold_buffer_percent 20
 
 # antenna repair
 set antenna_diode sg13g2_antennanp

@@ -17,24 +17,20 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # the tree builder makes a tree of its own; balance_levels keeps the gated
 # and always-on branches at the same number of levels.
 repair_clock_inverters
-set tree_nets {}
 if {[file exists flow/$design/clock_trunk.tcl]} {
     source flow/$design/clock_trunk.tcl
 }
-set net_args {}
-if {[llength $tree_nets]} {
-    set net_args [list -clk_nets $tree_nets]
-}
 set tree_buffers [read_list build/tech/cts_buffers.txt]
-clock_tree_synthesis {*}$net_args -buf_list $tree_buffers -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {3000 200}
 estimate_parasitics -placement
+read_sdc flow/sdc/${design}_${mode}.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 report_clock_skew -setup -scenes slow > $report_dir/5_cts_skew.rpt
 report_clock_skew -hold -scenes fast >> $report_dir/5_cts_skew.rpt
 foreach {scene side check} {slow max setup fast min hold slow min hold} {
@@ -42,13 +38,18 @@ foreach {scene side check} {slow max setup fast min hold slow min hold} {
         [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]
 }
 
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -digits 3 > $report_dir/5_cts_setup_before_repair.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -digits 3 > $report_dir/5_cts_hold_before_repair.rpt
+
 # Repair with the tree's margin, setup first, then hold at every corner.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $::setup_margin(cts) -skip_last_gasp
 source flow/scripts/buffer_chains.tcl
 remove_buffer_chains $::setup_margin(cts)
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
-    -max_buffer_percent 20
+    -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement {3000 200}
 optimize_mirroring
 check_placement -verbose

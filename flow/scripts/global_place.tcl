@@ -131,6 +131,36 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Scan outputs of the top
+# In functional mode the scan outputs carry the last flop of each chain,
+# across the whole die to the north edge. Each goes out through an AND with
+# scan_en, so the outputs rest low and are timed only in shift.
+if {[info exists scan_out_gated] && $scan_out_gated} {
+    set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+    foreach term [$block getBTerms] {
+        if {![string match scan_out* [$term getName]]} {
+            continue
+        }
+        set chain_net [$term getNet]
+        set port_net [odb::dbNet_create $block [$term getName]_gated]
+        $term disconnect
+        $term connect $port_net
+        regexp {\[(\d+)\]} [$term getName] -> index
+        set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+        [$gate findITerm A] connect $chain_net
+        [$gate findITerm B] connect $scan_enable
+        [$gate findITerm X] connect $port_net
+        set pin_box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+        set x [expr {max([[$block getCoreArea] xMin], min([$pin_box xMin], [[$block getCoreArea] xMax] - 4000))}]
+        set y [expr {max([[$block getCoreArea] yMin], min([$pin_box yMin], [[$block getCoreArea] yMax] - 4000))}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+}
+
+# Port buffers, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Timing-driven placement
 global_placement -timing_driven -routability_driven -density $place_density -incremental
 

@@ -62,12 +62,12 @@ foreach {scene side check} {slow max setup fast min hold slow min hold} {
 }
 
 # Repair on global-route parasitics, with the global-route margin
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $::setup_margin(grt) -skip_last_gasp
 source flow/scripts/buffer_chains.tcl
 remove_buffer_chains $::setup_margin(grt)
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
-    -max_buffer_percent 20
+    -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement -max_displacement {3000 200}
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt

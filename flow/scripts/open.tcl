@@ -28,8 +28,18 @@ set mode func
 if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
 }
-read_sdc flow/sdc/${design}_${mode}.sdc
 source $platform_dir/setRC.tcl
+
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# measures as it is read. Once the tree is built, the SDC is read again on
+# placement parasitics, so that the budgets count from the real arrival.
+set pre_tree_stages {1_synth.odb 2_floorplan.odb 3_pdn.odb 4_1_global.odb 4_place.odb}
+read_sdc flow/sdc/${design}_${mode}.sdc
+if {$::env(STAGE_INPUT) ni $pre_tree_stages} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+    read_sdc flow/sdc/${design}_${mode}.sdc
+}
 
 set_dont_use [read_list build/tech/dont_use_repair.txt]
 # The netlist from synthesis has no tracks yet.

@@ -9,9 +9,14 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic clear_n;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
+  // The stages sit on a scan chain, and their reset input can come from
+  // other scan flops, so test mode also holds the stages' own clear off.
+  assign clear_n = rst_n_in | test_mode;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin

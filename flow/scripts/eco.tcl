@@ -1,0 +1,73 @@
+# Timing ECO on the routed database: hold and setup repair on extracted
+# parasitics, with only the touched nets routed again
+
+source flow/scripts/open.tcl
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco_input.spef
+read_spef $build_dir/7_eco_input.spef
+foreach {scene side check} {slow max setup fast min hold slow min hold} {
+    puts [format "before ECO, %s at %s: worst slack %.3f ns, total negative slack %.3f ns" $check $scene \
+        [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]
+}
+set hold_misses [expr {[sta::worst_slack -scene fast -min] < $eco_hold_margin ||
+    [sta::worst_slack -scene slow -min] < $eco_hold_margin}]
+set setup_misses [expr {[sta::worst_slack -scene slow -max] < 0.0}]
+if {!$hold_misses && !$setup_misses} {
+    puts "ECO: nothing to repair"
+    write_db $build_dir/7_eco.odb
+    return
+}
+
+# Nets whose pins change are found by comparing each net's terminals
+# before and after the repair.
+proc net_terms {} {
+    set terms {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set terms [$net getName] [lsort $names]
+    }
+    return $terms
+}
+set before [net_terms]
+
+remove_fillers
+set_placement_padding -global -left 0 -right 0
+global_route -start_incremental
+if {$setup_misses} {
+    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -sequence sizeup,swap,buffer
+}
+if {$hold_misses} {
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 -max_buffer_percent 2
+}
+detailed_placement -max_displacement {3000 200}
+
+set after [net_terms]
+set touched 0
+dict for {name terms} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+}
+puts "ECO: $touched nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/7_eco_antennas.rpt
+filler_placement [read_list build/tech/fill_cells.txt]
+global_connect
+check_placement -verbose
+write_db $build_dir/7_eco.odb

@@ -1,0 +1,136 @@
+# Timing and extraction checks that the sign-off command does not make
+
+.PHONY: flat-timing clock-report rc-fit rc-correlation rc-correlation-bad margin-slacks margin-table margin-table-bad
+
+CHECK_THREADS ?= 3
+CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECK_THREADS)
+CHECK_STA := sta -exit -no_init -threads $(CHECK_THREADS)
+TIMING_CHECKS := build/checks_timing
+
+# Newest database of a level among the named stages, empty if none
+newest = $(firstword $(foreach stage,$(2),$(wildcard build/$(1)/$(stage))))
+
+# Flat timing
+# FLAT_SOURCE=signoff reads the netlists and parasitics that a whole sign-off
+# run of each level wrote; CORNER in a path stands for the corner's name.
+FLAT_SOURCE ?= build
+ifeq ($(FLAT_SOURCE),signoff)
+FLAT_TOP_NETLIST ?= build/signoff/rdc_cluster/layout/final.v
+FLAT_TRACK_NETLIST ?= build/signoff/rdc_track/layout/final.v
+FLAT_TOP_SPEF ?= build/signoff/rdc_cluster/parasitics/CORNER.spef
+FLAT_TRACK_SPEF ?= build/signoff/rdc_track/parasitics/CORNER.spef
+else
+FLAT_TOP_NETLIST ?= $(CLUSTER)/final.v
+FLAT_TRACK_NETLIST ?= $(TRACK)/final.v
+FLAT_TOP_SPEF ?= $(CLUSTER)/final.spef
+FLAT_TRACK_SPEF ?= $(TRACK)/final.spef
+endif
+FLAT_INPUTS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TRACK_NETLIST=$(FLAT_TRACK_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TRACK_SPEF=$(FLAT_TRACK_SPEF)
+
+# Each mode and corner runs in a session of its own, as sign-off times them.
+# Every session runs even when an earlier one fails.
+flat-timing:
+	mkdir -p $(TIMING_CHECKS)/flat
+	status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(FLAT_INPUTS) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+				$(CHECK_STA) scripts/checks/flat_timing.tcl > $(TIMING_CHECKS)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
+			grep -q "^flat_timing $$mode $$corner hold:" $(TIMING_CHECKS)/flat/$${mode}_$${corner}.log || \
+				{ echo "flat_timing $$mode $$corner: FAIL session did not finish, see $(TIMING_CHECKS)/flat/$${mode}_$${corner}.log"; \
+				  grep -m3 -E "^Error|FAIL" $(TIMING_CHECKS)/flat/$${mode}_$${corner}.log; status=1; }; \
+			sed -n '/^mode /,/^$$/p' $(TIMING_CHECKS)/flat/$${mode}_$${corner}.log; \
+		done; \
+	done; \
+	grep -h "^flat_timing " $(TIMING_CHECKS)/flat/*.log; \
+	exit $$status
+
+# Clock report: each level from its newest database with a tree, then flat
+CLOCK_STAGES := final.odb 7_route.odb 6_grt.odb 5_cts.odb
+
+clock-report:
+	mkdir -p $(TIMING_CHECKS)/clock
+	status=0; \
+	for level in rdc_track rdc_cluster; do \
+		case $$level in \
+			rdc_track) database="$(call newest,rdc_track,$(CLOCK_STAGES))";; \
+			rdc_cluster) database="$(call newest,rdc_cluster,$(CLOCK_STAGES))";; \
+		esac; \
+		if [ -z "$$database" ]; then \
+			echo "clock_report $$level: FAIL no database with a clock tree"; status=1; continue; \
+		fi; \
+		DESIGN=$$level STAGE_INPUT=$$(basename $$database) $(CHECK_OPENROAD) scripts/checks/clock_level.tcl \
+			> $(TIMING_CHECKS)/clock/$$level.log 2>&1 || status=1; \
+		grep -q "^clock_report $$level:" $(TIMING_CHECKS)/clock/$$level.log || \
+			{ echo "clock_report $$level: FAIL session did not finish, see $(TIMING_CHECKS)/clock/$$level.log"; status=1; }; \
+	done; \
+	for corner in slow fast; do \
+		$(FLAT_INPUTS) FLAT_MODE=func FLAT_CORNER=$$corner \
+			$(CHECK_STA) scripts/checks/clock_flat.tcl > $(TIMING_CHECKS)/clock/flat_$$corner.log 2>&1 || status=1; \
+		grep -q "^clock_report flat func $$corner:" $(TIMING_CHECKS)/clock/flat_$$corner.log || \
+			{ echo "clock_report flat func $$corner: FAIL session did not finish, see $(TIMING_CHECKS)/clock/flat_$$corner.log"; \
+			  grep -m3 -E "^Error" $(TIMING_CHECKS)/clock/flat_$$corner.log; status=1; }; \
+	done; \
+	cat $(TIMING_CHECKS)/clock/*.rpt 2>/dev/null; \
+	grep -h "^clock_report " $(TIMING_CHECKS)/clock/*.log; \
+	exit $$status
+
+# RC fit and correlation on the routed track
+RC_DATABASE ?= $(notdir $(call newest,rdc_track,final.odb 7_route.odb))
+RC_SPEF := $(TIMING_CHECKS)/rc/rdc_track.spef
+
+$(TIMING_CHECKS)/rc/extract.stamp: FORCE
+	@test -n "$(RC_DATABASE)" || { echo "rc_extract: FAIL no routed database of rdc_track"; exit 1; }
+	@$(STAMP) $@ $(TRACK)/$(RC_DATABASE) scripts/checks/rc_extract.tcl
+
+$(RC_SPEF): $(TIMING_CHECKS)/rc/extract.stamp
+	mkdir -p $(TIMING_CHECKS)/rc
+	DESIGN=rdc_track STAGE_INPUT=$(RC_DATABASE) $(CHECK_OPENROAD) scripts/checks/rc_extract.tcl \
+		2>&1 | tee $(TIMING_CHECKS)/rc/extract.log | grep "^rc_extract"
+
+rc-fit: $(RC_SPEF)
+	DESIGN=rdc_track STAGE_INPUT=$(RC_DATABASE) $(CHECK_OPENROAD) scripts/checks/rc_fit.tcl \
+		2>&1 | tee $(TIMING_CHECKS)/rc/fit.log | grep -E "^(set_|#|rc_fit|layers)"
+
+rc-correlation: $(RC_SPEF)
+	DESIGN=rdc_track STAGE_INPUT=$(RC_DATABASE) $(CHECK_OPENROAD) scripts/checks/rc_correlation.tcl \
+		2>&1 | tee $(TIMING_CHECKS)/rc/correlation.log | grep "^rc_correlation"
+
+# The correlation must fail on layer values that are off.
+rc-correlation-bad: $(RC_SPEF)
+	if DESIGN=rdc_track STAGE_INPUT=$(RC_DATABASE) RC_FILE=tests/cases/rc_bad_layers.tcl \
+		$(CHECK_OPENROAD) scripts/checks/rc_correlation.tcl > $(TIMING_CHECKS)/rc/correlation_bad.log 2>&1; then \
+		echo "rc_correlation passed wrong layer values"; exit 1; \
+	else \
+		grep "^rc_correlation.*FAIL" $(TIMING_CHECKS)/rc/correlation_bad.log; \
+	fi
+
+# Margin table
+# Sign-off is the final database on its own SPEF; before it exists,
+# MARGIN_FINAL=7_route.odb takes the routed track on the RC check's extraction.
+MARGIN_FINAL ?= final.odb
+MARGIN_SPEF = $(if $(filter final.odb,$(MARGIN_FINAL)),$(TRACK)/final.spef,$(RC_SPEF))
+
+margin-slacks: $(if $(filter final.odb,$(MARGIN_FINAL)),,$(RC_SPEF))
+	mkdir -p $(TIMING_CHECKS)/margin
+	for entry in place:4_place.odb cts:5_cts.odb grt:6_grt.odb final:$(MARGIN_FINAL); do \
+		stage=$${entry%%:*}; database=$${entry#*:}; \
+		test -f $(TRACK)/$$database || { echo "margin_table: FAIL $(TRACK)/$$database is missing"; exit 1; }; \
+		DESIGN=rdc_track STAGE_INPUT=$$database MARGIN_STAGE=$$stage MARGIN_SPEF=$(MARGIN_SPEF) \
+			$(CHECK_OPENROAD) scripts/checks/margin_slacks.tcl > $(TIMING_CHECKS)/margin/$$stage.log 2>&1 || \
+			{ echo "margin_table: FAIL $$stage timing did not finish, see $(TIMING_CHECKS)/margin/$$stage.log"; exit 1; }; \
+		grep "^margin_slacks" $(TIMING_CHECKS)/margin/$$stage.log; \
+	done
+
+margin-table: margin-slacks
+	tclsh scripts/checks/margin_table.tcl
+
+# The table must fail on margins below the measured drift.
+margin-table-bad: margin-slacks
+	if MARGINS=tests/cases/margin_below_drift.tcl tclsh scripts/checks/margin_table.tcl \
+		> $(TIMING_CHECKS)/margin/margin_table_bad.log 2>&1; then \
+		echo "margin_table passed margins below the drift"; exit 1; \
+	else \
+		grep "^margin_table.*FAIL" $(TIMING_CHECKS)/margin/margin_table_bad.log; \
+	fi

@@ -1,0 +1,179 @@
+# Per-layer and via RC for estimation, fitted to OpenRCX on the routed track
+
+source flow/scripts/open.tcl
+source scripts/checks/rc_common.tcl
+set rc_dir build/checks_timing/rc
+set output scripts/checks/rc_layers.tcl
+set_propagated_clock [all_clocks]
+set tech [ord::get_db_tech]
+
+# Extracted figures of every signal and clock net
+set spef $rc_dir/$design.spef
+read_spef $spef
+set extracted [record_nets $spef]
+
+# Wire and via resistance as extracted, in ohms per um and per via
+set wire_resistance {}
+set channel [open $rc_dir/$design.wires r]
+foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line layer ohms length
+    dict set wire_resistance $layer $ohms
+}
+close $channel
+set via_resistance {}
+set channel [open $rc_dir/$design.vias r]
+foreach line [split [string trim [read $channel]] "\n"] {
+    lassign $line layer ohms count
+    dict set via_resistance $layer $ohms
+}
+close $channel
+
+# Probes
+# The estimate is linear in each layer's values, so one global-route estimate
+# with a unit value on one layer, and almost nothing on the others, gives
+# every net's share on that layer exactly as the estimator counts it (pin
+# stubs and all). Zero would mean "unset" to set_layer_rc, hence 1e-12. With
+# two corners the estimate writes one SPEF for each, named after the corner.
+set probe 1.0e-3
+set routing_layers {}
+set cut_layers {}
+foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+        lappend routing_layers [$layer getName]
+    } elseif {[$layer getType] eq "CUT"} {
+        lappend cut_layers [$layer getName]
+    }
+}
+proc clear_layers {} {
+    global routing_layers cut_layers
+    foreach layer $routing_layers {
+        set_layer_rc -layer $layer -resistance 1e-12 -capacitance 1e-12
+    }
+    foreach layer $cut_layers {
+        catch {set_layer_rc -via $layer -resistance 1e-12}
+    }
+}
+set shares {}
+foreach layer $routing_layers {
+    clear_layers
+    set_layer_rc -layer $layer -resistance $probe -capacitance $probe
+    estimate_parasitics -global_routing -spef_file $rc_dir/probe.spef
+    dict set shares $layer [record_nets $rc_dir/probe_slow.spef]
+}
+
+# Layers that carry wire in the estimate, against the 1e-12 left on the others
+set layer_total {}
+foreach layer $routing_layers {
+    set total 0.0
+    dict for {net figures} [dict get $shares $layer] {
+        set total [expr {$total + [lindex $figures 1]}]
+    }
+    dict set layer_total $layer $total
+}
+set largest [tcl::mathfunc::max {*}[dict values $layer_total]]
+set active {}
+foreach layer $routing_layers {
+    if {[dict get $layer_total $layer] > 1e-4 * $largest} {
+        lappend active $layer
+    }
+}
+puts "layers with estimated wire: $active"
+
+# Capacitance fit
+# The bar counts nets above 10 fF within 10%, so the fit is over those nets
+# and on relative error, reweighted a few times towards the least absolute
+# error, which keeps the scatter of the global routes from pulling the median
+# off. Resistance is not fitted by net: the estimate counts fewer vias than
+# the router makes, and the vias outweigh the wire, which leaves the wire's
+# share ill-conditioned. It is taken per layer from the extracted segments.
+set cap_rows {}
+set cap_targets {}
+dict for {net figures} $extracted {
+    lassign $figures type capacitance
+    set row {}
+    foreach layer $active {
+        lappend row [lindex [dict get $shares $layer $net] 1]
+    }
+    if {$capacitance > 10e-15 && [tcl::mathop::+ {*}$row] > 0.0} {
+        lappend cap_rows $row
+        lappend cap_targets $capacitance
+    }
+}
+set cap_weights {}
+foreach target $cap_targets {
+    lappend cap_weights [expr {1.0 / $target}]
+}
+for {set round 0} {$round < 8} {incr round} {
+    set cap_scale [least_squares $cap_rows $cap_targets $cap_weights]
+    set cap_weights {}
+    foreach row $cap_rows target $cap_targets {
+        set estimate 0.0
+        foreach share $row scale $cap_scale {
+            set estimate [expr {$estimate + $share * $scale}]
+        }
+        set error [expr {abs($estimate - $target) / $target}]
+        lappend cap_weights [expr {1.0 / $target / sqrt(max($error, 0.01))}]
+    }
+}
+set res_scale {}
+foreach layer $active {
+    if {![dict exists $wire_resistance $layer]} {
+        puts "rc_fit: FAIL no extracted wire on $layer"
+        exit 1
+    }
+    lappend res_scale [expr {[dict get $wire_resistance $layer] / 1000.0 / $probe}]
+}
+puts "capacitance fitted on [llength $cap_targets] nets"
+
+# Wire values by net type, as the length-weighted mean of the layers
+proc wire_mean {scales type} {
+    global active shares extracted probe
+    set weighted 0.0
+    set total 0.0
+    foreach layer $active scale $scales {
+        dict for {net figures} [dict get $shares $layer] {
+            if {[lindex [dict get $extracted $net] 0] eq $type} {
+                set weighted [expr {$weighted + $scale * [lindex $figures 1]}]
+                set total [expr {$total + [lindex $figures 1]}]
+            }
+        }
+    }
+    return [expr {$total > 0.0 ? $probe * $weighted / $total : 0.0}]
+}
+
+# Generated file
+set channel [open $rc_dir/$design.source r]
+set source_file [string trim [read $channel]]
+close $channel
+set channel [open $output w]
+puts $channel "# Generated by scripts/checks/rc_fit.tcl from $source_file and OpenRCX (rcx_patterns.rules); do not edit"
+puts $channel "# Units as the platform's setRC.tcl: kohm and pF per um, kohm per via."
+foreach layer $active scale_c $cap_scale scale_r $res_scale {
+    if {$scale_c <= 0.0 || $scale_r <= 0.0} {
+        close $channel
+        puts "rc_fit: FAIL $layer fitted to resistance [expr {$scale_r * $probe}], capacitance [expr {$scale_c * $probe}]"
+        exit 1
+    }
+    puts $channel [format "set_layer_rc -layer %s -resistance %.5E -capacitance %.5E" $layer \
+        [expr {$scale_r * $probe}] [expr {$scale_c * $probe}]]
+}
+dict for {layer ohms} $via_resistance {
+    puts $channel [format "set_layer_rc -via %s -resistance %.5E" $layer [expr {$ohms / 1000.0}]]
+}
+foreach type {signal clock} {
+    puts $channel [format "set_wire_rc -%s -resistance %.5E -capacitance %.5E" $type \
+        [wire_mean $res_scale $type] [wire_mean $cap_scale $type]]
+}
+set unfitted {}
+foreach layer $routing_layers {
+    if {$layer ni $active} {
+        lappend unfitted $layer
+    }
+}
+puts $channel "# No estimated wire on [join $unfitted {, }] in rdc_track: those keep the platform's values."
+close $channel
+
+set channel [open $output r]
+puts [read $channel]
+close $channel
+puts "rc_fit: PASS [llength $active] layers and [dict size $via_resistance] via layers fitted from $source_file, written to $output"
