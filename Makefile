@@ -94,9 +94,10 @@ $(2)/7_route.odb: $(2)/route.stamp
 	$$(call run_stage,$(1),6_grt.odb,flow/scripts/detail_route.tcl)
 
 $(2)/eco.stamp: $(2)/7_route.odb FORCE
-	@$$(STAMP) $$@ $$< flow/scripts/eco.tcl $(3)
+	@$$(STAMP) $$@ $$< flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(3)
 
 $(2)/7_eco.odb: $(2)/eco.stamp
+	$$(call run_stage,$(1),7_route.odb,flow/scripts/eco_extract.tcl)
 	$$(call run_stage,$(1),7_route.odb,flow/scripts/eco.tcl)
 
 $(2)/final.stamp: $(2)/7_eco.odb FORCE
@@ -279,7 +280,7 @@ check-floorplan-bad: $(TRACK)/4_1_global.odb
 # each level. The function runs and the flow go side by side.
 
 SIGNOFF_CORES ?= 4
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-lock
 	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster

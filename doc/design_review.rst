@@ -231,3 +231,32 @@ Found during the work
        tone. The timing loop can still settle on the tone's other phase,
        which costs a few hundred bits of large slicer error after the tone.
      - ``test=resets,seed=11``
+   * - W4
+     - The track's datapath reset synchronizer took its clear from
+       ``rst_n && enable``, and ``enable`` is a scan flop. In shift, every 0
+       that passed through ``enable`` cleared both synchronizer stages, which
+       sit on the same chain, so chain 7 of every track lost its pattern.
+     - serious
+     - ``reset_sync`` holds its own clear off in test mode as well as its
+       output.
+     - scan flush on the final netlists (``make scan-flush``)
+   * - W5
+     - The window FIFO's merge test ran from the write pointer through the
+       8-way read mux and the pop decision to 256 write enables, 0.84 ns short
+       at global route on the slow corner.
+     - serious
+     - The newest entry is held in registers, and the entries are written
+       without waiting for pop. An assertion holds the copy equal to its
+       entry.
+     - track global route, every bench run
+   * - W6
+     - From random start states, the synthesized track netlist produced bytes
+       from no sync pattern on one track, and a defect flag latency 53 cycles
+       off. Some state that reset does not set reaches an output.
+     - serious
+     - The core reset synchronizer can power up low, so ``core_rst_n`` never
+       falls, and stream 2's clock gate stayed shut for the whole reset. A
+       flop's clear acts on its level in silicon, so this is a simulation
+       hazard more than a silicon fault. The stream and capture gates now also
+       open while the core reset is asserted.
+     - ``signoff run --only gatesim``, seed 2

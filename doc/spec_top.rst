@@ -276,10 +276,11 @@ Each gate is a ``clock_gate`` with ``scan_en`` as its test enable.
      - Open while
    * - ``u_output_streamN/u_clock_gate``
      - sync search and byte packing of stream N
-     - track N enabled, and one cycle after
+     - track N enabled, and one cycle after, or the core reset asserted
    * - ``u_defect_correlator/u_clock_gate``
      - ``xtrack_hold`` and the extension counter
      - the count hits or the hold is up
    * - ``u_capture_engine/u_clock_gate``
      - the capture engine and both capture RAMs
-     - running, a start or stop, or a capture read in flight
+     - running, a start or stop, a capture read in flight, or the core reset
+       asserted

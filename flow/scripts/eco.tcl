@@ -1,15 +1,41 @@
 # Timing ECO on the routed database: hold and setup repair on extracted
 # parasitics, with only the touched nets routed again
 
-source flow/scripts/open.tcl
+# The session is opened here rather than by open.tcl, whose placement
+# estimate would leave the parasitics in a state that repair refuses next to
+# the extracted ones (EST-0104).
+set design $::env(DESIGN)
+set build_dir build/$design
+source flow/$design/settings.tcl
+source build/tech/margins.tcl
+proc read_list {path} {
+    set channel [open $path r]
+    set names [split [string trim [read $channel]]]
+    close $channel
+    return $names
+}
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $liberty($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $build_dir/$::env(STAGE_INPUT)
+source $platform_dir/setRC.tcl
+set_dont_use [read_list build/tech/dont_use_repair.txt]
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco_input.spef
+# Extraction drops the router's patches, so it runs in a session of its own
+# (eco_extract.tcl) and this one reads its SPEF.
 read_spef $build_dir/7_eco_input.spef
+set ::clock_tree_built 1
+read_sdc flow/sdc/${design}_func.sdc
 foreach {scene side check} {slow max setup fast min hold slow min hold} {
     puts [format "before ECO, %s at %s: worst slack %.3f ns, total negative slack %.3f ns" $check $scene \
         [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]

@@ -73,7 +73,8 @@ module capture_engine (
   logic [63:0] read_word;
 
   // clock gate
-  assign gate_enable = running | cap_start | cap_stop | read | (read_stage != 3'd0);
+  // open in reset too, as in output_stream
+  assign gate_enable = running | cap_start | cap_stop | read | (read_stage != 3'd0) | ~rst_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -55,9 +55,12 @@ module output_stream (
     end
   end
 
+  // The gate also opens while rst_n is asserted, so the packer sees its
+  // reset at a clock edge too. A synchronized reset that powers up low has no
+  // falling edge, and a two-state simulation then never applies it.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (enable | enable_q),
+    .enable      (enable | enable_q | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
