@@ -111,6 +111,8 @@ $(2)/gds.stamp: $(2)/final.odb FORCE
 
 $(2)/final.gds: $(2)/gds.stamp
 	scripts/write_gds.sh $(1) "$(4)" "$(5)" 2>&1 | tee $(2)/logs/gds.log > /dev/null
+	mkdir -p $(2)/reports
+	klayout -zz -rd gds=$(2)/final.gds -rd png=$(2)/reports/final.png -r scripts/gds_image.py
 endef
 
 SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds

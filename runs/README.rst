@@ -2,8 +2,10 @@ Runs
 ====
 
 One row for each run that reached a stage. Slack is at the slow corner in
-``func`` (setup) and at the fast corner (hold), with placement parasitics and
-ideal clocks. Area is standard-cell area without macros. A record of each run
+``func`` (setup) and at the fast corner (hold). Rows P1 to P7 are placed runs,
+with placement parasitics and ideal clocks. Rows R are the flow's own figures
+after routing and extraction, rows S and C are whole ``signoff run`` results
+of the track and the top. Area is standard-cell area without macros. A record of each run
 that decided something is in the file named in the last column.
 
 .. list-table::
@@ -89,5 +91,54 @@ that decided something is in the file named in the last column.
      - not run
      - 125,754
      - ``placed_excerpts.rst``
+
+Routed runs and whole sign-off runs. The S and C rows come from databases
+built by the flow of commit ``3361799`` with the ECO and global-route fixes
+that the next commit lands. S2's ECO had no antenna repair yet. C1 was built
+on the track of S2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - DRC
+     - LVS
+     - Record
+   * - R1, commit ``e6937b3``
+     - rdc_track
+     - GDS (flow figures)
+     - +0.117 (flow), -2.341 (sign-off)
+     - -0.022
+     - 0
+     - clean
+     - ``first_routed_pass.rst``
+   * - S1, commit ``3361799``
+     - rdc_track
+     - whole sign-off run, ECO for hold
+     - -0.227
+     - +0.013
+     - 0
+     - clean
+     - ``first_routed_pass.rst``
+   * - S2
+     - rdc_track
+     - whole sign-off run, ECO for setup and hold
+     - -0.014
+     - +0.015
+     - 0
+     - clean
+     - ``first_routed_pass.rst``
+   * - C1
+     - rdc_cluster
+     - whole sign-off run
+     - -0.561
+     - -0.079
+     - CLUSTER_DRC
+     - open (the track is not signed off)
+     - ``first_routed_pass.rst``
 
 Function runs of the sign-off command are recorded in ``mutants_first.rst``.

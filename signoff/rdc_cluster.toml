@@ -58,6 +58,30 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "outside resets, each released through its own synchronizer"
 
+# the bridge's handshake and the data it holds across clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge"]
+reason = "four-phase handshake of the APB bridge, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
+to = ["u_apb_bridge.cmd_addr", "u_apb_bridge.cmd_wdata", "u_apb_bridge.cmd_write"]
+reason = "held on pclk from the request until the acknowledge, and taken on clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.rdata", "u_apb_bridge.error"]
+to = ["u_apb_slave.apb_prdata", "u_apb_slave.apb_pslverr"]
+reason = "held on clk from the acknowledge until the next request, and taken on pclk under the synchronized acknowledge"
+
+# bits 1:0 of the APB byte address
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the register map is word addressed and ignores byte address bits 1:0"
+
 [power]
 mode = "func"
 workload = "test=workload,seed=1"

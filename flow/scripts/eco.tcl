@@ -42,7 +42,11 @@ foreach {scene side check} {slow max setup fast min hold slow min hold} {
 }
 set hold_misses [expr {[sta::worst_slack -scene fast -min] < $eco_hold_margin ||
     [sta::worst_slack -scene slow -min] < $eco_hold_margin}]
-set setup_misses [expr {[sta::worst_slack -scene slow -max] < 0.0}]
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# which took 0.32 ns off the first routed track (flow +0.091 ns, sign-off
+# -0.227 ns), so setup is repaired here up to that margin.
+set eco_setup_margin 0.35
+set setup_misses [expr {[sta::worst_slack -scene slow -max] < $eco_setup_margin}]
 if {!$hold_misses && !$setup_misses} {
     puts "ECO: nothing to repair"
     write_db $build_dir/7_eco.odb
@@ -71,7 +75,7 @@ remove_fillers
 set_placement_padding -global -left 0 -right 0
 global_route -start_incremental
 if {$setup_misses} {
-    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -sequence sizeup,swap,buffer
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffering -sequence sizeup,swap
 }
 if {$hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 -max_buffer_percent 2
@@ -91,7 +95,18 @@ dict for {name terms} $after {
 }
 puts "ECO: $touched nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break antenna rules again.
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas]} {
+        break
+    }
+    puts "ECO antenna round $round"
+    repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+    detailed_route {*}$route_args
+}
 check_antennas -report_file $report_dir/7_eco_antennas.rpt
 filler_placement [read_list build/tech/fill_cells.txt]
 global_connect

@@ -141,11 +141,17 @@ if {[info exists scan_out_gated] && $scan_out_gated} {
         if {![string match scan_out* [$term getName]]} {
             continue
         }
-        set chain_net [$term getNet]
-        set port_net [odb::dbNet_create $block [$term getName]_gated]
-        $term disconnect
-        $term connect $port_net
+        # The port keeps its net, whose name the netlist gives the port, and
+        # the chain's end moves to a new net in front of the gate.
+        set port_net [$term getNet]
         regexp {\[(\d+)\]} [$term getName] -> index
+        set chain_net [odb::dbNet_create $block scan_chain_end_$index]
+        foreach iterm [$port_net getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            $iterm disconnect
+            [$inst findITerm $pin] connect $chain_net
+        }
         set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
         [$gate findITerm A] connect $chain_net
         [$gate findITerm B] connect $scan_enable

@@ -51,6 +51,7 @@ puts "$guards guard diodes at hardened blocks"
 if {$guards} {
     detailed_placement -max_displacement {3000 200}
     global_connect
+    estimate_parasitics -placement
 }
 
 global_route -congestion_iterations 50 -verbose \

@@ -280,8 +280,10 @@ module npml_viterbi (
 
   // The recursion closes in one cycle: every branch metric set that is
   // valid in one cycle is already folded into the state metrics at the next.
+  // Checked from the second cycle out of reset, since a netlist that starts
+  // from random states holds garbage until its first reset edge.
   always @(posedge clk) begin
-    if (bit_valid) begin
+    if (rst_n && $past(rst_n) && bit_valid) begin
       assert (metric == $past(metric_next))
         else $error("add-compare-select did not close in one cycle");
     end

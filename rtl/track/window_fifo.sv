@@ -101,7 +101,7 @@ module window_fifo (
 
   // The copies always equal the entry that the write pointer last filled.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n)) begin
       assert (newest == 3'(write_pointer - 3'd1) && newest_start == window_start[newest] &&
               newest_end == window_end[newest])
         else $error("newest window copy differs from its entry");

@@ -165,6 +165,9 @@ proc trace {prefix port_bit} {
         set master $cell($inst)
         if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
             set net $conn($inst,A)
+        } elseif {[regexp {^sg13g2_and2_} $master] && [string match scan_out_gate_* $inst]} {
+            # the top's scan outputs pass an AND with scan_en, high in shift
+            set net $conn($inst,A)
         } elseif {[regexp {^sg13g2_inv_} $master]} {
             set inverted [expr {!$inverted}]
             set net $conn($inst,A)
