@@ -309,7 +309,7 @@ $(PLACED_VIEWS)/rdc_track.lef: $(TRACK)/4_place.odb flow/scripts/write_views.tcl
 	done
 
 $(CI_CLUSTER)/1_synth.v: $(PLACED_VIEWS)/rdc_track.lef $(CLUSTER_RTL) flow/rdc_cluster/config.mk flow/scripts/synth.tcl \
-		flow/sdc/rdc_cluster_func.sdc $(TECH)/dont_use_synth.txt
+		flow/sdc/rdc_cluster_func.sdc $(TECH)/margins.tcl
 	mkdir -p $(CI_CLUSTER)/logs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/rdc_cluster/config.mk \
 		WORK_HOME=$(CURDIR)/$(CI_CLUSTER)/orfs PROJECT_DIR=$(CURDIR) NUM_CORES=$(NUM_CORES) \
