@@ -132,12 +132,20 @@ on the track of S2.
      - 0
      - clean
      - ``first_routed_pass.rst``
+   * - S3, commit ``01c0892``
+     - rdc_track
+     - whole sign-off run, ``make views-track`` from the sources
+     - -0.244
+     - met in every mode and corner
+     - running when this was written
+     - clean
+     - ``first_routed_pass.rst``
    * - C1
      - rdc_cluster
      - whole sign-off run
      - -0.561
      - -0.079
-     - CLUSTER_DRC
+     - not finished (stopped after 70 min)
      - open (the track is not signed off)
      - ``first_routed_pass.rst``
 

@@ -34,9 +34,13 @@ because the kit's OpenRCX rules are nominal only. On the track this cost
 -0.227 ns, run S1). The routed ECO now repairs setup up to a 0.35 ns margin by
 sizing and pin swaps. After it, sign-off read -0.014 ns on one endpoint
 (run S2). The ECO's reroute then broke one antenna rule (net360 on Metal3,
-ratio 402), so the ECO repairs antennas after its route as well. That last
-ECO was run on the track (0 antenna violations, 0 routing violations) but its
-database has not had a sign-off run.
+ratio 402), so the ECO repairs antennas after its route as well. Run S3 is
+the whole track built again by make at commit ``01c0892``, with that ECO.
+Its antennas are clean, but setup reads -0.244 ns on 6 endpoints
+(``u_equalizer.line`` to ``product``): global route left -0.046 ns in the
+flow's own figures, and sizing alone in the ECO does not recover the 1.12
+capacitance factor. The track's setup is therefore not closed in a way that
+holds from one build to the next.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +128,8 @@ The misses and their causes:
   from the second cycle out of reset.
 * The APB bridge crossings had no entries. They are now listed.
 * LVS takes the track as clean only once the track signs off.
+* DRC of the top had not finished after 70 minutes, the kit's extra rules
+  each running on one core over 5.8 mm2, when the run was stopped.
 
 Flat timing across both levels (``make flat-timing``, netlists and SPEF of
 the flow) reads setup -0.244 ns at the slow corner on the same capture path
