@@ -137,7 +137,7 @@ on the track of S2.
      - whole sign-off run, ``make views-track`` from the sources
      - -0.244
      - met in every mode and corner
-     - running when this was written
+     - 0
      - clean
      - ``first_routed_pass.rst``
    * - C1

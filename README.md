@@ -17,7 +17,7 @@ Figures are from the RTL of commit `3361799` and the flow of commit `01c0892`, a
 | Core clock, track | 7.5 ns | sign-off setup -0.244 ns on 6 endpoints in the make of commit `01c0892` (run S3); -0.014 ns on one endpoint on an earlier database (run S2), -0.227 ns before the setup ECO (run S1) | open, see `runs/first_routed_pass.rst` |
 | Hold, track | 50 ps uncertainty | sign-off +0.015 ns at fast, every mode (run S2) | met |
 | Core clock and hold, top | 7.5 ns, 20 ns APB | sign-off setup -0.561 ns on 5 endpoints (`cap_data` of track 3 into the capture engine), hold -0.079 ns at fast on 18 capture SRAM inputs (run C1) | open |
-| DRC and LVS, track | no violation | 0 DRC, LVS clean, 0 router violations (run S2); antennas clean after the ECO's antenna repair (run S3) | met |
+| DRC and LVS, track | no violation | 0 DRC, LVS clean, 0 router violations, antennas clean (run S3) | met |
 | DRC and LVS, top | no violation | DRC had not finished after 70 minutes when run C1 was stopped; LVS open because it takes the track as clean only once the track signs off (run C1) | open |
 | Static IR drop | 3% per rail, 1.5% per level | sign-off 0.131% on the track (run S2) and 0.13% on the top (run C1), each fed over its own pins. `make ir-split`, each track fed where the top's TopMetal2 crosses its pins and the top at its strap ends: VDD 0.565% + 0.497% = 1.062%, VSS 0.400% + 1.233% = 1.633% | met |
 | Idle power | at most 15% of full load | not judged: `make idle-power` stops because the top's SPEF of run C1 has the scan output nets of the naming fault below; idle standard-cell power read 22.6 mW before it stopped | open |
