@@ -229,7 +229,7 @@ edge (Metal4, x = 1489.92 um) and clocks only the APB side.
 The cluster's insertion delay is in its Liberty views as the minimum and
 maximum clock tree path of each clock pin:
 
-.. list-table:: Clock tree paths of the Liberty views, no derate (run C7 on S8, commit ``6d482a8``)
+.. list-table:: Clock tree paths of the Liberty views, no derate (views of commit ``8ed170d`` written from the databases of runs C7 and S8)
    :header-rows: 1
 
    * - Clock
@@ -238,16 +238,16 @@ maximum clock tree path of each clock pin:
      - Fall, min to max (ns)
    * - ``clk``
      - slow
-     - 4.444 (min), 3.195 (max)
-     - 2.570 to 3.343
+     - 4.444 to 5.454
+     - 4.523 to 5.785
    * - ``clk``
      - typ
-     - 2.851 (min), 2.066 (max)
-     - 1.692 to 2.195
+     - 2.851 to 3.517
+     - 2.955 to 3.789
    * - ``clk``
      - fast
-     - 1.985 (min), 1.453 (max)
-     - 1.175 to 1.520
+     - 1.985 to 2.478
+     - 2.042 to 2.615
    * - ``pclk``
      - slow
      - 0.466 to 0.481
@@ -261,15 +261,27 @@ maximum clock tree path of each clock pin:
      - 0.210 to 0.227
      - 0.219 to 0.236
 
-The ``clk`` paths of the C7 views are not usable as insertion delay. At
-every corner the minimum rise path is longer than the maximum, and the maximum
-lies well below the mean register arrival that sign-off measured on the same
-database (5.032 ns at slow, 3.233 ns at typ and 2.264 ns at fast, with the 5%
-derate). The input driver is not the cause: a slow view written from the same
-database with ``set_driving_cell`` gives 4.530 ns (min) and 3.281 ns (max)
-rise, the same fault. The cause in ``write_timing_model`` has not been traced,
-so the chip should take the arrivals of the flat clock report below. The
-``pclk`` paths are consistent with it.
+A ``clk`` path to a track is the arrival at the track's pin plus the track's
+own clock tree path from its views. The maximum is ``u_track0`` at every
+corner, for example 3.195 ns to its pin and 2.259 ns inside it at slow, so
+5.454 ns. The minimum rise is the capture SRAMs' clock pin and the minimum
+fall is ``u_track2``. The views of commit ``6d482a8`` wrote the pin arrival
+alone for a track, which put the maximum rise below the minimum (3.195 against
+4.444 ns at slow). The run record "Clock tree paths of the top's views" gives
+the cause.
+
+The views read earlier than the flat clock report below for two reasons.
+They are written without an input driver, and the flat session drives every
+input with ``sg13g2_buf_2``, which adds 0.086 ns on ``clk`` and 0.149 ns on
+``pclk`` at slow. With that driver on the clock pins the views' session gives
+4.530 to 5.540 ns rise on ``clk`` and 0.615 to 0.630 ns on ``pclk``, and the
+minimum of ``clk`` and both ``pclk`` bounds then equal the flat report without
+its derate. The chip's own clock driver takes the place of this one. The
+second reason is inside the tracks, whose views give one clock tree path for
+an ideal edge at the track's pin, while the top's tree delivers 0.158 ns of
+slew to ``u_track0/clk`` at slow. That makes the track's registers 0.081 ns
+later than its view says (5.621 against 5.540 ns), so the chip should add
+0.1 ns to the maximum ``clk`` path at slow, or balance on the flat arrivals.
 
 .. list-table:: Register clock arrivals, late rising with the 5% derate (``make clock-report`` in the release run, on C7 and S8)
    :header-rows: 1

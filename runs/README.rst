@@ -277,3 +277,6 @@ Function runs of the sign-off command are recorded in ``mutants_first.rst``,
 The RC check's attempts on the routed databases of runs S5 and C4 are
 recorded in ``rc_attempt2.rst`` and ``rc_attempt3.rst``, the first attempt in
 ``first_routed_pass.rst``.
+
+The clock tree paths of the top's views, written again from the databases of
+C7 and S8, are traced in ``top_view_clock_paths.rst``.
