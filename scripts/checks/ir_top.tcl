@@ -9,6 +9,8 @@ read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty build/rdc_track/views/rdc_track_typ.lib
 read_db $::env(IR_TOP_DB)
+source scripts/checks/ir_layers.tcl
+apply_kit_resistance $platform_dir/lef/sg13g2_tech.lef
 read_sdc flow/sdc/rdc_cluster_func.sdc
 if {$::env(IR_TOP_SPEF) ne ""} {
     read_spef $::env(IR_TOP_SPEF)

@@ -11,6 +11,8 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} 
     read_liberty $sram_dir/lib/${macro}_typ_1p20V_25C.lib
 }
 read_db $::env(IR_TRACK_DB)
+source scripts/checks/ir_layers.tcl
+apply_kit_resistance $platform_dir/lef/sg13g2_tech.lef
 read_sdc flow/sdc/rdc_track_func.sdc
 if {$::env(IR_TRACK_SPEF) ne ""} {
     read_spef $::env(IR_TRACK_SPEF)
