@@ -423,7 +423,7 @@ of a hierarchy because the drops add. Inside the cluster each track may drop
 ideal. ``make ir-split`` measures each level with the workload's activity at
 the typical corner:
 
-.. list-table:: Static drop, workload activity, fed at both strap ends (run C7 on S8, commit ``6d482a8``)
+.. list-table:: Static drop, workload activity, fed at both strap ends (check of commit ``7016620`` on the databases of runs C7 and S8)
    :header-rows: 1
 
    * - Rail
@@ -432,18 +432,18 @@ the typical corner:
      - Sum
      - Left of 3%
    * - ``VDD``
-     - 0.490%
-     - 0.656%
-     - 1.146%
-     - 1.854%
+     - 0.127%
+     - 0.215%
+     - 0.342%
+     - 2.658%
    * - ``VSS``
-     - 0.307%
-     - 1.000%
-     - 1.307%
-     - 1.693%
+     - 0.127%
+     - 0.232%
+     - 0.359%
+     - 2.641%
 
 The allocation leaves the chip's grid no share of its own. On the measured
-figures, the chip may add up to 1.69% of 1.2 V (20 mV) per rail at the strap
+figures, the chip may add up to 2.64% of 1.2 V (32 mV) per rail at the strap
 ends, and the sum stays within 3%. That share holds only while the cluster's
 own drop stays at the figures above, so it is read again from ``make
 ir-split`` whenever the layout changes.

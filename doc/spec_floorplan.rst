@@ -320,20 +320,20 @@ The sizes of the Metal5 grid over the cells:
      - 0.130%
      - 0.180%
      - 1.5%
-   * - ``make ir-split``, worst track (run C7 on S8)
+   * - ``make ir-split``, worst track (commit ``7016620`` on S8)
      - where the top's TopMetal2 crosses its pins
-     - 0.490%
-     - 0.307%
+     - 0.127%
+     - 0.127%
      - 1.5%
-   * - ``make ir-split``, top (run C7 on S8)
+   * - ``make ir-split``, top (commit ``7016620`` on C7)
      - both ends of every TopMetal2 strap
-     - 0.656%
-     - 1.000%
+     - 0.215%
+     - 0.232%
      - 1.5%
    * - sum of the two levels
      -
-     - 1.146%
-     - 1.307%
+     - 0.342%
+     - 0.359%
      - 3%
 
 The 3% per rail is split 1.5% to each track and 1.5% to the top, because the

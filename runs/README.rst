@@ -280,3 +280,6 @@ recorded in ``rc_attempt2.rst`` and ``rc_attempt3.rst``, the first attempt in
 
 The clock tree paths of the top's views, written again from the databases of
 C7 and S8, are traced in ``top_view_clock_paths.rst``.
+
+The rise of the drop split from S5 and C4 to S8 and C7, and the fix of the
+check's layer resistances, are in ``ir_split_rise.rst``.

@@ -20,7 +20,7 @@ Figures are from the runs named in each row: S8 (`rdc_track`) and C7 (`rdc_clust
 | Flat timing across both levels | as above | `make flat-timing` on the sign-off netlists and SPEF of the release run: setup +0.219 ns at slow, hold +0.026 ns at fast (a register bus bit into `u_track0`), `shift` hold +0.026 ns; flat clk insertion 4.756 to 5.902 ns at slow and 2.117 to 2.675 ns at fast (`make clock-report`) | met |
 | DRC and LVS, track | no violation | DRC 0, LVS clean, router violations 0, antennas clean (run S8) | met |
 | DRC and LVS, top | no violation | DRC 0, LVS clean with the track taken as its signed-off run, router violations 0, antennas clean (run C7) | met |
-| Static IR drop | 3% per rail, 1.5% per level | sign-off 0.123% on the track (run S8) and 0.180% on the top (run C7), each fed over its own pins. `make ir-split`, each track fed where the top's TopMetal2 crosses its pins and the top at its strap ends: VDD 0.490% + 0.656% = 1.146%, VSS 0.307% + 1.000% = 1.307% (runs S8 and C7) | met |
+| Static IR drop | 3% per rail, 1.5% per level | sign-off 0.123% on the track (run S8) and 0.180% on the top (run C7), each fed over its own pins. `make ir-split` with the kit's layer resistances, each track fed where the top's TopMetal2 crosses its pins and the top at its strap ends: VDD 0.127% + 0.215% = 0.342%, VSS 0.127% + 0.232% = 0.359% (commit 7016620 on the databases of S8 and C7) | met |
 | Power grid of the partition | Metal5 and TopMetal1 | Metal5 straps over the cells on rails of their own net, 1.0 um every 22.68 um per net, with rail stacks every 10.08 um, and over the SRAMs; TopMetal1 straps 2.2 um every 75.6 um (`runs/metal5_grid.rst`) | met |
 | Idle power | at most 15% of full load | 24.99 mW with every track idle, 10.34% of the 241.59 mW of full load, standard cells at the typical corner (`make idle-power`, runs S8 and C7); no gated clock of a disabled track toggles (`make idle-clocks`) | met |
 | Sustained workload | 120 Mb/s per track | 120.32 Mb/s (`bench_track_mbps`, runs S8 and C7) | met in RTL simulation |
@@ -95,6 +95,6 @@ Every miss stands in `signoff/pending` with its figure and cause.
 - Mutant survivors: 6 at the top (27 of 30 draws and 17 of 20 control draws caught) and 4 at the track (27 of 30 and 19 of 20), after a bit-exact interpolator and timing-loop model in the bench caught the interpolator's Booth selection bit (`runs/mutants_third.rst`). Each of the ten changes nothing that the specification lets a port show, or needs a run over ten times the longest. The two clock gates held open change only power. The bench may not probe inside the design, so they are checked on the netlists by `make idle-clocks`, which is not part of the mutant score.
 - The track is about twice its planned size, and the die about 30% over its planned area. The plan's 100 um east column gave 25,987 global-route overflows at the top, so it is 200 um wide here.
 - The stricter antenna deck of `signoff help closing` (the kit's antenna deck with diodes on a higher metal not counted) was run by hand on the top's GDS of the release layout (C7, which holds the tracks' layout) and reported no item in 11.6 minutes. It is a probe without a bad-input test, not a sign-off.
-- The static drop split rose from 0.733% (VDD) and 0.963% (VSS) on S5 and C4 to 1.146% and 1.307% on S8 and C7, still within 3% and within 1.5% per level; the cause of the rise was not traced.
+- The static drop split of `make ir-split` rose from 0.733% (VDD) and 0.963% (VSS) on S5 and C4 to 1.146% and 1.307% on S8 and C7. The check read the estimation resistances that the flow saves into the database, ten times the kit's on Metal1, and the drop model joins the pin fingers of cells in adjacent rows through slivers of a few nanometres. With the kit's resistances the split reads 0.306% and 0.367% on S5 and C4 and 0.342% and 0.359% on S8 and C7 (`runs/ir_split_rise.rst`). The slivers stay in the model and keep the figure pessimistic.
 - Under `make -j signoff` a check that reads a failed part's output is not run, and `make` names it as not remade. The release run used `-j3`.
 - The bench's `pclk` phase does not follow the seed, so two seeds of one test give the same APB timing (`tb/README.md`).
