@@ -172,13 +172,22 @@ rebuilt.
 The split hardly moved between the runs, and the track's figures now agree
 with sign-off's drop on S5 (0.11% and 0.13%) and S8 (0.123%).
 
+With the kit's values the top's worst nodes of C7 are spread differently.
+The worst ``VSS`` node (2.78 mV, east column at x = 1310.4 um) loses 1.37 mV
+in the five-cut rail stack under the strap at x = 1379.7 um (4 ohm on each of
+Via1 to Via4, 0.086 mA), 0.79 mV along TopMetal2 and only 0.11 mV on Metal1.
+The worst ``VDD`` node is still under ``clock_trunk_root`` (2.58 mV, 1.99 mV
+of it on the Metal1 rail east to the stack at x = 56.68 um), so the gap in
+the west strip's strap is now the largest single contributor. The largest
+sliver on either path is below 2 ohm.
+
 Not done
 --------
 
 The S5 and C4 pair was run with the release build's workload activity and
 the S5 track view, so its first sum reads 0.732% where the record of C4 has
-0.733%. The sliver elements stay in the model, and their share of the new
-figures was not measured. The fast and slow corners were not analysed, as
+0.733%. The sliver elements stay in the model. Their share of the new
+figures was read only on the top's two worst paths of C7. The fast and slow corners were not analysed, as
 before. The README, the integration notes and the floorplan specification
 now give the new figures, and the release note of 1.0 keeps those it was
 released with.
