@@ -36,8 +36,8 @@ Which part rose
      - 1.146% and 1.307%
 
 Most of the rise is in the top, and the track's ``VSS`` fell. The top's grid
-is the same in both databases, wire for wire and via for via, and its power
-differs by 1% (0.251 and 0.249 W). Every worst node lies on a Metal1 rail,
+is the same in both databases (equal counts of wires and vias on every layer,
+the same TopMetal1 straps), and its power differs by 1% (0.251 and 0.249 W). Every worst node lies on a Metal1 rail,
 and Metal1 carries 78% to 98% of its drop. The vias and the upper layers
 together never carry more than 1 mV.
 
