@@ -31,7 +31,12 @@ set pin_layer_vertical Metal4
 set signal_layers Metal2-TopMetal1
 # clock trunk and tree on the upper pair, the trunk on horizontal Metal5
 set clock_layers Metal4-Metal5
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The top's vertical wires crowd along the tracks' east edges. With 0.65 of
+# Metal2 held back, the router took the register bus up to 150 um east and
+# back (run C7), and global route's repair then buffered 1,110 such wires again.
+set layer_adjustment {Metal2 0.35 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# long nets go to the layers of least resistance, TopMetal1 among them
+set global_route_options {-resistance_aware}
 
 # power grid
 set rail_width 0.44
@@ -60,7 +65,14 @@ set cts_cluster_diameter 60
 # electrical repair, with room for the extracted wires
 # and a buffer at least every 300 um of wire
 set max_wire_length 300
+# Routes, on which global route measures the length, run up to 1.25 times
+# their Steiner length (90th percentile at the top of run C7).
+set routed_wire_length 390
 set slew_margin 10
+# In the trial with the new routing, a nor2_1 drove 0.17 pF at 2.15 ns of slew
+# into the capture engine's stamp, and its delay grew by 0.38 ns from the
+# global-route estimate to extraction.
+set max_transition 0.5
 set cap_margin 10
 
 # hold repair, at every corner, on top of the constraints' 0.05 ns uncertainty

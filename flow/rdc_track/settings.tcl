@@ -35,6 +35,7 @@ set pin_layer_vertical Metal2
 # routing
 set signal_layers Metal2-Metal5
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set global_route_options {}
 
 # power grid
 set rail_width 0.44
@@ -63,6 +64,7 @@ set cts_cluster_diameter 60
 # electrical repair, with room for the extracted wires
 # and a buffer at least every 300 um of wire
 set max_wire_length 300
+set routed_wire_length 300
 set slew_margin 10
 set cap_margin 10
 

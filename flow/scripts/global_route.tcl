@@ -54,7 +54,7 @@ if {$guards} {
     estimate_parasitics -placement
 }
 
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -verbose {*}$global_route_options \
     -congestion_report_file $report_dir/6_grt_congestion.rpt
 estimate_parasitics -global_routing
 foreach {scene side check} {slow max setup fast min hold slow min hold} {
@@ -63,7 +63,9 @@ foreach {scene side check} {slow max setup fast min hold slow min hold} {
 }
 
 # Repair on global-route parasitics, with the global-route margin
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+# Wire length is measured on the routes here, which run longer than the Steiner
+# trees that placement buffered, so the routes have a limit of their own.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $routed_wire_length
 repair_timing -setup -setup_margin $::setup_margin(grt) -skip_last_gasp
 source flow/scripts/buffer_chains.tcl
 remove_buffer_chains $::setup_margin(grt)

@@ -43,6 +43,12 @@ if {$::env(STAGE_INPUT) ni $pre_tree_stages} {
     read_sdc flow/sdc/${design}_${mode}.sdc
 }
 
+# A level may repair to a tighter slew than the Liberty's 2.5 ns, because a
+# weak driver on a long net turns each estimate's error into delay.
+if {[info exists max_transition]} {
+    set_max_transition $max_transition [current_design]
+}
+
 set_dont_use [read_list build/tech/dont_use_repair.txt]
 # The netlist from synthesis has no tracks yet.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
