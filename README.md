@@ -97,4 +97,3 @@ Every miss stands in `signoff/pending` with its figure and cause.
 - The stricter antenna deck of `signoff help closing` (the kit's antenna deck with diodes on a higher metal not counted) was run by hand on the top's GDS of the release layout (C7, which holds the tracks' layout) and reported no item in 11.6 minutes. It is a probe without a bad-input test, not a sign-off.
 - The static drop split of `make ir-split` rose from 0.733% (VDD) and 0.963% (VSS) on S5 and C4 to 1.146% and 1.307% on S8 and C7. The check read the estimation resistances that the flow saves into the database, ten times the kit's on Metal1, and the drop model joins the pin fingers of cells in adjacent rows through slivers of a few nanometres. With the kit's resistances the split reads 0.306% and 0.367% on S5 and C4 and 0.342% and 0.359% on S8 and C7 (`runs/ir_split_rise.rst`). The slivers stay in the model and keep the figure pessimistic.
 - Under `make -j signoff` a check that reads a failed part's output is not run, and `make` names it as not remade. The release run used `-j3`.
-- The bench's `pclk` phase does not follow the seed, so two seeds of one test give the same APB timing (`tb/README.md`).
