@@ -270,9 +270,17 @@ the commit named is the one whose flow built the run.
      - 0 and 0
      - clean
      - ``../doc/release_1_0.rst``
+   * - Mutant round 4, commit ``dbc22b5``
+     - both
+     - ``signoff run --only bench,coverage,mutants -j 2``, all three pass: top 27 of 30 and 18 of 20 mutants caught, track 27 of 30 and 19 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``mutants_fourth.rst``
 
 Function runs of the sign-off command are recorded in ``mutants_first.rst``,
-``mutants_second.rst`` and ``mutants_third.rst``.
+``mutants_second.rst``, ``mutants_third.rst`` and ``mutants_fourth.rst``.
 
 The RC check's attempts on the routed databases of runs S5 and C4 are
 recorded in ``rc_attempt2.rst`` and ``rc_attempt3.rst``, the first attempt in

@@ -92,8 +92,9 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 - RC correlation, missed after three attempts (`doc/rc_correlation.rst`, `runs/rc_attempt2.rst`, `runs/rc_attempt3.rst`). On the release layout the per-layer and via fit of each level (`scripts/checks/rc_fit_rdc_track.tcl` and `scripts/checks/rc_fit_rdc_cluster.tcl`, written by `make rc-fit`) places 46.7% of the track's nets above 10 fF within 10% of OpenRCX and 967 of its 1,000 worst paths within 5% (top 34.8% and 900). A coupling term on the global routes' density reached 52.6% and 982 on S5 (top 45.5% and 941 on C4), but OpenROAD's estimator cannot take such a term. The fits are not used by the flow, which keeps the platform's values scaled to sign-off's corner RC. Moving the flow to the per-layer fit needs a full rebuild and a new closure of both levels, and that is open. What limits the correlation is coupling to adjacent tracks, which is known only after detailed routing: per-layer values on the detailed route's exact lengths reach 51% of the track's nets.
 - Stage margins of the top, missed (`doc/margins.rst`). C7 drifted 1.192 ns at placement and 0.890 ns after the clock tree, against the 1.10 and 0.50 ns it was built with. The drift grew with the margin, and most of it is lost between the clock tree and global route on the long wires of the register bus and the capture engine, which the placement estimate underrates. The needed margins (1.20 and 0.90 ns) were not built. The track's margins cover all its runs.
-- Mutant survivors: 6 at the top (27 of 30 draws and 17 of 20 control draws caught) and 4 at the track (27 of 30 and 19 of 20), after a bit-exact interpolator and timing-loop model in the bench caught the interpolator's Booth selection bit (`runs/mutants_third.rst`). Each of the ten changes nothing that the specification lets a port show, or needs a run over ten times the longest. The two clock gates held open change only power. The bench may not probe inside the design, so they are checked on the netlists by `make idle-clocks`, which is not part of the mutant score.
+- Mutant survivors: 5 at the top (27 of 30 draws and 18 of 20 control draws caught) and 4 at the track (27 of 30 and 19 of 20), after the capture run gained a dropout count that must saturate at 0xFFFF, which caught the counter without saturation (`runs/mutants_fourth.rst`). None of the nine changes what the specification lets a port show. The two clock gates held open change only power. The bench may not probe inside the design, so they are checked on the netlists by `make idle-clocks`, which is not part of the mutant score.
 - The track is about twice its planned size, and the die about 30% over its planned area. The plan's 100 um east column gave 25,987 global-route overflows at the top, so it is 200 um wide here.
+- After a core reset that interrupts acquisition, the track at +0.3% found no sync pattern, or aligned on a false one and kept it, in 6 of 148 runs of the resets case over a sweep of seeds and `pclk` phases. In one case its taps and gain settled away from those of a passing run, so the loops can converge on a wrong solution, and a stream leaves a false alignment only after an erased run. The cause was not found. The bench's own eleven runs pass (`runs/mutants_fourth.rst`).
 - The stricter antenna deck of `signoff help closing` (the kit's antenna deck with diodes on a higher metal not counted) was run by hand on the top's GDS of the release layout (C7, which holds the tracks' layout) and reported no item in 11.6 minutes. It is a probe without a bad-input test, not a sign-off.
 - The static drop split of `make ir-split` rose from 0.733% (VDD) and 0.963% (VSS) on S5 and C4 to 1.146% and 1.307% on S8 and C7. The check read the estimation resistances that the flow saves into the database, ten times the kit's on Metal1, and the drop model joins the pin fingers of cells in adjacent rows through slivers of a few nanometres. With the kit's resistances the split reads 0.306% and 0.367% on S5 and C4 and 0.342% and 0.359% on S8 and C7 (`runs/ir_split_rise.rst`). The slivers stay in the model and keep the figure pessimistic.
 - Under `make -j signoff` a check that reads a failed part's output is not run, and `make` names it as not remade. The release run used `-j3`.
