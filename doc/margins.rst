@@ -40,8 +40,8 @@ example::
 
    make margin-table TRACK_RUN="S7 1a2b3c4" CLUSTER_RUN="C6 1a2b3c4"
 
-A margin in the new table is the worst drift of its stage over every row,
-rounded up to 0.05 ns. The script never lowers a committed margin. The
+The new table keeps the committed margins and gives each stage a needed line,
+the worst drift of the stage over every row rounded up to 0.05 ns. The
 sign-off of ``rdc_cluster`` compares the committed table with the one just
 written, so a full run whose drift is not committed yet, or that needs a larger
 margin, fails there until the new table is committed.
@@ -87,11 +87,33 @@ Measured drift
      - +1.192
      - +0.890
      - +0.003
+   * - C8a
+     - trial on ``6fa3a5f`` with the new global route, on C7's grid
+     - ``rdc_cluster``
+     - 1.20, 0.90, 0.15
+     - +1.760
+     - +1.016
+     - +0.416
+   * - C8b
+     - trial as C8a
+     - ``rdc_cluster``
+     - 2.00, 1.20, 0.50
+     - +1.775
+     - +1.031
+     - +0.503
+   * - C8
+     - make of commit ``75b3bba`` from a clean clone, on the track of S9
+     - ``rdc_cluster``
+     - 2.00, 1.20, 0.60
+     - +1.119
+     - +0.451
+     - +0.182
 
-Run S8, the track of the same make as C7, drifted exactly as S7 at every stage,
-so the check takes it as that run again. The table in
-``flow/stage_drift.txt`` is what ``make margin-table`` writes, and sign-off of
-``rdc_cluster`` compares the committed copy with the one each build writes.
+Runs S8 and S9, the tracks of the makes that built C7 and C8, drifted exactly
+as S7 at every stage, so the check takes each as that run again. The trials
+C8a and C8b ran the top's stages by hand on copies of C7's synthesis and grid
+(``runs/top_margins.rst``). They are kept because they were full runs of the
+top, and C8b sets the needed margins.
 
 Margins
 -------
@@ -121,75 +143,56 @@ Margins
      - yes
    * - ``rdc_cluster``
      - placement
-     - 1.10
-     - 1.20
-     - no
+     - 2.00
+     - 1.80
+     - yes
    * - ``rdc_cluster``
      - clock tree
-     - 0.50
-     - 0.90
-     - no
+     - 1.20
+     - 1.05
+     - yes
    * - ``rdc_cluster``
      - global route
-     - 0.15
-     - 0.05
+     - 0.60
+     - 0.55
      - yes
 
-Each level repairs to margins of its own, since the drift of the top is about
-four times that of the track at placement. The table lines are
+Each level repairs to margins of its own. The table lines are
 ``margin LEVEL STAGE NS``, and the technology set-up writes them into
 ``build/tech/margins.tcl`` for the stage scripts of each level. A needed margin
 is the worst drift of the stage over every run of the level, rounded up to
-0.05 ns. The check keeps the margins as committed, because raising one is a
+0.05 ns. The check keeps the margins as committed, because changing one is a
 flow change that rebuilds both levels, and it fails while a margin is below
 its need.
 
-At the top the drift grew with the margin. Built with 0.35 and 0.30 ns (C4),
-the top drifted 1.090 and 0.462 ns; built with 1.10 and 0.50 ns (C7), it
-drifted 1.192 and 0.890 ns, while its sign-off slack stayed positive (+0.193
-and +0.219 ns).
+Why the top drifts more than the track
+--------------------------------------
 
-We split the drift of C7 by unit, on the 100 endpoints that are worst at
-sign-off (``build/checks_timing/margin/rdc_cluster/*.slacks`` of the release
-build). Mean drift in ns:
+Up to C7 the top's drift grew with its margin, and most of it was lost between
+the clock tree and global route on the register bus. That loss was not an
+estimate error. Global route's repair measured wire length on the routes,
+which detoured along the tracks' east edges where the column's buses had
+taken the vertical room, and it buffered 1,110 wires a second time. The top
+now holds back less Metal2 (0.35 instead of 0.65), routes resistance-aware,
+and gives the routes a limit of their own (390 um, against 300 um for
+placement). On C7's clock tree database that left 245 wires to re-split and
+took the register bus's loss from 0.467 to 0.283 ns on average.
 
-.. list-table::
-   :header-rows: 1
+With the register bus fixed, the top closed with about 0.6 ns more slack, and
+the endpoints that are worst at sign-off became paths that had never been
+critical. Two effects then set their drift:
 
-   * - Unit
-     - Endpoints
-     - Placement
-     - Clock tree
-     - Global route
-     - Slack at sign-off
-   * - ``u_reg_bus``
-     - 44
-     - +1.094
-     - +0.880
-     - -0.315
-     - +0.905
-   * - ``u_capture_engine``
-     - 34
-     - +0.930
-     - +0.478
-     - -0.072
-     - +0.858
-   * - ``u_output_stream3``
-     - 9
-     - +0.420
-     - -0.301
-     - -0.686
-     - +1.055
+* a weak driver on a long net turns a small capacitance error into a large
+  delay error. A ``nor2_1`` at 2.15 ns of slew gained 0.38 ns from the
+  global-route estimate to extraction. The top therefore repairs slew to
+  0.5 ns (``max_transition``), which took the global-route drift from 0.503
+  to 0.182 ns in the trials.
+* placement runs with ideal clocks, while the top's tree spreads its
+  registers over about 1.1 ns (the capture branch arrives about 1 ns before
+  the port registers behind their delay buffers). About 1 ns of the placement
+  drift of the capture engine's paths is that skew, and the placement margin
+  carries it.
 
-Most of the drift is lost between the clock tree and global route, about
-1.2 ns on the register bus, whose write data runs from the east column to all
-four tracks over the height of the die. The placement estimate (with or
-without the tree) underrates those long wires, and global route sees them.
-The clock tree itself moves these endpoints by about 0.2 ns only. Note also
-that these endpoints keep about 0.9 ns of slack at sign-off. The top's worst
-path (+0.219 ns, ``u_capture_engine.data_q[21]``) drifted 1.888 ns from
-placement. Raising the placement margin therefore buys repair on wires that
-the estimate does not see yet, which is why the drift followed the margin. A
-placement estimate calibrated for the top's long nets (the RC fit of the top,
-see the RC correlation) is the likely fix, and it is open. The miss stands in
-``signoff/pending``.
+The track has no such spread and no long buses, so its drift stays within
+0.3 ns. Modelling the top's clock arrivals at placement would shrink its
+placement margin and has not been tried.

@@ -5,19 +5,19 @@ rdc_cluster,bench_idle_to_ns,61117
 rdc_cluster,bench_power_from_ns,35176
 rdc_cluster,bench_power_to_ns,249048
 rdc_cluster,bench_track_mbps,120.323
-rdc_cluster,cell_area_um2,269222
+rdc_cluster,cell_area_um2,276134
 rdc_cluster,core_area_um2,5.74722e+06
 rdc_cluster,die_area_um2,5.81049e+06
 rdc_cluster,excepted_endpoints,350
 rdc_cluster,exceptions,16
-rdc_cluster,hold_slack_ns,0.075266
+rdc_cluster,hold_slack_ns,0.085876
 rdc_cluster,max_delays_ns,17.5
 rdc_cluster,period_ns,7.5
-rdc_cluster,power_mw,246.537
-rdc_cluster,setup_slack_ns,0.218915
+rdc_cluster,power_mw,245.337
+rdc_cluster,setup_slack_ns,0.615395
 rdc_cluster,synth_cells,5195
 rdc_cluster,timed_endpoints,6825
-rdc_cluster,wire_length_um,1.43663e+06
+rdc_cluster,wire_length_um,1.36705e+06
 rdc_track,bench_cycles,33206
 rdc_track,bench_idle_from_ns,935
 rdc_track,bench_idle_to_ns,61117
