@@ -270,6 +270,46 @@ the commit named is the one whose flow built the run.
      - 0 and 0
      - clean
      - ``../doc/release_1_0.rst``
+   * - C8a, trial on ``6fa3a5f`` with the new global route, on C7's grid and S8
+     - rdc_cluster
+     - GDS (flow figures), margins 1.20, 0.90, 0.15; drift 1.760, 1.016, 0.416
+     - +0.857 (flow)
+     - +0.035 (flow)
+     - not run
+     - not run
+     - ``top_margins.rst``
+   * - C8b, trial as C8a
+     - rdc_cluster
+     - GDS (flow figures), margins 2.00, 1.20, 0.50; drift 1.775, 1.031, 0.503
+     - +0.619 (flow)
+     - +0.039 (flow)
+     - not run
+     - not run
+     - ``top_margins.rst``
+   * - C8c, trial as C8b with slew repaired to 0.5 ns
+     - rdc_cluster
+     - GDS (flow figures), margins 2.00, 1.20, 0.60; drift 1.119, 0.451, 0.182
+     - +0.615 (flow)
+     - +0.057 (flow)
+     - not run
+     - not run
+     - ``top_margins.rst``
+   * - S9, make of commit ``75b3bba`` from a clean clone
+     - rdc_track
+     - whole sign-off run with ``--record``, SIGNOFF PASS (30 checks, ``record`` not applicable); layout equal to S8 to the byte
+     - +0.438
+     - +0.032
+     - 0
+     - clean
+     - ``top_margins.rst``
+   * - C8, make of commit ``75b3bba`` from a clean clone, on the track of S9
+     - rdc_cluster
+     - whole sign-off run with ``--record``; failed ``rebuilt`` only (drift row, RC fit and picture not yet committed); margin table passes
+     - +0.615
+     - +0.086
+     - 0
+     - clean
+     - ``top_margins.rst``
    * - Mutant round 4, commit ``dbc22b5``
      - both
      - ``signoff run --only bench,coverage,mutants -j 2``, all three pass: top 27 of 30 and 18 of 20 mutants caught, track 27 of 30 and 19 of 20

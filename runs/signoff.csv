@@ -1,10 +1,10 @@
 name,figure,value
-rdc_cluster,bench_cycles,33206
-rdc_cluster,bench_idle_from_ns,935
-rdc_cluster,bench_idle_to_ns,61117
-rdc_cluster,bench_power_from_ns,35176
-rdc_cluster,bench_power_to_ns,249048
-rdc_cluster,bench_track_mbps,120.323
+rdc_cluster,bench_cycles,33581
+rdc_cluster,bench_idle_from_ns,962
+rdc_cluster,bench_idle_to_ns,61144
+rdc_cluster,bench_power_from_ns,30991
+rdc_cluster,bench_power_to_ns,251858
+rdc_cluster,bench_track_mbps,120.326
 rdc_cluster,cell_area_um2,276134
 rdc_cluster,core_area_um2,5.74722e+06
 rdc_cluster,die_area_um2,5.81049e+06
@@ -13,17 +13,17 @@ rdc_cluster,exceptions,16
 rdc_cluster,hold_slack_ns,0.085876
 rdc_cluster,max_delays_ns,17.5
 rdc_cluster,period_ns,7.5
-rdc_cluster,power_mw,245.337
+rdc_cluster,power_mw,242.531
 rdc_cluster,setup_slack_ns,0.615395
 rdc_cluster,synth_cells,5195
 rdc_cluster,timed_endpoints,6825
 rdc_cluster,wire_length_um,1.36705e+06
-rdc_track,bench_cycles,33206
-rdc_track,bench_idle_from_ns,935
-rdc_track,bench_idle_to_ns,61117
-rdc_track,bench_power_from_ns,35176
-rdc_track,bench_power_to_ns,249048
-rdc_track,bench_track_mbps,120.323
+rdc_track,bench_cycles,33581
+rdc_track,bench_idle_from_ns,962
+rdc_track,bench_idle_to_ns,61144
+rdc_track,bench_power_from_ns,30991
+rdc_track,bench_power_to_ns,251858
+rdc_track,bench_track_mbps,120.326
 rdc_track,cell_area_um2,524812
 rdc_track,core_area_um2,1.03948e+06
 rdc_track,die_area_um2,1.06741e+06
@@ -31,7 +31,7 @@ rdc_track,excepted_endpoints,0
 rdc_track,exceptions,4
 rdc_track,hold_slack_ns,0.03196
 rdc_track,period_ns,7.5
-rdc_track,power_mw,57.0296
+rdc_track,power_mw,56.3387
 rdc_track,setup_slack_ns,0.438013
 rdc_track,synth_cells,36824
 rdc_track,timed_endpoints,16730
