@@ -9,10 +9,11 @@ trades defect flags with the clusters above and below. These notes say what
 the chip team gets, where the pins are, and what the cluster needs from the
 chip around it.
 
-Every figure below comes from run C7 for the top on the track of run S8, both
-the make of commit ``6d482a8`` from a clean clone. Each table names its run in
-its caption, and the last section lists the file or command that each table
-was read from, so that a rebuilt layout can be read the same way.
+Every figure below comes from run C8 for the top on the track of run S9, both
+the make of commit ``75b3bba`` from a clean clone. S9 is identical to S8 to
+the byte, so the track's figures of S8 hold for it. Each table names its run
+in its caption, and the last section lists the file or command that each
+table was read from, so that a rebuilt layout can be read the same way.
 
 Views
 -----
@@ -94,9 +95,9 @@ nothing across a cluster and reaches every pin from outside the outline.
 
 Two clusters must not abut. The north and south edges carry pins on Metal4
 at the same x, and with the edges touching, eight pairs of them would short
-(runs C7 and S8, commit ``6d482a8``):
+(run C8 on S9, commit ``75b3bba``):
 
-.. list-table:: Pins that would touch if two clusters abutted (run C7, commit ``6d482a8``)
+.. list-table:: Pins that would touch if two clusters abutted (run C8, commit ``75b3bba``)
    :header-rows: 1
 
    * - North edge of the lower cluster
@@ -143,7 +144,7 @@ north and south edges. The pin placer ordered each bus by the placement of
 its register, so the bits of a bus are not in index order along the edge. The
 tables below list them as built.
 
-.. list-table:: Pins by edge (run C7, commit ``6d482a8``)
+.. list-table:: Pins by edge (run C8, commit ``75b3bba``)
    :header-rows: 1
    :widths: 12 50 38
 
@@ -194,26 +195,26 @@ pin to its neighbour's ``clk`` pin leaves this much room for the chip's wire
 and for the skew between the two ``clk`` pins, after the 225 ps setup and
 50 ps hold uncertainty:
 
-.. list-table:: Room on the flag paths, worst bit, no derate (run C7 on S8, commit ``6d482a8``)
+.. list-table:: Room on the flag paths, worst bit, no derate (run C8 on S9, commit ``75b3bba``)
    :header-rows: 1
 
    * - Path
      - Setup at slow
      - Hold at fast
    * - ``nbr_north_out`` to ``nbr_south_in``
-     - 3.17 ns (7.5 - 0.225 - 7.215 + 3.109)
-     - 1.28 ns (3.053 - 1.728 - 0.05)
+     - 4.06 ns (7.5 - 0.225 - 6.180 + 2.966)
+     - 1.04 ns (2.642 - 1.553 - 0.05)
    * - ``nbr_south_out`` to ``nbr_north_in``
-     - 3.70 ns (7.5 - 0.225 - 7.242 + 3.662)
-     - 1.22 ns (3.110 - 1.841 - 0.05)
+     - 4.00 ns (7.5 - 0.225 - 6.662 + 3.383)
+     - 1.05 ns (2.809 - 1.707 - 0.05)
 
 The setup room must cover the wire delay plus the amount by which the
 sending cluster's ``clk`` pin is later than the receiving one. The hold room
 must cover the amount by which the receiving pin is later than the sending
 one, less the wire delay. Flags run both ways between the same two clusters,
-so hold limits the skew between neighbouring ``clk`` pins to about 1.2 ns
+so hold limits the skew between neighbouring ``clk`` pins to about 1.0 ns
 either way, before the chip's own derate is counted, and setup then leaves
-about 2 ns for the wire. The specification's budget of 4.1 ns on each side is
+about 3 ns for the wire. The specification's budget of 4.1 ns on each side is
 the contract. These figures show how much of it the layout uses.
 
 Clocks
@@ -229,7 +230,7 @@ edge (Metal4, x = 1489.92 um) and clocks only the APB side.
 The cluster's insertion delay is in its Liberty views as the minimum and
 maximum clock tree path of each clock pin:
 
-.. list-table:: Clock tree paths of the Liberty views, no derate (views of commit ``8ed170d`` written from the databases of runs C7 and S8)
+.. list-table:: Clock tree paths of the Liberty views, no derate (views of run C8 on S9, commit ``75b3bba``)
    :header-rows: 1
 
    * - Clock
@@ -238,52 +239,53 @@ maximum clock tree path of each clock pin:
      - Fall, min to max (ns)
    * - ``clk``
      - slow
-     - 4.444 to 5.454
-     - 4.523 to 5.785
+     - 3.876 to 5.206
+     - 4.014 to 5.535
    * - ``clk``
      - typ
-     - 2.851 to 3.517
-     - 2.955 to 3.789
+     - 2.494 to 3.333
+     - 2.616 to 3.601
    * - ``clk``
      - fast
-     - 1.985 to 2.478
-     - 2.042 to 2.615
+     - 1.740 to 2.330
+     - 1.796 to 2.465
    * - ``pclk``
      - slow
-     - 0.466 to 0.481
-     - 0.488 to 0.502
+     - 0.383 to 0.396
+     - 0.394 to 0.406
    * - ``pclk``
      - typ
-     - 0.301 to 0.316
-     - 0.318 to 0.334
+     - 0.248 to 0.261
+     - 0.257 to 0.270
    * - ``pclk``
      - fast
-     - 0.210 to 0.227
-     - 0.219 to 0.236
+     - 0.173 to 0.186
+     - 0.178 to 0.191
 
 A ``clk`` path to a track is the arrival at the track's pin plus the track's
-own clock tree path from its views. The maximum is ``u_track0`` at every
-corner, for example 3.195 ns to its pin and 2.259 ns inside it at slow, so
-5.454 ns. The minimum rise is the capture SRAMs' clock pin and the minimum
-fall is ``u_track2``. The views of commit ``6d482a8`` wrote the pin arrival
+own clock tree path from its views. The maximum is ``u_track1`` at every
+corner, for example 2.946 ns to its pin and 2.259 ns inside it at slow, so
+5.206 ns. The minimum rise and fall are both the clock pin of
+``u_capture_ram0``. The views of commit ``6d482a8`` wrote the pin arrival
 alone for a track, which put the maximum rise below the minimum (3.195 against
-4.444 ns at slow). The run record "Clock tree paths of the top's views" gives
-the cause.
+4.444 ns at slow in run C7). The run record "Clock tree paths of the top's
+views" gives the cause.
 
 The views read earlier than the flat clock report below for two reasons.
 They are written without an input driver, and the flat session drives every
-input with ``sg13g2_buf_2``, which adds 0.086 ns on ``clk`` and 0.149 ns on
+input with ``sg13g2_buf_2``, which adds 0.086 ns on ``clk`` and 0.141 ns on
 ``pclk`` at slow. With that driver on the clock pins the views' session gives
-4.530 to 5.540 ns rise on ``clk`` and 0.615 to 0.630 ns on ``pclk``, and the
+3.962 to 5.292 ns rise on ``clk`` and 0.524 to 0.537 ns on ``pclk``, and the
 minimum of ``clk`` and both ``pclk`` bounds then equal the flat report without
 its derate. The chip's own clock driver takes the place of this one. The
 second reason is inside the tracks, whose views give one clock tree path for
-an ideal edge at the track's pin, while the top's tree delivers 0.158 ns of
-slew to ``u_track0/clk`` at slow. That makes the track's registers 0.081 ns
-later than its view says (5.621 against 5.540 ns), so the chip should add
-0.1 ns to the maximum ``clk`` path at slow, or balance on the flat arrivals.
+an ideal edge at the track's pin, while the top's tree delivers 0.088 ns of
+slew to ``u_track1/clk`` at slow (and 0.189 ns to ``u_track0/clk``). That
+makes the track's registers 0.043 ns later than its view says (5.335 against
+5.292 ns), so the chip should add 0.1 ns to the maximum ``clk`` path at slow,
+or balance on the flat arrivals.
 
-.. list-table:: Register clock arrivals, late rising with the 5% derate (``make clock-report`` in the release run, on C7 and S8)
+.. list-table:: Register clock arrivals, late rising with the 5% derate (``make clock-report``, run C8 on S9, commit ``75b3bba``)
    :header-rows: 1
 
    * - Registers
@@ -292,44 +294,44 @@ later than its view says (5.621 against 5.540 ns), so the chip should add
      - Fast, min to max (ns)
      - Fast, mean (ns)
    * - ``clk``, all 14,102
-     - 4.756 to 5.902
-     - 5.409
-     - 2.117 to 2.675
-     - 2.428
+     - 4.160 to 5.602
+     - 5.225
+     - 1.861 to 2.496
+     - 2.328
    * - ``clk``, top's 1,178
-     - 4.756 to 5.760
-     - 5.283
-     - 2.117 to 2.602
-     - 2.376
+     - 4.160 to 5.475
+     - 4.912
+     - 1.861 to 2.400
+     - 2.211
    * - ``clk``, ``u_track0``
-     - 5.641 to 5.902
-     - 5.790
-     - 2.537 to 2.675
-     - 2.601
+     - 5.094 to 5.356
+     - 5.243
+     - 2.288 to 2.426
+     - 2.351
    * - ``clk``, ``u_track1``
-     - 5.388 to 5.649
-     - 5.537
-     - 2.411 to 2.545
-     - 2.474
+     - 5.340 to 5.602
+     - 5.490
+     - 2.361 to 2.496
+     - 2.425
    * - ``clk``, ``u_track2``
-     - 4.826 to 5.087
-     - 4.975
-     - 2.177 to 2.312
-     - 2.241
+     - 5.154 to 5.415
+     - 5.303
+     - 2.284 to 2.418
+     - 2.347
    * - ``clk``, ``u_track3``
-     - 5.232 to 5.493
-     - 5.381
-     - 2.352 to 2.487
-     - 2.416
+     - 4.827 to 5.089
+     - 4.977
+     - 2.168 to 2.303
+     - 2.232
    * - ``pclk``, all 143
-     - 0.646 to 0.662
-     - 0.654
-     - 0.273 to 0.291
-     - 0.282
+     - 0.551 to 0.564
+     - 0.557
+     - 0.232 to 0.246
+     - 0.239
 
-The tracks' means lie from -0.307 ns (``u_track2``) to +0.508 ns
-(``u_track0``) against the top's registers at slow, and from -0.136 to
-+0.224 ns at fast.
+At slow the tracks' means lie from +0.064 ns (``u_track3``) to +0.577 ns
+(``u_track1``) against the top's registers, and at fast from +0.021 ns to
+0.214 ns later.
 
 Every port budget counts from the mean clock arrival at the cluster's port
 registers, not from its clock pin. The chip's tree should therefore take each
@@ -349,7 +351,7 @@ window that follows its ``clk`` pin edge by the insertion delay. From the
 Liberty views (worst bit of each arc, with the uncertainties), the data must
 not change between these times after the ``clk`` edge at the pin:
 
-.. list-table:: Stable window of ``afe_sample_N`` after the ``clk`` pin edge (run C7 on S8, commit ``6d482a8``)
+.. list-table:: Stable window of ``afe_sample_N`` after the ``clk`` pin edge (run C8 on S9, commit ``75b3bba``)
    :header-rows: 1
 
    * - Corner
@@ -357,20 +359,20 @@ not change between these times after the ``clk`` edge at the pin:
      - Hold arc
      - Stable from, to (ns)
    * - slow
-     - -3.692
-     - 4.068
-     - 3.467 to 4.118
+     - -3.575
+     - 3.877
+     - 3.350 to 3.927
    * - typ
-     - -2.398
-     - 2.643
-     - 2.173 to 2.693
+     - -2.302
+     - 2.521
+     - 2.077 to 2.571
    * - fast
-     - -1.716
-     - 1.861
-     - 1.491 to 1.911
+     - -1.629
+     - 1.767
+     - 1.404 to 1.817
 
-The byte streams leave 5.297 to 6.001 ns after the ``clk`` pin edge at slow
-and 2.395 to 2.676 ns at fast, into 20 fF.
+The byte streams leave 4.949 to 5.490 ns after the ``clk`` pin edge at slow
+and 2.237 to 2.467 ns at fast, into 20 fF.
 
 Resets
 ------
@@ -423,7 +425,7 @@ of a hierarchy because the drops add. Inside the cluster each track may drop
 ideal. ``make ir-split`` measures each level with the workload's activity at
 the typical corner:
 
-.. list-table:: Static drop, workload activity, fed at both strap ends (check of commit ``7016620`` on the databases of runs C7 and S8)
+.. list-table:: Static drop, workload activity, fed at both strap ends (``make ir-split``, run C8 on S9, commit ``75b3bba``)
    :header-rows: 1
 
    * - Rail
@@ -433,24 +435,24 @@ the typical corner:
      - Left of 3%
    * - ``VDD``
      - 0.127%
-     - 0.215%
-     - 0.342%
-     - 2.658%
+     - 0.193%
+     - 0.320%
+     - 2.680%
    * - ``VSS``
      - 0.127%
-     - 0.232%
-     - 0.359%
-     - 2.641%
+     - 0.244%
+     - 0.371%
+     - 2.629%
 
 The allocation leaves the chip's grid no share of its own. On the measured
-figures, the chip may add up to 2.64% of 1.2 V (32 mV) per rail at the strap
+figures, the chip may add up to 2.63% of 1.2 V (32 mV) per rail at the strap
 ends, and the sum stays within 3%. That share holds only while the cluster's
 own drop stays at the figures above, so it is read again from ``make
 ir-split`` whenever the layout changes.
 
-Standard-cell power at the typical corner is 241.59 mW with every track
-running the workload and 24.99 mW (10.34%) with every track idle, both
-without the SRAMs (``make idle-power``, run C7 on S8, commit ``6d482a8``).
+Standard-cell power at the typical corner is 240.31 mW with every track
+running the workload and 24.81 mW (10.32%) with every track idle, both
+without the SRAMs (``make idle-power``, run C8 on S9, commit ``75b3bba``).
 
 Routing layers
 --------------
@@ -482,7 +484,7 @@ Scan is full scan with mux-D flops and 36 chains. In mode ``shift``
 ``scan_en`` and ``test_mode`` are 1, both clocks run at 40 ns (25 MHz), every
 clock gate is open and every asynchronous reset is held inactive.
 
-.. list-table:: Chains (run C7 on S8, commit ``6d482a8``)
+.. list-table:: Chains (run C8 on S9, commit ``75b3bba``)
    :header-rows: 1
 
    * - Ports
@@ -556,7 +558,7 @@ What the cluster needs from the chip
 * A routing channel between neighbouring clusters, never abutted edges, and no
   wiring over a cluster on any layer.
 * Every feed strap of ``VDD`` and ``VSS`` joined at both its west and east
-  end, with at most 1.69% drop per rail there on the present figures.
+  end, with at most 2.63% drop per rail there on the present figures.
 * ``clk`` from a tree that balances the clusters' registers with the
   insertion delay of their views, and ``pclk`` balanced against the APB
   master.
@@ -579,30 +581,35 @@ Where the figures come from
 
    * - Figures
      - Read from
-     - Run (commit ``6d482a8``)
+     - Run (commit ``75b3bba``)
    * - outline, pins, straps, abutting pins, clock and reset pin positions
      - ``build/rdc_cluster/final.odb`` (OpenROAD, ``scripts/pin_table.tcl``
        for the pin tables)
-     - C7
+     - C8
    * - flag room, insertion delay, sample window, byte stream delay
      - ``build/rdc_cluster/views/rdc_cluster_{slow,typ,fast}.lib``, arcs at
        20 fF
-     - C7 on S8
+     - C8 on S9
+   * - track pin arrivals, input driver, slew at the track pins
+     - ``report_clock_latency -include_internal_latency`` in a session set
+       up as ``flow/scripts/write_views.tcl`` sets it up, run apart from the
+       build's checks
+     - C8 on S9
    * - mean register arrivals, clock skew
      - ``signoff/rdc_cluster`` report (``clock_arrival_*``, ``clock_skew_ns``)
-     - C7 on S8
+     - C8 on S9
    * - spread of register arrivals, track against top
-     - ``make clock-report`` (flat, slow and fast), release run
-     - C7 on S8
+     - ``make clock-report`` (flat, slow and fast)
+     - C8 on S9
    * - static drop per level
      - ``make ir-split``
-     - C7 on S8
+     - C8 on S9
    * - idle and full-load power
      - ``make idle-power``
-     - C7 on S8
+     - C8 on S9
    * - chain lengths
      - ``make scan-flush``
-     - C7 on S8
+     - C8 on S9
    * - budgets, reset lengths, layers
      - the SDC files, the interface specification, ``flow/*/settings.tcl``
      - not measured
