@@ -6,15 +6,16 @@ it: a narrow west strip for the clock root, an east column for the interface
 registers and streams, and a north band for the capture SRAMs and the APB
 side. Samples enter the tracks straight from the west edge and bytes leave
 from the east column, so the data flows west to east through every track.
-The figures below are the layout of runs S8 (track) and C7 (top), both the
-make of commit ``6d482a8``, read from their final databases. The floorplan scripts find every block by query and
-derive each size from the netlist and the settings, so the sums below are the
-ones the scripts make.
+The figures below are the layout of runs S9 (track, identical to S8) and C8
+(top), both the make of commit ``75b3bba``, read from their final
+databases. The floorplan scripts find every block by query and derive each
+size from the netlist and the settings, so the sums below are the ones the
+scripts make.
 
 .. figure:: images/rdc_cluster_routed.png
    :width: 30%
 
-   The routed top of run C7 (commit ``6d482a8``), north up.
+   The routed top of run C8 (commit ``75b3bba``), north up.
 
 Sites are 0.48 um wide and rows 3.78 um tall. Every outline is snapped up to
 whole sites and rows, and the core sits 5.28 um (11 sites) from the die edge
@@ -31,7 +32,7 @@ north edge and no track wire crosses it. The strip sets the width, and the
 height gives the planned 52% start utilization over the rows that the strip
 and its keep-out leave.
 
-.. list-table:: Track outline (run S8, commit ``6d482a8``)
+.. list-table:: Track outline (runs S8 and S9, commits ``6d482a8`` and ``75b3bba``)
    :header-rows: 1
    :widths: 30 45 25
 
@@ -76,7 +77,7 @@ on Metal3 and all between the core bottom and the keep-out (y = 7.98 to
 Cluster
 ~~~~~~~
 
-.. list-table:: Cluster outline (run C7, commit ``6d482a8``)
+.. list-table:: Cluster outline (run C8, commit ``75b3bba``)
    :header-rows: 1
    :widths: 30 45 25
 
@@ -108,7 +109,7 @@ The channels are 22.68 um against the limit of 25 um (``make channel-width``).
 They are plain channels: every row there is cut and covered by a placement
 blockage, because a cell in a channel could reach no strap.
 
-.. list-table:: Areas of the top as built (run C7, commit ``6d482a8``)
+.. list-table:: Areas of the top as built (run C8, commit ``75b3bba``)
    :header-rows: 1
    :widths: 22 28 50
 
@@ -139,7 +140,7 @@ units by their connections, with no region, so the plan's arrangement holds
 only where the pins pull. In run C4 the logic of streams 2 and 3 spread
 north of its tracks, and the correlator and ``global_regs`` sat at the height
 of track 0 rather than at mid-height. The mean positions of these units have
-not been measured again for run C7.
+not been measured again since, and not for run C8.
 
 The capture SRAMs face each other across their logic. ``u_capture_ram0``
 sits on the north core edge in R0 with its pins down (y = 3714.14 to
@@ -156,7 +157,7 @@ counted, and the margin between ``u_track0`` and the lower capture SRAM is
 
 The core reset synchronizer feeds every track's ``rst_n`` pin, the east
 column and the north band. Its cells are fixed in the east column beside the
-channel between tracks 1 and 2 (from x = 1347.36 um, y = 1719.90 um in run C7), where
+channel between tracks 1 and 2 (from x = 1347.36 um, y = 1719.90 um in run C8), where
 ``rst_n`` enters, so that no reset wire runs more than about half the column.
 Placed by wire length it went to the north band, and track 3's ``rst_n``
 missed setup by 0.206 ns (run C2).
@@ -176,7 +177,7 @@ Both levels run from one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins match no stock connect pattern, so both
 levels connect them explicitly, the array supply to ``VDD``.
 
-.. list-table:: Power grid as built (runs S8 and C7, commit ``6d482a8``)
+.. list-table:: Power grid as built (runs S8/S9 and C8, commit ``75b3bba``)
    :header-rows: 1
    :widths: 12 12 14 10 12 10 30
 
@@ -291,8 +292,9 @@ The sizes of the Metal5 grid over the cells:
   0.144 um2 minimum. A three-cut stack is 1.11 um wide, so it closes about 2
   of the 21 vertical tracks (0.48 um apart) in each 10.08 um along a strap
   row.
-* Current and drop. The track draws 57.03 mW at 1.2 V in run S8, about 48 mA,
-  spread over 37 straps of each net, or about 1.3 mA a strap. That is below
+* Current and drop. The track draws 57.03 mW at 1.2 V in runs S8 and S9,
+  about 48 mA, spread over 37 straps of each net, or about 1.3 mA a strap.
+  That is below
   the Metal5 limit of 1.4 mA for a 1.0 um strap even if one strap fed a whole
   row band alone, and each strap is fed by 16 or 17 TopMetal1 crossings. A
   three-cut Via4 stack carries 1.2 mA (0.4 mA a cut), against a few
@@ -302,7 +304,7 @@ The sizes of the Metal5 grid over the cells:
   (run S8), so the width is set by the signal
   room and by the current limit, not by the drop.
 
-.. list-table:: Static drop in percent of 1.2 V (runs S8 and C7, commit ``6d482a8``)
+.. list-table:: Static drop in percent of 1.2 V (run C8 on S9, commit ``75b3bba``)
    :header-rows: 1
 
    * - Analysis
@@ -310,30 +312,30 @@ The sizes of the Metal5 grid over the cells:
      - VDD
      - VSS
      - Limit
-   * - ``signoff``, track (run S8)
+   * - ``signoff``, track (runs S8 and S9)
      - the track's own pins
      - 0.123%
      - 0.123%
      - 1.5%
-   * - ``signoff``, top (run C7)
+   * - ``signoff``, top (run C8)
      - the top's own pins
-     - 0.130%
-     - 0.180%
+     - 0.133%
+     - 0.199%
      - 1.5%
-   * - ``make ir-split``, worst track (commit ``7016620`` on S8)
+   * - ``make ir-split``, worst track (S9)
      - where the top's TopMetal2 crosses its pins
      - 0.127%
      - 0.127%
      - 1.5%
-   * - ``make ir-split``, top (commit ``7016620`` on C7)
+   * - ``make ir-split``, top (C8)
      - both ends of every TopMetal2 strap
-     - 0.215%
-     - 0.232%
+     - 0.193%
+     - 0.244%
      - 1.5%
    * - sum of the two levels
      -
-     - 0.342%
-     - 0.359%
+     - 0.320%
+     - 0.371%
      - 3%
 
 The 3% per rail is split 1.5% to each track and 1.5% to the top, because the
@@ -382,21 +384,23 @@ builder balances the gated and always-on branches to the same number of
 levels.
 
 Three steps follow the stock tree at the top. Clock nets longer than 300 um
-get repeaters. Clock nets over the kit's fanout limit of 8 are split, which
-in run C7 split the root of ``pclk`` (16 loads over two buffers). The capture
+get repeaters. Clock nets over the kit's fanout limit of 8 are split. Run C8
+had none, while in run C7 the root of ``pclk`` (16 loads) went over two
+buffers. The capture
 engine's gate opens a branch that the tree builder balances only against its
 own sinks, so buffers go in front of that gate's clock pin until the engine's
-registers arrive within 0.10 ns of the mean of the others. In run C7 the
-branch was 0.634 ns early, and six ``sg13g2_buf_16`` brought it to 0.030 ns
+registers arrive within 0.10 ns of the mean of the others. In run C8 the
+branch was 0.229 ns early, and two ``sg13g2_buf_16`` brought it to 0.022 ns
 (placement parasitics, slow corner).
 
 The table below is the flat clock report (``make clock-report``) of the
-release run. Sign-off of run C7 gives mean ``clk`` arrivals of
-5.032 ns at slow and 2.264 ns at fast, mean ``pclk`` arrivals of 0.623 and
-0.269 ns, and a clock skew of 0.954 ns. Sign-off of run S8 gives a mean
-``clk`` arrival in the track alone of 2.572 ns at slow and 1.094 ns at fast.
+build of C8 on S9. Sign-off of run C8 gives mean ``clk`` arrivals of
+4.680 ns at slow and 2.106 ns at fast, mean ``pclk`` arrivals of 0.530 and
+0.228 ns, and a clock skew of 0.928 ns. Sign-off of runs S8 and S9 gives a
+mean ``clk`` arrival in the track alone of 2.572 ns at slow and 1.094 ns at
+fast.
 
-.. list-table:: Clock arrivals, late with the 5% derate (``make clock-report`` in the release run, on C7 and S8)
+.. list-table:: Clock arrivals, late with the 5% derate (``make clock-report``, run C8 on S9, commit ``75b3bba``)
    :header-rows: 1
 
    * - Sinks
@@ -406,17 +410,17 @@ release run. Sign-off of run C7 gives mean ``clk`` arrivals of
      - 2.492 to 2.777
      - 1.072 to 1.202
    * - first clock buffer of ``u_track0`` to ``u_track3`` in the top
-     - 3.448, 3.226, 2.653, 3.058
-     - 1.563, 1.453, 1.212, 1.386
+     - 2.889, 3.183, 2.988, 2.663
+     - 1.307, 1.406, 1.323, 1.208
    * - all registers, flat
-     - 4.756 to 5.902
-     - 2.117 to 2.675
+     - 4.160 to 5.602
+     - 1.861 to 2.496
    * - mean of each track's registers against the top's
-     - +0.508, +0.254, -0.307, +0.099
-     - +0.224, +0.098, -0.136, +0.039
+     - +0.331, +0.577, +0.390, +0.064
+     - +0.141, +0.214, +0.137, +0.021
    * - ``pclk`` registers
-     - 0.646 to 0.662
-     - 0.273 to 0.291
+     - 0.551 to 0.564
+     - 0.232 to 0.246
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -431,11 +435,20 @@ cycle at the track pins: 0.3 ns for up to 120 um of buffered wire across the
 channel and the east column to its interface register, 0.5 ns for that
 register's clock-to-output or setup with its scan mux, and 1.7 ns for the
 skew between the track's tree and the top's. The track keeps the rest of
-the cycle, about 4.4 ns after uncertainty and derate. In the release layout (C7 on S8) the track means lie within 0.508 ns of the
-top's at slow, so about 1.2 ns of the 1.7 ns is unused, and flat timing
-across both levels passes (setup +0.219 ns, hold +0.026 ns). The samples get the cluster's 3.4 ns plus
-0.2 ns for the 30 um of wire from the west pins, so ``sample_in`` has a 3.6 ns
-input delay.
+the cycle, about 4.4 ns after uncertainty and derate. In run C8 on S9 the
+track means lie within 0.577 ns of the top's at slow, so about 1.1 ns of the
+1.7 ns is unused. The samples get the cluster's 3.4 ns plus 0.2 ns for the
+30 um of wire from the west pins, so ``sample_in`` has a 3.6 ns input delay.
+
+Flat timing across both levels (``make flat-timing``, run C8 on S9) passes
+setup at slow (+0.438 ns) and hold at fast (+0.002 ns), but misses hold at
+slow by 0.049 ns (total -0.298 ns, in ``func`` and ``shift`` alike) on five
+byte stream outputs (``out_data_2[7]``, ``out_valid_0`` and three bits of
+``out_data_0``). In that session the zero minimum output delay counts from a
+clock arrival of 4.788 ns, taken at ``u_track0/u_delay_ram``, while the
+stream registers launch from about 4.3 ns. Sign-off of the top alone times
+the same ports with +0.293 ns. The cause has not been traced, so the miss
+stays open. Run C7 passed with +0.164 ns at slow and +0.026 ns at fast.
 
 Paths between the east column and the north band run from flop to flop over
 up to about 4 mm of repeated wire, about 2 ns at the slow corner. The capture
@@ -443,15 +456,15 @@ sources of each track pass a register stage in the east column on their way
 to the capture engine, because track 3's ``cap_data`` missed setup by
 0.561 ns without it (run C1).
 
-.. list-table:: Setup and hold at sign-off, mode ``func`` (commit ``6d482a8``)
+.. list-table:: Setup and hold at sign-off, mode ``func`` (commit ``75b3bba``)
    :header-rows: 1
 
    * - Level
      - Setup at slow (ns)
      - Hold at fast (ns)
-   * - track (run S8)
+   * - track (runs S8 and S9)
      - +0.438
      - +0.032
-   * - top (run C7)
-     - +0.219
-     - +0.075
+   * - top (run C8)
+     - +0.615
+     - +0.086
