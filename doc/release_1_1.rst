@@ -7,7 +7,15 @@ S8). The top was built again with a global route that keeps the register
 bus's detours short, with slew repaired to 0.5 ns and with stage margins that
 cover its drift (``runs/top_margins.rst``, ``doc/margins.rst``).
 
-RELEASE_RUN_PARAGRAPH
+The layout is ``make signoff`` of commit ``75b3bba`` from a clean clone into
+an empty build folder. Its first sign-off, with ``--record``, failed only
+``rebuilt``, because the top's drift row, RC fit and picture were not yet
+committed. Commit ``34fea21`` added them, and with the bench of the fourth
+mutant round a second ``--record`` run on the same build rewrote the bench's
+figures in ``runs/signoff.csv`` (commit ``f2ac1f3``). ``make -j3 signoff
+SIGNOFF_FLAGS=--release`` at ``f2ac1f3`` on the same build then redid no flow
+stage and took 29 min 34 s. No fresh-clone confirmation was run for this
+release.
 
 .. list-table::
    :header-rows: 1
@@ -17,15 +25,22 @@ RELEASE_RUN_PARAGRAPH
      - Setup at slow, typical, fast (ns)
      - Hold at fast, typical, slow (ns)
    * - ``rdc_track`` (S9)
-     - TRACK_VERDICT
+     - SIGNOFF PASS, 31 checks
      - +0.438, +2.326, +3.151 (``shift`` +25.842)
      - +0.032, +0.084, +0.170
    * - ``rdc_cluster`` (C8)
-     - TOP_VERDICT
+     - SIGNOFF PASS, 32 checks
      - +0.615, +1.752, +2.196 (``shift`` +7.946)
      - +0.086, +0.144, +0.249
 
-PROJECT_CHECKS_PARAGRAPH
+Every project check of that run passed except the RC correlation and flat
+timing. Flat hold at the slow corner misses by 0.049 ns on five output ports
+of the top, whose zero minimum output delay counts from the mean arrival of
+every register, the tracks' included. The top's own session counts it from
+its own registers, about 0.30 ns earlier, and its flow and sign-off see
++0.249 ns there. The design is therefore not fully signed off, for those two
+reasons. Power at full load is 242.53 mW (top, tracks included) and idle
+power 10.32% of full load; the drop split is 0.320% (VDD) and 0.371% (VSS).
 
 Closed in this release
 ----------------------
@@ -84,10 +99,17 @@ Open in this release
      - 5 at the top, 4 at the track
      - Each changes nothing that a port can show within the specification
        (``runs/mutants_fourth.rst``).
+   * - Flat hold of the top's outputs at slow
+     - -0.049 ns on five output ports; +0.002 ns at fast on a register bus
+       bit into ``u_track0``
+     - The flow times port budgets against the top's own mean register
+       arrival. A trial ECO that holds the outputs 0.30 ns harder fixed the
+       ports (+0.128 ns) but left the crossing at fast at -0.002 ns
+       (``runs/top_margins.rst``).
    * - Cell count
      - 120,994 logic cells against about 79,000
      - The track is about twice its estimate at ``EQ_TAPS`` 8; nothing was
        padded or cut.
    * - Stricter antenna deck
-     - ANTENNA_FIGURE
+     - two nets into the capture SRAMs at 222.7 and 202.2 against 200 on C8, run by hand; none on C7
      - A probe only, with no bad-input test, so not a sign-off.

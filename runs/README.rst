@@ -310,6 +310,14 @@ the commit named is the one whose flow built the run.
      - 0
      - clean
      - ``top_margins.rst``
+   * - Release 1.1, commit ``f2ac1f3`` on the build of S9 and C8
+     - both
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release``, no flow stage redone, 29 min 34 s: SIGNOFF PASS at both levels (31 and 32 checks); project checks pass but ``rc-correlation`` and ``flat-timing`` (slow hold -0.049 ns on five output ports)
+     - +0.438 and +0.615
+     - +0.032 and +0.086
+     - 0 and 0
+     - clean
+     - ``../doc/release_1_1.rst``
    * - Mutant round 4, commit ``dbc22b5``
      - both
      - ``signoff run --only bench,coverage,mutants -j 2``, all three pass: top 27 of 30 and 18 of 20 mutants caught, track 27 of 30 and 19 of 20

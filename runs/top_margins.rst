@@ -167,6 +167,40 @@ Against C7, sign-off of C8 reads +0.615 ns of setup at slow (was +0.219),
 cell area of 276,134 um2 (was 269,222 um2) and 1.367 m of top wire (was
 1.437 m).
 
+Flat hold of the outputs
+------------------------
+
+``make flat-timing`` on S9 and C8, first run in the second ``--record``
+sign-off, misses hold at the slow corner::
+
+   flat_timing func slow hold: FAIL wns -0.049 ns tns -0.298 ns, crossing wns 0.184 ns (...)
+   flat_timing func fast hold: PASS wns 0.002 ns tns 0.000 ns, crossing wns 0.009 ns (...)
+
+The five failing endpoints are output ports (``out_data_0[0]``, ``[1]``,
+``[6]``, ``out_valid_0`` and ``out_data_2[7]``). Their minimum output delay of
+zero counts from the pin that ``at_mean_arrival`` picks, the register nearest
+the mean clock arrival. In the flat session the tracks' registers count, and
+the pin is ``u_track0/u_delay_ram.u_macro/A_CLK`` at 4.788 ns. In the top's
+own session the reference arrives at 4.49 ns, so the top's flow and sign-off
+see +0.30 and +0.249 ns on the same ports, and nothing repaired them. C7
+passed the check with +0.164 ns. In C8 the stream registers launch at about
+4.29 ns and reach the port 0.50 ns later.
+
+A trial ECO on a copy of C8's routed database, not committed, held the
+``out_*`` ports to a minimum output delay of -0.30 ns against the top's
+reference. The ECO put in 137 hold buffers, and a flat session on the result
+read::
+
+   flat_timing func slow hold: PASS wns 0.128 ns tns 0.000 ns, crossing wns 0.197 ns (...)
+   flat_timing func fast hold: FAIL wns -0.002 ns tns -0.002 ns, crossing wns -0.002 ns (top -> u_track0, u_reg_bus.reg_wdata[14]$_DFFE_PP_/Q ...)
+
+The rerouting moved the register bus crossing into ``u_track0`` from +0.009
+to -0.002 ns at fast. That crossing has the same cause, since the top times
+the track's input against its view. The flat session of the trial also read
++0.645 ns of setup at slow against the make run's +0.438 ns on the same
+track, which was not explained, so its figures are indicative only. The fix
+needs an allowance for the crossings as well, and is open.
+
 What was not checked
 --------------------
 

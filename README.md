@@ -4,34 +4,34 @@ DARKHAN-RDC is a four-track data detection cluster for a tape drive read chip, o
 
 <img src="doc/images/rdc_cluster_routed.png" alt="rdc_cluster after routing" width="240">
 
-The picture is the routed top of run C7: the four tracks in a column, the capture SRAMs in the north band, the top's logic in the east column, and the clock trunk along the channel between tracks 1 and 2. `doc/images/rdc_track_routed.png` is the routed track of run S8. Both are drawn by `scripts/gds_image.py` from the final GDS, and sign-off compares the committed pictures with the ones each build draws.
+The picture is the routed top of run C8: the four tracks in a column, the capture SRAMs in the north band, the top's logic in the east column, and the clock trunk along the channel between tracks 1 and 2. `doc/images/rdc_track_routed.png` is the routed track of run S9, which is the layout of S8 to the byte. Both are drawn by `scripts/gds_image.py` from the final GDS, and sign-off compares the committed pictures with the ones each build draws.
 
-**Release 1.0. Both levels give SIGNOFF PASS under the release bars, but the design is not fully signed off, because two project checks are missed: the RC correlation and the top's stage margins.** The layout is that of runs S8 and C7, the make of commit `6d482a8` from a clean clone into an empty build folder. At commit `8bfab33`, which adds that build's records and changes no input of a flow stage, `make -j3 signoff SIGNOFF_FLAGS=--release` on the same build redid no flow stage and gave SIGNOFF PASS on `rdc_track` (31 checks) and on `rdc_cluster` (32 checks), in modes `func` and `shift` at the slow, typical and fast corners, goals included. Every project check passed there except `rc-correlation` and `margin-table`. Then `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a fresh clone of the release documents' commit `eb2d1c5` into an empty build folder rebuilt both levels and gave SIGNOFF PASS at both levels again, with every sign-off figure equal to the last digit, the same two project checks missed, in 69 min 22 s. `.ci/run` on a clean clone of `eb2d1c5` passed in 718 s. `doc/release_1_0.rst` is the release note.
+**Release 1.1. Both levels give SIGNOFF PASS under the release bars, but the design is not fully signed off, because two project checks are missed: the RC correlation, after three recorded attempts, and flat hold at the slow corner on five output ports of the top (-0.049 ns).** The layout is that of runs S9 (track) and C8 (top), the make of commit `75b3bba` from a clean clone into an empty build folder. C8 closes the top's stage margins at their cause (`runs/top_margins.rst`). The next commits add that build's records, the bench of the fourth mutant round and these documents, and change no input of a flow stage. At commit `f2ac1f3`, `make -j3 signoff SIGNOFF_FLAGS=--release` on the same build redid no flow stage and gave SIGNOFF PASS on `rdc_track` (31 checks) and on `rdc_cluster` (32 checks), in modes `func` and `shift` at the slow, typical and fast corners, goals included, in 29 min 34 s. Every project check passed there except `rc-correlation` and `flat-timing`. No fresh-clone confirmation was run for this release. `doc/release_1_1.rst` is the release note, and `doc/release_1_0.rst` the note of release 1.0.
 
 ## Targets and measured results
 
-Figures are from the runs named in each row: S8 (`rdc_track`) and C7 (`rdc_cluster`), the make of commit `6d482a8` from a clean clone into an empty build folder, and the release run on that build. Setup is at the slow corner (1.08 V, 125 C, 1.12 times the extracted capacitance) with 5% OCV and 225 ps setup uncertainty, hold at the fast corner (0.88 times the capacitance), unless stated. `runs/README.rst` lists every run.
+Figures are from the runs named in each row: S9 (`rdc_track`, equal to S8) and C8 (`rdc_cluster`), the make of commit `75b3bba` from a clean clone into an empty build folder, and the release run on that build. Setup is at the slow corner (1.08 V, 125 C, 1.12 times the extracted capacitance) with 5% OCV and 225 ps setup uncertainty, hold at the fast corner (0.88 times the capacitance), unless stated. `runs/README.rst` lists every run.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Core clock, track | 7.5 ns | sign-off setup +0.438 ns at slow, +2.326 at typical, +3.151 at fast in `func`; `shift` +25.842 ns (run S8) | met |
-| Hold, track | 50 ps uncertainty | +0.032 ns at fast, +0.084 at typical, +0.170 at slow, both modes (run S8) | met |
-| Core clock and hold, top | 7.5 ns, 20 ns APB | sign-off setup +0.219 ns at slow, +1.581 at typical, +2.115 at fast in `func`, +7.713 in `shift`; hold +0.075 ns at fast, +0.156 at typical, +0.248 at slow (run C7) | met |
-| Flat timing across both levels | as above | `make flat-timing` on the sign-off netlists and SPEF of the release run: setup +0.219 ns at slow, hold +0.026 ns at fast (a register bus bit into `u_track0`), `shift` hold +0.026 ns; flat clk insertion 4.756 to 5.902 ns at slow and 2.117 to 2.675 ns at fast (`make clock-report`) | met |
-| DRC and LVS, track | no violation | DRC 0, LVS clean, router violations 0, antennas clean (run S8) | met |
-| DRC and LVS, top | no violation | DRC 0, LVS clean with the track taken as its signed-off run, router violations 0, antennas clean (run C7) | met |
-| Static IR drop | 3% per rail, 1.5% per level | sign-off 0.123% on the track (run S8) and 0.180% on the top (run C7), each fed over its own pins. `make ir-split` with the kit's layer resistances, each track fed where the top's TopMetal2 crosses its pins and the top at its strap ends: VDD 0.127% + 0.215% = 0.342%, VSS 0.127% + 0.232% = 0.359% (commit 7016620 on the databases of S8 and C7) | met |
+| Core clock, track | 7.5 ns | sign-off setup +0.438 ns at slow, +2.326 at typical, +3.151 at fast in `func`; `shift` +25.842 ns (runs S8 and S9) | met |
+| Hold, track | 50 ps uncertainty | +0.032 ns at fast, +0.084 at typical, +0.170 at slow, both modes (runs S8 and S9) | met |
+| Core clock and hold, top | 7.5 ns, 20 ns APB | sign-off setup +0.615 ns at slow, +1.752 at typical, +2.196 at fast in `func`, +7.946 in `shift`; hold +0.086 ns at fast, +0.144 at typical, +0.249 at slow (run C8) | met |
+| Flat timing across both levels | as above | `make flat-timing` on the final netlists and SPEF of S9 and C8: setup +0.438 ns at slow (inside a track), hold +0.002 ns at fast (a register bus bit into `u_track0`), hold -0.049 ns at slow on five output ports (`out_data_0[0]`, `[1]`, `[6]`, `out_valid_0`, `out_data_2[7]`), whose zero minimum output delay counts from the mean arrival of every register including the tracks'; flat clk insertion 4.160 to 5.602 ns at slow and 1.861 to 2.496 ns at fast (`make clock-report`) | missed at slow hold, see open items |
+| DRC and LVS, track | no violation | DRC 0, LVS clean, router violations 0, antennas clean (runs S8 and S9) | met |
+| DRC and LVS, top | no violation | DRC 0, LVS clean with the track taken as its signed-off run, router violations 0, antennas clean (run C8) | met |
+| Static IR drop | 3% per rail, 1.5% per level | sign-off 0.123% on the track and 0.197% on the top (run C8), each fed over its own pins. `make ir-split` with the kit's layer resistances, each track fed where the top's TopMetal2 crosses its pins and the top at its strap ends: VDD 0.127% + 0.193% = 0.320%, VSS 0.127% + 0.244% = 0.371% (S9 and C8) | met |
 | Power grid of the partition | Metal5 and TopMetal1 | Metal5 straps over the cells on rails of their own net, 1.0 um every 22.68 um per net, with rail stacks every 10.08 um, and over the SRAMs; TopMetal1 straps 2.2 um every 75.6 um (`runs/metal5_grid.rst`) | met |
-| Idle power | at most 15% of full load | 24.99 mW with every track idle, 10.34% of the 241.59 mW of full load, standard cells at the typical corner (`make idle-power`, runs S8 and C7); no gated clock of a disabled track toggles (`make idle-clocks`) | met |
-| Sustained workload | 120 Mb/s per track | 120.32 Mb/s (`bench_track_mbps`, runs S8 and C7) | met in RTL simulation |
+| Idle power | at most 15% of full load | 24.81 mW with every track idle, 10.32% of the 240.36 mW of full load, standard cells at the typical corner (`make idle-power`, S9 and C8); no gated clock of a disabled track toggles (`make idle-clocks`) | met |
+| Sustained workload | 120 Mb/s per track | 120.33 Mb/s (`bench_track_mbps` of the release run) | met in RTL simulation |
 | ACS recursion | one cycle | 1 cycle (`make loop-latency`, and an RTL assertion) | met |
 | Timing loop | at most 8 cycles | 6 cycles (`make loop-latency`, and an RTL assertion) | met |
 | Track start utilization | 52% | 52.1% in each of the four instances (`make channel-width`) | met |
 | Channels between tracks | at most 25 um | 22.68 um (`make channel-width`) | met |
-| Outline at RTL freeze | track 1272.00 x 839.16 um, top 1512.96 x 3840.48 um | die_area_um2 1,067,411.5 and 5,810,492.6 (runs S8 and C7) | met |
-| RC correlation | 90% of nets above 10 fF within 10%; 1,000 worst paths within 5% | per-layer fit on the release layout: track 46.7% of nets and 967 of 1,000 paths, top 34.8% and 900 (`make rc-correlation`, S8 and C7); best attempt, with a density term: track 52.6% and 982, top 45.5% and 941 (S5 and C4) | missed, after three attempts |
-| Stage margins | cover the drift to extracted sign-off on every full run | track: place 0.35 against 0.273 ns, clock tree 0.30 against 0.145 ns, global route 0.15 against -0.130 ns (worst of S5 and S7, which S8 repeats); top: place 1.10 against 1.192 ns, clock tree 0.50 against 0.890 ns, global route 0.15 against 0.003 ns (run C7) | missed at the top's placement and clock tree |
-| Cell count | about 79,000 with ten SRAMs | 120,994 logic cells in all levels (sign-off's `all_levels_cells`, run C7: 4 x 29,028 + 4,882); 152,569 placed cells with buffers, ties, clock trees and antenna diodes (4 x 34,752 + 13,561) | over the estimate, see below |
+| Outline at RTL freeze | track 1272.00 x 839.16 um, top 1512.96 x 3840.48 um | die_area_um2 1,067,411.5 and 5,810,492.6 (runs S9 and C8) | met |
+| RC correlation | 90% of nets above 10 fF within 10%; 1,000 worst paths within 5% | per-layer fit on the release layout: track 46.7% of nets and 967 of 1,000 paths, top 37.3% and 859 (`make rc-correlation`, S9 and C8); best attempt, with a density term: track 52.6% and 982, top 45.5% and 941 (S5 and C4) | missed, after three attempts |
+| Stage margins | cover the drift to extracted sign-off on every full run | track: place 0.35 against 0.273 ns, clock tree 0.30 against 0.145 ns, global route 0.15 against -0.130 ns (worst of S5 and S7, which S8 and S9 repeat); top: place 2.00 against 1.775 ns, clock tree 1.20 against 1.031 ns, global route 0.60 against 0.503 ns (worst of C4, C7 and the trials C8a and C8b); C8 itself drifted 1.119, 0.451 and 0.182 ns (`doc/margins.rst`) | met |
+| Cell count | about 79,000 with ten SRAMs | 120,994 logic cells in all levels (sign-off's `all_levels_cells`, run C8: 4 x 29,028 + 4,882); 152,448 placed cells with buffers, ties, clock trees and antenna diodes (4 x 34,752 + 13,440) | over the estimate, see below |
 | Die | about 1,420 x 3,200 um | 1512.96 x 3840.48 um (5.81 mm2) | larger, from the track size and a 200 um east column |
 | Track outline | about 1,260 x 680 um at 52% | 1272.00 x 839.16 um | larger, from the cell area |
 
@@ -90,11 +90,11 @@ Project checks, each with a bad-input test that must fail:
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-- RC correlation, missed after three attempts (`doc/rc_correlation.rst`, `runs/rc_attempt2.rst`, `runs/rc_attempt3.rst`). On the release layout the per-layer and via fit of each level (`scripts/checks/rc_fit_rdc_track.tcl` and `scripts/checks/rc_fit_rdc_cluster.tcl`, written by `make rc-fit`) places 46.7% of the track's nets above 10 fF within 10% of OpenRCX and 967 of its 1,000 worst paths within 5% (top 34.8% and 900). A coupling term on the global routes' density reached 52.6% and 982 on S5 (top 45.5% and 941 on C4), but OpenROAD's estimator cannot take such a term. The fits are not used by the flow, which keeps the platform's values scaled to sign-off's corner RC. Moving the flow to the per-layer fit needs a full rebuild and a new closure of both levels, and that is open. What limits the correlation is coupling to adjacent tracks, which is known only after detailed routing: per-layer values on the detailed route's exact lengths reach 51% of the track's nets.
-- Stage margins of the top, missed (`doc/margins.rst`). C7 drifted 1.192 ns at placement and 0.890 ns after the clock tree, against the 1.10 and 0.50 ns it was built with. The drift grew with the margin, and most of it is lost between the clock tree and global route on the long wires of the register bus and the capture engine, which the placement estimate underrates. The needed margins (1.20 and 0.90 ns) were not built. The track's margins cover all its runs.
+- RC correlation, missed after three attempts (`doc/rc_correlation.rst`, `runs/rc_attempt2.rst`, `runs/rc_attempt3.rst`). On the release layout (S9 and C8) the per-layer and via fit of each level (`scripts/checks/rc_fit_rdc_track.tcl` and `scripts/checks/rc_fit_rdc_cluster.tcl`, written by `make rc-fit`) places 46.7% of the track's nets above 10 fF within 10% of OpenRCX and 967 of its 1,000 worst paths within 5% (top 37.3% and 859 on C8). A coupling term on the global routes' density reached 52.6% and 982 on S5 (top 45.5% and 941 on C4), but OpenROAD's estimator cannot take such a term. The fits are not used by the flow, which keeps the platform's values scaled to sign-off's corner RC. Moving the flow to the per-layer fit needs a full rebuild and a new closure of both levels, and that is open. What limits the correlation is coupling to adjacent tracks, which is known only after detailed routing: per-layer values on the detailed route's exact lengths reach 51% of the track's nets.
+- Flat hold at the slow corner, missed by 0.049 ns on five output ports of the top (`out_data_0[0]`, `[1]`, `[6]`, `out_valid_0`, `out_data_2[7]`), and held by +0.002 ns at fast on a register bus bit into `u_track0`. The SDC counts port budgets from the mean clock arrival of the registers. In the flat session that mean includes the tracks' registers and lies about 0.30 ns (slow) later than in the top's own session, where the tracks are views, so the top's flow and its sign-off see +0.249 ns on those ports and repaired none. A trial ECO on C8 that held the outputs to a minimum output delay of -0.30 ns against the top's reference put 137 hold buffers in and took flat slow hold to +0.128 ns, but rerouting moved the register bus crossing at fast to -0.002 ns (`runs/top_margins.rst`). The crossings into the tracks need the same allowance, and neither is in the flow yet.
 - Mutant survivors: 5 at the top (27 of 30 draws and 18 of 20 control draws caught) and 4 at the track (27 of 30 and 19 of 20), after the capture run gained a dropout count that must saturate at 0xFFFF, which caught the counter without saturation (`runs/mutants_fourth.rst`). None of the nine changes what the specification lets a port show. The two clock gates held open change only power. The bench may not probe inside the design, so they are checked on the netlists by `make idle-clocks`, which is not part of the mutant score.
 - The track is about twice its planned size, and the die about 30% over its planned area. The plan's 100 um east column gave 25,987 global-route overflows at the top, so it is 200 um wide here.
 - After a core reset that interrupts acquisition, the track at +0.3% found no sync pattern, or aligned on a false one and kept it, in 6 of 148 runs of the resets case over a sweep of seeds and `pclk` phases. In one case its taps and gain settled away from those of a passing run, so the loops can converge on a wrong solution, and a stream leaves a false alignment only after an erased run. The cause was not found. The bench's own eleven runs pass (`runs/mutants_fourth.rst`).
-- The stricter antenna deck of `signoff help closing` (the kit's antenna deck with diodes on a higher metal not counted) was run by hand on the top's GDS of the release layout (C7, which holds the tracks' layout) and reported no item in 11.6 minutes. It is a probe without a bad-input test, not a sign-off.
-- The static drop split of `make ir-split` rose from 0.733% (VDD) and 0.963% (VSS) on S5 and C4 to 1.146% and 1.307% on S8 and C7. The check read the estimation resistances that the flow saves into the database, ten times the kit's on Metal1, and the drop model joins the pin fingers of cells in adjacent rows through slivers of a few nanometres. With the kit's resistances the split reads 0.306% and 0.367% on S5 and C4 and 0.342% and 0.359% on S8 and C7 (`runs/ir_split_rise.rst`). The slivers stay in the model and keep the figure pessimistic.
+- The stricter antenna deck of `signoff help closing` (the kit's antenna deck with diodes on a higher metal not counted), run by hand on the top's GDS of C8 in 10.6 minutes, reports two nets into the capture SRAMs: cumulative ratios of 222.7 (Metal2, near `u_capture_ram1`) and 202.2 (up to Metal3, near `u_capture_ram0` `A_DIN[7]`), against 200. The help's guide lets a ratio up to 220 stand, so the first is over it by 1%. On C7 the same deck reported none. The kit's own deck, which sign-off runs, passes. It is a probe without a bad-input test, not a sign-off, and no diode was added.
+- The static drop split of `make ir-split` rose from 0.733% (VDD) and 0.963% (VSS) on S5 and C4 to 1.146% and 1.307% on S8 and C7. The check read the estimation resistances that the flow saves into the database, ten times the kit's on Metal1, and the drop model joins the pin fingers of cells in adjacent rows through slivers of a few nanometres. With the kit's resistances the split reads 0.306% and 0.367% on S5 and C4 and 0.342% and 0.359% on S8 and C7 (`runs/ir_split_rise.rst`). The slivers stay in the model and keep the figure pessimistic. On the release layout the fixed check reads VDD 0.127% + 0.193% = 0.320%, VSS 0.127% + 0.244% = 0.371%.
 - Under `make -j signoff` a check that reads a failed part's output is not run, and `make` names it as not remade. The release run used `-j3`.
