@@ -23,12 +23,17 @@ Results
      - Nets within 10%
      - Paths within 5%
      - Net error, 5th to 95th percentile
-   * - per-layer fit (release)
-     - track, S8
+   * - per-layer fit (release 1.1)
+     - track, S9 (equal to S8)
      - 46.7% (3,119 of 6,676)
      - 967 (-5.54% to +7.27%)
      - -26.1% to +29.7%
-   * - per-layer fit (release)
+   * - per-layer fit (release 1.1)
+     - top, C8
+     - 37.3% (2,205 of 5,918)
+     - 859 (-12.01% to +13.32%)
+     - -29.9% to +49.8%
+   * - per-layer fit (release 1.0)
      - top, C7
      - 34.8% (2,179 of 6,254)
      - 900 (-8.78% to +16.38%)
@@ -54,7 +59,7 @@ Results
      - 941
      - -28.8% to +32.3%
 
-The release rows come from ``make rc-correlation`` in the release run. The
+The release rows come from ``make rc-correlation`` in each release run. The
 others are the recorded attempts on the databases of S5 and C4
 (``runs/rc_attempt2.rst`` and ``runs/rc_attempt3.rst``).
 
