@@ -5,6 +5,10 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set track_views build/rdc_track/views
 set capture_ram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set track_master rdc_track
+# Flat timing counts the port budgets over the tracks' registers too
+# (flow/scripts/port_shift.tcl): block master -> {view folder, clock pin}.
+set flat_port_blocks [dict create $track_master [list $track_views clk]]
+set flat_port_clock clk
 
 # timing views by corner
 set liberty(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \

@@ -74,6 +74,14 @@ set hold_margin 0.08
 set eco_hold_margin 0.03
 set hold_buffer_percent 20
 
+# timing views
+# Slew of the top's clock at the track's clk pin, by corner, for the views
+# (flow/scripts/write_views.tcl): the worst of the four tracks in run C8
+# (u_track0: 0.189 ns slow, 0.126 ns fast), rounded up; typical takes the
+# slow value. A smaller slew at the top leaves the views' hold constraints on
+# the safe side; flat timing checks the crossings as built.
+set view_clock_transition [dict create clk [dict create slow 0.20 typ 0.20 fast 0.13]]
+
 # antenna repair
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30

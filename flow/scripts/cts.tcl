@@ -29,7 +29,7 @@ set ::clock_tree_built 1
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {3000 200}
 estimate_parasitics -placement
-read_sdc flow/sdc/${design}_${mode}.sdc
+read_flow_sdc flow/sdc/${design}_${mode}.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 report_clock_skew -setup -scenes slow > $report_dir/5_cts_skew.rpt
 report_clock_skew -hold -scenes fast >> $report_dir/5_cts_skew.rpt

@@ -8,6 +8,7 @@ set design $::env(DESIGN)
 set build_dir build/$design
 source flow/$design/settings.tcl
 source build/tech/margins.tcl
+source flow/scripts/port_shift.tcl
 proc read_list {path} {
     set channel [open $path r]
     set names [split [string trim [read $channel]]]
@@ -37,7 +38,7 @@ file mkdir $report_dir
 # (eco_extract.tcl) and this one reads its SPEF.
 read_corner_spef $build_dir/7_eco_input.spef {slow fast}
 set ::clock_tree_built 1
-read_sdc flow/sdc/${design}_func.sdc
+read_flow_sdc flow/sdc/${design}_func.sdc
 foreach {scene side check} {slow max setup fast min hold slow min hold} {
     puts [format "before ECO, %s at %s: worst slack %.3f ns, total negative slack %.3f ns" $check $scene \
         [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]

@@ -4,6 +4,7 @@ set design $::env(DESIGN)
 set build_dir build/$design
 source flow/$design/settings.tcl
 source build/tech/margins.tcl
+source flow/scripts/port_shift.tcl
 
 proc read_list {path} {
     set channel [open $path r]
@@ -40,7 +41,7 @@ read_sdc flow/sdc/${design}_${mode}.sdc
 if {$::env(STAGE_INPUT) ni $pre_tree_stages} {
     set ::clock_tree_built 1
     estimate_parasitics -placement
-    read_sdc flow/sdc/${design}_${mode}.sdc
+    read_flow_sdc flow/sdc/${design}_${mode}.sdc
 }
 
 # A level may repair to a tighter slew than the Liberty's 2.5 ns, because a

@@ -16,10 +16,139 @@ if {$::env(STAGE_INPUT) eq "final.odb"} {
 } else {
     estimate_parasitics -placement
 }
+# The clock arrives at the block's pin with the top's slew, not an ideal edge:
+# at the fast corner of run C8 that slew, 0.126 ns at u_track0, made the
+# track's first clock buffer 0.043 ns slower in flat timing than in the view.
+if {[info exists view_clock_transition]} {
+    dict for {port slews} $view_clock_transition {
+        set_input_transition [dict get $slews $corner] [get_ports $port]
+    }
+}
 set view_lib $view_dir/${design}_$corner.lib
 set model_lib $view_dir/${design}_${corner}_model.lib
 file delete $view_lib
 write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $model_lib
+
+# Input constraints
+# write_timing_model writes nominal values, and the reader derates a view's
+# delay arcs as cell delays (clock to output) but never its setup and hold
+# constraints. The track's own derates on its clock tree and on its input
+# logic are then lost: at the fast corner the view's hold on the register bus
+# read 0.751 ns (rise), where the same session's own check with its 5% derates
+# gives 0.820, and flat timing found the crossing 0.095 ns tighter than the
+# top did (run C8). So each input's constraint is measured here from its own
+# path ends, on this session's derates and parasitics: hold as the capture
+# clock's late latency plus the hold time less the early data delay, setup as
+# the late data delay plus the setup time less the early latency, the worst
+# endpoint and edge of each pin. The view keeps the larger of the model's value
+# and the measured one.
+proc measured_constraints {} {
+    set found {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        foreach {side check} {min hold max setup} {
+            set ends [find_timing_paths -from $port -path_delay $side \
+                -group_path_count 100000 -endpoint_path_count 1]
+            foreach end $ends {
+                if {![$end is_check] && ![$end is_gated_clock]} {
+                    continue
+                }
+                if {[$end target_clk] eq "NULL"} {
+                    continue
+                }
+                set clock [get_name [$end target_clk]]
+                set delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                set latency [$end target_clk_delay]
+                set margin [$end margin]
+                if {$check eq "hold"} {
+                    set value [expr {($latency + $margin - $delay) * 1e9}]
+                } else {
+                    set value [expr {($delay + $margin - $latency) * 1e9}]
+                }
+                set key [list $name $clock $check]
+                if {![dict exists $found $key] || $value > [dict get $found $key]} {
+                    dict set found $key $value
+                }
+            }
+        }
+    }
+    return $found
+}
+set constraints [measured_constraints]
+set clock_of {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict lappend clock_of [get_full_name $source] [get_name $clock]
+    }
+}
+
+set channel [open $model_lib r]
+set lines [split [read $channel] "\n"]
+close $channel
+set pin ""
+set related ""
+set check ""
+set rewritten {}
+set raised 0
+set kept 0
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set check ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set check ""
+        set related ""
+    } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> check]} {
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> other]} {
+        set check ""
+        if {[regexp {^(setup|hold|recovery|removal)} $other]} {
+            error "$model_lib: $pin has a $other constraint, which this script does not measure"
+        }
+    } elseif {$check ne "" && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head old tail]} {
+        if {![string is double -strict $old]} {
+            error "$model_lib: $check constraint of $pin is a table ($old), not a scalar"
+        }
+        if {![dict exists $clock_of $related] || [llength [dict get $clock_of $related]] != 1} {
+            error "$model_lib: $check constraint of $pin is related to $related, which is not the port of one clock"
+        }
+        set clock [dict get $clock_of $related]
+        if {![dict exists $constraints [list $pin $clock $check]]} {
+            error "$model_lib: no $check path end measured from $pin to $clock"
+        }
+        set measured [dict get $constraints [list $pin $clock $check]]
+        if {$measured > $old} {
+            set line "$head[format %.5f $measured]$tail"
+            incr raised
+        } else {
+            incr kept
+        }
+    }
+    lappend rewritten $line
+}
+if {$raised + $kept == 0 && [dict size $constraints]} {
+    error "$model_lib: no setup or hold constraint found to check"
+}
+puts "input constraints: $raised raised to the measured value, $kept kept"
+set channel [open $model_lib w]
+puts -nonewline $channel [join $rewritten "\n"]
+close $channel
+
+# Register arrivals
+# Flat timing counts the cluster's port budgets from the mean clock arrival at
+# every register and SRAM, the tracks' own among them. The top's flow cannot
+# see inside a track, so the view carries, for each clock, the number of the
+# block's clocked pins and their mean latency from the block's clock port at
+# this corner (scripts in flow/scripts/port_shift.tcl read it).
+set channel [open $view_dir/${design}_${corner}_arrival.txt w]
+puts $channel "# clock clocked_pins mean_latency_ns, at corner $corner (written by flow/scripts/write_views.tcl)"
+dict for {clock pins} [::clock_arrival::latencies {}] {
+    set sum 0.0
+    dict for {pin corners} $pins {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+    }
+    puts $channel [format "%s %d %.5f" $clock [dict size $pins] [expr {$sum / [dict size $pins] * 1e9}]]
+}
+close $channel
 
 # Clock tree paths
 # write_timing_model picks the earliest and latest sink of a clock by its

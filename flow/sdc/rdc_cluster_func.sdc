@@ -53,25 +53,34 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Samples, west edge
 set core_outside [at_mean_arrival clk]
-set_input_delay {*}$core_outside -max 3.4 [get_ports {afe_sample_*}]
+# Flat timing counts these budgets from the mean arrival over the tracks'
+# registers too, which lies later than this level's own. The flow's sessions
+# set ::flow_port_shift to that offset (flow/scripts/port_shift.tcl) and
+# tighten input setup and output hold by it, so that the layout meets both.
+# Sign-off reads this file without it.
+set port_shift 0.0
+if {[info exists ::flow_port_shift]} {
+    set port_shift $::flow_port_shift
+}
+set_input_delay {*}$core_outside -max [expr {3.4 + $port_shift}] [get_ports {afe_sample_*}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {afe_sample_*}]
 
 # Byte streams, east edge
 set_output_delay {*}$core_outside -max 3.0 [get_ports {out_*}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {out_*}]
+set_output_delay {*}$core_outside -min [expr {0.0 - $port_shift}] [get_ports {out_*}]
 
 # Defect flags, north and south edges
-set_input_delay {*}$core_outside -max 4.1 [get_ports {nbr_*_in[*]}]
+set_input_delay {*}$core_outside -max [expr {4.1 + $port_shift}] [get_ports {nbr_*_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {nbr_*_in[*]}]
 set_output_delay {*}$core_outside -max 4.1 [get_ports {nbr_*_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {nbr_*_out[*]}]
+set_output_delay {*}$core_outside -min [expr {0.0 - $port_shift}] [get_ports {nbr_*_out[*]}]
 
 # Scan ports carry no data in this mode. A 1 ns budget keeps the chain ends
 # timed while leaving the cycle to the wire from the north edge to each track.
-set_input_delay {*}$core_outside -max 1.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max [expr {1.0 + $port_shift}] [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min [expr {0.0 - $port_shift}] [get_ports {scan_out[*]}]
 
 # APB, north edge
 set apb_outside [at_mean_arrival pclk]

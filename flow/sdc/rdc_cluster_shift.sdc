@@ -62,10 +62,17 @@ for {set pair 0} {$pair < 35} {incr pair} {
 }
 set core_inputs [get_ports [concat {afe_sample_* nbr_*_in[*]} $clk_scan_in]]
 set core_outputs [get_ports [concat {out_* nbr_*_out[*]} $clk_scan_out]]
-set_input_delay {*}$core_outside -max 10.0 $core_inputs
+# As in the functional mode, the flow's sessions tighten input setup and output
+# hold by the flat reference's offset (flow/scripts/port_shift.tcl); sign-off
+# reads this file without it.
+set port_shift 0.0
+if {[info exists ::flow_port_shift]} {
+    set port_shift $::flow_port_shift
+}
+set_input_delay {*}$core_outside -max [expr {10.0 + $port_shift}] $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 set_output_delay {*}$core_outside -max 10.0 $core_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_outputs
+set_output_delay {*}$core_outside -min [expr {0.0 - $port_shift}] $core_outputs
 set apb_outside [at_mean_arrival pclk]
 set_input_delay {*}$apb_outside -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
