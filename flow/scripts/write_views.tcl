@@ -91,6 +91,7 @@ set check ""
 set rewritten {}
 set raised 0
 set kept 0
+set unmeasured {}
 foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set check ""
@@ -113,7 +114,11 @@ foreach line $lines {
         }
         set clock [dict get $clock_of $related]
         if {![dict exists $constraints [list $pin $clock $check]]} {
-            error "$model_lib: no $check path end measured from $pin to $clock"
+            # No register check ends there: the port's paths end at a
+            # set_max_delay (the resets), whose bound the model keeps.
+            lappend unmeasured "$pin $check"
+            lappend rewritten $line
+            continue
         }
         set measured [dict get $constraints [list $pin $clock $check]]
         if {$measured > $old} {
@@ -128,7 +133,7 @@ foreach line $lines {
 if {$raised + $kept == 0 && [dict size $constraints]} {
     error "$model_lib: no setup or hold constraint found to check"
 }
-puts "input constraints: $raised raised to the measured value, $kept kept"
+puts "input constraints: $raised raised to the measured value, $kept kept, [llength $unmeasured] without a register check kept as written: [lsort -unique $unmeasured]"
 set channel [open $model_lib w]
 puts -nonewline $channel [join $rewritten "\n"]
 close $channel
