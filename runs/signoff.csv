@@ -5,19 +5,19 @@ rdc_cluster,bench_idle_to_ns,61144
 rdc_cluster,bench_power_from_ns,30991
 rdc_cluster,bench_power_to_ns,251858
 rdc_cluster,bench_track_mbps,120.326
-rdc_cluster,cell_area_um2,276134
+rdc_cluster,cell_area_um2,281755
 rdc_cluster,core_area_um2,5.74722e+06
 rdc_cluster,die_area_um2,5.81049e+06
 rdc_cluster,excepted_endpoints,350
 rdc_cluster,exceptions,16
-rdc_cluster,hold_slack_ns,0.085876
+rdc_cluster,hold_slack_ns,0.080586
 rdc_cluster,max_delays_ns,17.5
 rdc_cluster,period_ns,7.5
-rdc_cluster,power_mw,242.531
-rdc_cluster,setup_slack_ns,0.615395
+rdc_cluster,power_mw,242.435
+rdc_cluster,setup_slack_ns,0.744635
 rdc_cluster,synth_cells,5195
 rdc_cluster,timed_endpoints,6825
-rdc_cluster,wire_length_um,1.36705e+06
+rdc_cluster,wire_length_um,1.36808e+06
 rdc_track,bench_cycles,33581
 rdc_track,bench_idle_from_ns,962
 rdc_track,bench_idle_to_ns,61144
