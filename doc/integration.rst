@@ -82,6 +82,18 @@ no OCV derate. The clock report, which applies sign-off's 5% late derate,
 gives exactly 1.05 times them, so the chip applies its own derate on top of
 the views.
 
+The setup and hold constraints of the inputs are the exception. A reader
+derates a view's delay arcs but never its constraints, so from commit
+``9b152c5`` on each input's constraint is measured on the level's own path
+ends with the 5% derates inside the level (late capture clock and early data
+for hold, the reverse for setup). The track's views also take the slew that
+the top's tree delivers at ``clk`` (0.20 ns at slow and typical, 0.13 ns at
+fast) instead of an ideal edge. Beside each Liberty view,
+``<level>_<corner>_arrival.txt`` gives the number of the level's clocked pins
+and their mean latency from ``clk``, which the top's flow uses to count its
+port budgets as flat timing does. The run record "Flat timing of the top's
+ports and crossings" gives the figures.
+
 Only mode ``func`` is in the Liberty views. In that mode ``scan_en`` and
 ``test_mode`` are held at 0, so ``scan_out`` has no timing arc there, and scan
 shift must be timed on the netlist, the parasitics and the ``shift`` SDC.
