@@ -108,9 +108,16 @@ Measured drift
      - +1.119
      - +0.451
      - +0.182
+   * - C9
+     - make of commit ``9b152c5`` from a clean clone, on the track of S10
+     - ``rdc_cluster``
+     - 2.00, 1.20, 0.60
+     - +1.261
+     - +0.475
+     - +0.144
 
-Runs S8 and S9, the tracks of the makes that built C7 and C8, drifted exactly
-as S7 at every stage, so the check takes each as that run again. The trials
+Runs S8, S9 and S10, the tracks of the makes that built C7, C8 and C9, drifted
+exactly as S7 at every stage, so the check takes each as that run again. The trials
 C8a and C8b ran the top's stages by hand on copies of C7's synthesis and grid
 (``runs/top_margins.rst``). They are kept because they were full runs of the
 top, and C8b sets the needed margins.

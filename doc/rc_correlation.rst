@@ -23,8 +23,13 @@ Results
      - Nets within 10%
      - Paths within 5%
      - Net error, 5th to 95th percentile
-   * - per-layer fit (release 1.1)
-     - track, S9 (equal to S8)
+   * - per-layer fit (release 1.2)
+     - top, C9
+     - 38.7% (2,281 of 5,899)
+     - 878 (-7.29% to +12.74%)
+     - -29.0% to +48.6%
+   * - per-layer fit (releases 1.1 and 1.2)
+     - track, S9 and S10 (equal to S8)
      - 46.7% (3,119 of 6,676)
      - 967 (-5.54% to +7.27%)
      - -26.1% to +29.7%

@@ -318,6 +318,22 @@ the commit named is the one whose flow built the run.
      - 0 and 0
      - clean
      - ``../doc/release_1_1.rst``
+   * - S10, make of commit ``9b152c5`` from a clean clone
+     - rdc_track
+     - whole sign-off run with ``--record``, SIGNOFF PASS (30 checks, ``record`` not applicable); layout equal to S9 to the byte, views with measured input constraints
+     - +0.438
+     - +0.032
+     - 0
+     - clean
+     - ``flat_port_budget.rst``
+   * - C9, make of commit ``9b152c5`` from a clean clone, on the track of S10
+     - rdc_cluster
+     - whole sign-off run with ``--record``; failed ``rebuilt`` only (drift row, RC fit and picture not yet committed); margin table passes; flat timing passes (hold +0.033 ns fast, +0.170 ns slow)
+     - +0.745
+     - +0.081
+     - 0
+     - clean
+     - ``flat_port_budget.rst``
    * - Mutant round 4, commit ``dbc22b5``
      - both
      - ``signoff run --only bench,coverage,mutants -j 2``, all three pass: top 27 of 30 and 18 of 20 mutants caught, track 27 of 30 and 19 of 20
@@ -339,3 +355,7 @@ C7 and S8, are traced in ``top_view_clock_paths.rst``.
 
 The rise of the drop split from S5 and C4 to S8 and C7, and the fix of the
 check's layer resistances, are in ``ir_split_rise.rst``.
+
+The flat timing misses of C8 (the port budgets' reference and the views'
+input constraints) and their fix in C9 are in ``flat_port_budget.rst``. The
+acquisition probe after a core reset is in ``acquisition_after_reset.rst``.
