@@ -1,10 +1,10 @@
 .. This file is written by scripts/pin_table.tcl from rdc_cluster/final.odb
-   (run C8, commit 75b3bba). Edit the script, not this file.
+   (run C9, commit 9b152c5). Edit the script, not this file.
 
 Signal pins
 ~~~~~~~~~~~
 
-Pins of rdc_cluster in the final database of run C8, commit 75b3bba. Positions are pin
+Pins of rdc_cluster in the final database of run C9, commit 9b152c5. Positions are pin
 centres in um from the lower left corner of the block, y on the west and east
 edges and x on the north and south edges. Bits are listed in the order in
 which they meet along the edge, from south to north or from west to east.
@@ -273,7 +273,7 @@ Supply straps
 ~~~~~~~~~~~~~
 
 Straps that run from the west to the east edge, in the final database of
-run C8, commit 75b3bba. Centres are y in um.
+run C9, commit 9b152c5. Centres are y in um.
 
 .. list-table::
    :header-rows: 1
