@@ -9,9 +9,9 @@ trades defect flags with the clusters above and below. These notes say what
 the chip team gets, where the pins are, and what the cluster needs from the
 chip around it.
 
-Every figure below comes from run C8 for the top on the track of run S9, both
-the make of commit ``75b3bba`` from a clean clone. S9 is identical to S8 to
-the byte, so the track's figures of S8 hold for it. Each table names its run
+Every figure below comes from run C9 for the top on the track of run S10, both
+the make of commit ``9b152c5`` from a clean clone. S10 is identical to S9 and
+S8 to the byte, so the track's figures of S8 hold for it. Each table names its run
 in its caption, and the last section lists the file or command that each
 table was read from, so that a rebuilt layout can be read the same way.
 
@@ -107,9 +107,9 @@ nothing across a cluster and reaches every pin from outside the outline.
 
 Two clusters must not abut. The north and south edges carry pins on Metal4
 at the same x, and with the edges touching, eight pairs of them would short
-(run C8 on S9, commit ``75b3bba``):
+(run C9 on S10, commit ``9b152c5``):
 
-.. list-table:: Pins that would touch if two clusters abutted (run C8, commit ``75b3bba``)
+.. list-table:: Pins that would touch if two clusters abutted (run C9, commit ``9b152c5``)
    :header-rows: 1
 
    * - North edge of the lower cluster
@@ -156,7 +156,7 @@ north and south edges. The pin placer ordered each bus by the placement of
 its register, so the bits of a bus are not in index order along the edge. The
 tables below list them as built.
 
-.. list-table:: Pins by edge (run C8, commit ``75b3bba``)
+.. list-table:: Pins by edge (run C9, commit ``9b152c5``)
    :header-rows: 1
    :widths: 12 50 38
 
@@ -207,26 +207,28 @@ pin to its neighbour's ``clk`` pin leaves this much room for the chip's wire
 and for the skew between the two ``clk`` pins, after the 225 ps setup and
 50 ps hold uncertainty:
 
-.. list-table:: Room on the flag paths, worst bit, no derate (run C8 on S9, commit ``75b3bba``)
+.. list-table:: Room on the flag paths, worst bit, delays without derate (run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
 
    * - Path
      - Setup at slow
      - Hold at fast
    * - ``nbr_north_out`` to ``nbr_south_in``
-     - 4.06 ns (7.5 - 0.225 - 6.180 + 2.966)
-     - 1.04 ns (2.642 - 1.553 - 0.05)
+     - 3.49 ns (7.5 - 0.225 - 6.615 + 2.832)
+     - 0.94 ns (2.738 - 1.753 - 0.05)
    * - ``nbr_south_out`` to ``nbr_north_in``
-     - 4.00 ns (7.5 - 0.225 - 6.662 + 3.383)
-     - 1.05 ns (2.809 - 1.707 - 0.05)
+     - 3.45 ns (7.5 - 0.225 - 6.949 + 3.127)
+     - 1.12 ns (3.016 - 1.848 - 0.05)
 
 The setup room must cover the wire delay plus the amount by which the
 sending cluster's ``clk`` pin is later than the receiving one. The hold room
 must cover the amount by which the receiving pin is later than the sending
 one, less the wire delay. Flags run both ways between the same two clusters,
-so hold limits the skew between neighbouring ``clk`` pins to about 1.0 ns
+so hold limits the skew between neighbouring ``clk`` pins to about 0.9 ns
 either way, before the chip's own derate is counted, and setup then leaves
-about 3 ns for the wire. The specification's budget of 4.1 ns on each side is
+about 2.5 ns for the wire. The setup and hold arcs of the inputs already
+carry the cluster's own 5% derates, as described under Views, so only the
+delay arcs take the chip's derate. The specification's budget of 4.1 ns on each side is
 the contract. These figures show how much of it the layout uses.
 
 Clocks
@@ -242,7 +244,7 @@ edge (Metal4, x = 1489.92 um) and clocks only the APB side.
 The cluster's insertion delay is in its Liberty views as the minimum and
 maximum clock tree path of each clock pin:
 
-.. list-table:: Clock tree paths of the Liberty views, no derate (views of run C8 on S9, commit ``75b3bba``)
+.. list-table:: Clock tree paths of the Liberty views, no derate (views of run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
 
    * - Clock
@@ -251,34 +253,36 @@ maximum clock tree path of each clock pin:
      - Fall, min to max (ns)
    * - ``clk``
      - slow
-     - 3.876 to 5.206
-     - 4.014 to 5.535
+     - 3.949 to 5.403
+     - 4.098 to 5.773
    * - ``clk``
      - typ
-     - 2.494 to 3.333
-     - 2.616 to 3.601
+     - 2.540 to 3.474
+     - 2.668 to 3.772
    * - ``clk``
      - fast
-     - 1.740 to 2.330
-     - 1.796 to 2.465
+     - 1.772 to 2.445
+     - 1.831 to 2.592
    * - ``pclk``
      - slow
-     - 0.383 to 0.396
-     - 0.394 to 0.406
+     - 0.468 to 0.476
+     - 0.490 to 0.498
    * - ``pclk``
      - typ
-     - 0.248 to 0.261
-     - 0.257 to 0.270
+     - 0.303 to 0.313
+     - 0.321 to 0.331
    * - ``pclk``
      - fast
-     - 0.173 to 0.186
-     - 0.178 to 0.191
+     - 0.213 to 0.225
+     - 0.222 to 0.234
 
 A ``clk`` path to a track is the arrival at the track's pin plus the track's
-own clock tree path from its views. The maximum is ``u_track1`` at every
-corner, for example 2.946 ns to its pin and 2.259 ns inside it at slow, so
-5.206 ns. The minimum rise and fall are both the clock pin of
-``u_capture_ram0``. The views of commit ``6d482a8`` wrote the pin arrival
+own clock tree path from its views. The latest track is ``u_track3`` at every
+corner, for example 2.647 ns to its pin and 2.359 ns inside it at slow, so
+5.006 ns. The maximum itself is a register of the top,
+``u_global_regs.corr_extension[7]``, which the tree delivers 0.397 ns after
+the latest track register at slow (5.403 ns). The minimum rise and fall are
+both the clock pin of ``u_capture_ram0``. The views of commit ``6d482a8`` wrote the pin arrival
 alone for a track, which put the maximum rise below the minimum (3.195 against
 4.444 ns at slow in run C7). The run record "Clock tree paths of the top's
 views" gives the cause.
@@ -363,7 +367,7 @@ window that follows its ``clk`` pin edge by the insertion delay. From the
 Liberty views (worst bit of each arc, with the uncertainties), the data must
 not change between these times after the ``clk`` edge at the pin:
 
-.. list-table:: Stable window of ``afe_sample_N`` after the ``clk`` pin edge (run C8 on S9, commit ``75b3bba``)
+.. list-table:: Stable window of ``afe_sample_N`` after the ``clk`` pin edge (run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
 
    * - Corner
@@ -371,20 +375,20 @@ not change between these times after the ``clk`` edge at the pin:
      - Hold arc
      - Stable from, to (ns)
    * - slow
-     - -3.575
-     - 3.877
-     - 3.350 to 3.927
+     - -3.286
+     - 4.086
+     - 3.061 to 4.136
    * - typ
-     - -2.302
-     - 2.521
-     - 2.077 to 2.571
+     - -2.141
+     - 2.663
+     - 1.916 to 2.713
    * - fast
-     - -1.629
-     - 1.767
-     - 1.404 to 1.817
+     - -1.516
+     - 1.861
+     - 1.291 to 1.911
 
-The byte streams leave 4.949 to 5.490 ns after the ``clk`` pin edge at slow
-and 2.237 to 2.467 ns at fast, into 20 fF.
+The byte streams leave 5.615 to 5.846 ns after the ``clk`` pin edge at slow
+and 2.534 to 2.626 ns at fast, into 20 fF.
 
 Resets
 ------
@@ -437,7 +441,7 @@ of a hierarchy because the drops add. Inside the cluster each track may drop
 ideal. ``make ir-split`` measures each level with the workload's activity at
 the typical corner:
 
-.. list-table:: Static drop, workload activity, fed at both strap ends (``make ir-split``, run C8 on S9, commit ``75b3bba``)
+.. list-table:: Static drop, workload activity, fed at both strap ends (``make ir-split``, run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
 
    * - Rail
@@ -447,24 +451,24 @@ the typical corner:
      - Left of 3%
    * - ``VDD``
      - 0.127%
-     - 0.193%
-     - 0.320%
-     - 2.680%
+     - 0.210%
+     - 0.337%
+     - 2.663%
    * - ``VSS``
      - 0.127%
-     - 0.244%
-     - 0.371%
-     - 2.629%
+     - 0.310%
+     - 0.437%
+     - 2.563%
 
 The allocation leaves the chip's grid no share of its own. On the measured
-figures, the chip may add up to 2.63% of 1.2 V (32 mV) per rail at the strap
+figures, the chip may add up to 2.56% of 1.2 V (31 mV) per rail at the strap
 ends, and the sum stays within 3%. That share holds only while the cluster's
 own drop stays at the figures above, so it is read again from ``make
 ir-split`` whenever the layout changes.
 
 Standard-cell power at the typical corner is 240.31 mW with every track
-running the workload and 24.81 mW (10.32%) with every track idle, both
-without the SRAMs (``make idle-power``, run C8 on S9, commit ``75b3bba``).
+running the workload and 24.65 mW (10.26%) with every track idle, both
+without the SRAMs (``make idle-power``, run C9 on S10, commit ``9b152c5``).
 
 Routing layers
 --------------
@@ -496,7 +500,7 @@ Scan is full scan with mux-D flops and 36 chains. In mode ``shift``
 ``scan_en`` and ``test_mode`` are 1, both clocks run at 40 ns (25 MHz), every
 clock gate is open and every asynchronous reset is held inactive.
 
-.. list-table:: Chains (run C8 on S9, commit ``75b3bba``)
+.. list-table:: Chains (run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
 
    * - Ports
@@ -570,7 +574,7 @@ What the cluster needs from the chip
 * A routing channel between neighbouring clusters, never abutted edges, and no
   wiring over a cluster on any layer.
 * Every feed strap of ``VDD`` and ``VSS`` joined at both its west and east
-  end, with at most 2.63% drop per rail there on the present figures.
+  end, with at most 2.56% drop per rail there on the present figures.
 * ``clk`` from a tree that balances the clusters' registers with the
   insertion delay of their views, and ``pclk`` balanced against the APB
   master.
@@ -593,35 +597,36 @@ Where the figures come from
 
    * - Figures
      - Read from
-     - Run (commit ``75b3bba``)
+     - Run (commit ``9b152c5``)
    * - outline, pins, straps, abutting pins, clock and reset pin positions
      - ``build/rdc_cluster/final.odb`` (OpenROAD, ``scripts/pin_table.tcl``
-       for the pin tables)
-     - C8
+       for the pin tables, run apart from the build's checks)
+     - C9
    * - flag room, insertion delay, sample window, byte stream delay
      - ``build/rdc_cluster/views/rdc_cluster_{slow,typ,fast}.lib``, arcs at
        20 fF
-     - C8 on S9
-   * - track pin arrivals, input driver, slew at the track pins
+     - C9 on S10
+   * - track pin arrivals, input driver, slew at the track pins, track paths
+       at the delivered slew
      - ``report_clock_latency -include_internal_latency`` in a session set
-       up as ``flow/scripts/write_views.tcl`` sets it up, run apart from the
-       build's checks
-     - C8 on S9
+       up as ``flow/scripts/write_views.tcl`` sets it up, at each level, run
+       apart from the build's checks
+     - C9 on S10
    * - mean register arrivals, clock skew
      - ``signoff/rdc_cluster`` report (``clock_arrival_*``, ``clock_skew_ns``)
-     - C8 on S9
+     - C9 on S10
    * - spread of register arrivals, track against top
      - ``make clock-report`` (flat, slow and fast)
-     - C8 on S9
+     - C9 on S10
    * - static drop per level
      - ``make ir-split``
-     - C8 on S9
+     - C9 on S10
    * - idle and full-load power
      - ``make idle-power``
-     - C8 on S9
+     - C9 on S10
    * - chain lengths
      - ``make scan-flush``
-     - C8 on S9
+     - C9 on S10
    * - budgets, reset lengths, layers
      - the SDC files, the interface specification, ``flow/*/settings.tcl``
      - not measured

@@ -6,8 +6,8 @@ it: a narrow west strip for the clock root, an east column for the interface
 registers and streams, and a north band for the capture SRAMs and the APB
 side. Samples enter the tracks straight from the west edge and bytes leave
 from the east column, so the data flows west to east through every track.
-The figures below are the layout of runs S9 (track, identical to S8) and C8
-(top), both the make of commit ``75b3bba``, read from their final
+The figures below are the layout of runs S10 (track, identical to S9 and S8)
+and C9 (top), both the make of commit ``9b152c5``, read from their final
 databases. The floorplan scripts find every block by query and derive each
 size from the netlist and the settings, so the sums below are the ones the
 scripts make.
@@ -15,7 +15,7 @@ scripts make.
 .. figure:: images/rdc_cluster_routed.png
    :width: 30%
 
-   The routed top of run C8 (commit ``75b3bba``), north up.
+   The routed top of run C9 (commit ``9b152c5``), north up.
 
 Sites are 0.48 um wide and rows 3.78 um tall. Every outline is snapped up to
 whole sites and rows, and the core sits 5.28 um (11 sites) from the die edge
@@ -77,7 +77,7 @@ on Metal3 and all between the core bottom and the keep-out (y = 7.98 to
 Cluster
 ~~~~~~~
 
-.. list-table:: Cluster outline (run C8, commit ``75b3bba``)
+.. list-table:: Cluster outline (run C9, commit ``9b152c5``)
    :header-rows: 1
    :widths: 30 45 25
 
@@ -109,7 +109,7 @@ The channels are 22.68 um against the limit of 25 um (``make channel-width``).
 They are plain channels: every row there is cut and covered by a placement
 blockage, because a cell in a channel could reach no strap.
 
-.. list-table:: Areas of the top as built (run C8, commit ``75b3bba``)
+.. list-table:: Areas of the top as built (run C9, commit ``9b152c5``)
    :header-rows: 1
    :widths: 22 28 50
 
@@ -140,7 +140,7 @@ units by their connections, with no region, so the plan's arrangement holds
 only where the pins pull. In run C4 the logic of streams 2 and 3 spread
 north of its tracks, and the correlator and ``global_regs`` sat at the height
 of track 0 rather than at mid-height. The mean positions of these units have
-not been measured again since, and not for run C8.
+not been measured again since, and not for run C9.
 
 The capture SRAMs face each other across their logic. ``u_capture_ram0``
 sits on the north core edge in R0 with its pins down (y = 3714.14 to
@@ -157,7 +157,7 @@ counted, and the margin between ``u_track0`` and the lower capture SRAM is
 
 The core reset synchronizer feeds every track's ``rst_n`` pin, the east
 column and the north band. Its cells are fixed in the east column beside the
-channel between tracks 1 and 2 (from x = 1347.36 um, y = 1719.90 um in run C8), where
+channel between tracks 1 and 2 (from x = 1347.36 um, y = 1719.90 um in run C9), where
 ``rst_n`` enters, so that no reset wire runs more than about half the column.
 Placed by wire length it went to the north band, and track 3's ``rst_n``
 missed setup by 0.206 ns (run C2).
@@ -177,7 +177,7 @@ Both levels run from one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``,
 ``VDDARRAY!`` and ``VSS!`` pins match no stock connect pattern, so both
 levels connect them explicitly, the array supply to ``VDD``.
 
-.. list-table:: Power grid as built (runs S8/S9 and C8, commit ``75b3bba``)
+.. list-table:: Power grid as built (runs S8 to S10 and C9, commit ``9b152c5``)
    :header-rows: 1
    :widths: 12 12 14 10 12 10 30
 
@@ -384,13 +384,12 @@ builder balances the gated and always-on branches to the same number of
 levels.
 
 Three steps follow the stock tree at the top. Clock nets longer than 300 um
-get repeaters. Clock nets over the kit's fanout limit of 8 are split. Run C8
-had none, while in run C7 the root of ``pclk`` (16 loads) went over two
-buffers. The capture
+get repeaters. Clock nets over the kit's fanout limit of 8 are split. In run
+C9 the root of ``pclk`` (16 loads) went over two buffers. The capture
 engine's gate opens a branch that the tree builder balances only against its
 own sinks, so buffers go in front of that gate's clock pin until the engine's
-registers arrive within 0.10 ns of the mean of the others. In run C8 the
-branch was 0.229 ns early, and two ``sg13g2_buf_16`` brought it to 0.022 ns
+registers arrive within 0.10 ns of the mean of the others. In run C9 the
+branch was 0.387 ns early, and three ``sg13g2_buf_16`` brought it to 0.075 ns
 (placement parasitics, slow corner).
 
 The table below is the flat clock report (``make clock-report``) of the
