@@ -280,28 +280,31 @@ A ``clk`` path to a track is the arrival at the track's pin plus the track's
 own clock tree path from its views. The latest track is ``u_track3`` at every
 corner, for example 2.647 ns to its pin and 2.359 ns inside it at slow, so
 5.006 ns. The maximum itself is a register of the top,
-``u_global_regs.corr_extension[7]``, which the tree delivers 0.397 ns after
-the latest track register at slow (5.403 ns). The minimum rise and fall are
-both the clock pin of ``u_capture_ram0``. The views of commit ``6d482a8`` wrote the pin arrival
-alone for a track, which put the maximum rise below the minimum (3.195 against
-4.444 ns at slow in run C7). The run record "Clock tree paths of the top's
-views" gives the cause.
+``u_global_regs.corr_extension[7]`` (5.403 ns at slow), and the minimum rise
+and fall are both the clock pin of ``u_capture_ram0``. The views of commit
+``6d482a8`` wrote the pin arrival alone for a track, which put the maximum
+rise below the minimum (3.195 against 4.444 ns at slow in run C7). The run
+record "Clock tree paths of the top's views" gives the cause.
 
-The views read earlier than the flat clock report below for two reasons.
-They are written without an input driver, and the flat session drives every
-input with ``sg13g2_buf_2``, which adds 0.086 ns on ``clk`` and 0.141 ns on
-``pclk`` at slow. With that driver on the clock pins the views' session gives
-3.962 to 5.292 ns rise on ``clk`` and 0.524 to 0.537 ns on ``pclk``, and the
-minimum of ``clk`` and both ``pclk`` bounds then equal the flat report without
-its derate. The chip's own clock driver takes the place of this one. The
-second reason is inside the tracks, whose views give one clock tree path for
-an ideal edge at the track's pin, while the top's tree delivers 0.088 ns of
-slew to ``u_track1/clk`` at slow (and 0.189 ns to ``u_track0/clk``). That
-makes the track's registers 0.043 ns later than its view says (5.335 against
-5.292 ns), so the chip should add 0.1 ns to the maximum ``clk`` path at slow,
-or balance on the flat arrivals.
+The views read earlier than the flat clock report below because they are
+written without an input driver, and the flat session drives every input with
+``sg13g2_buf_2``, which adds 0.086 ns on ``clk`` and 0.137 ns on ``pclk`` at
+slow. With that driver on the clock pins the views' session gives 4.035 to
+5.489 ns rise on ``clk`` and 0.605 to 0.614 ns on ``pclk``, and both bounds
+of each clock then equal the flat report without its derate. The chip's own
+clock driver takes the place of this one.
 
-.. list-table:: Register clock arrivals, late rising with the 5% derate (``make clock-report``, run C8 on S9, commit ``75b3bba``)
+Inside the tracks the views err the other way. A track's view takes the clock
+at its pin with 0.20 ns of slew at slow (0.13 ns at fast), while the top's
+tree delivers 0.086 ns (``u_track3``) to 0.113 ns (``u_track1``) at slow and
+0.041 to 0.062 ns at fast. With the 0.086 ns that ``u_track3`` gets, the
+track's own session gives 2.310 ns for its latest register at slow instead
+of the view's 2.359 ns, so the views put a track's registers about 0.06 ns later than flat
+timing does (5.092 against 5.035 ns for ``u_track3`` with the driver). The
+cluster's bounds are set by its own registers and SRAMs, so they are not
+affected.
+
+.. list-table:: Register clock arrivals, late rising with the 5% derate (``make clock-report``, run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
 
    * - Registers
@@ -310,44 +313,45 @@ or balance on the flat arrivals.
      - Fast, min to max (ns)
      - Fast, mean (ns)
    * - ``clk``, all 14,102
-     - 4.160 to 5.602
-     - 5.225
-     - 1.861 to 2.496
-     - 2.328
+     - 4.236 to 5.764
+     - 5.030
+     - 1.894 to 2.601
+     - 2.252
    * - ``clk``, top's 1,178
-     - 4.160 to 5.475
-     - 4.912
-     - 1.861 to 2.400
-     - 2.211
+     - 4.236 to 5.764
+     - 5.029
+     - 1.894 to 2.601
+     - 2.264
    * - ``clk``, ``u_track0``
-     - 5.094 to 5.356
-     - 5.243
-     - 2.288 to 2.426
-     - 2.351
+     - 4.814 to 5.076
+     - 4.963
+     - 2.161 to 2.295
+     - 2.224
    * - ``clk``, ``u_track1``
-     - 5.340 to 5.602
-     - 5.490
-     - 2.361 to 2.496
-     - 2.425
+     - 4.772 to 5.035
+     - 4.922
+     - 2.153 to 2.288
+     - 2.216
    * - ``clk``, ``u_track2``
-     - 5.154 to 5.415
-     - 5.303
-     - 2.284 to 2.418
-     - 2.347
+     - 4.910 to 5.172
+     - 5.060
+     - 2.198 to 2.332
+     - 2.261
    * - ``clk``, ``u_track3``
-     - 4.827 to 5.089
-     - 4.977
-     - 2.168 to 2.303
-     - 2.232
+     - 5.025 to 5.287
+     - 5.174
+     - 2.239 to 2.373
+     - 2.302
    * - ``pclk``, all 143
-     - 0.551 to 0.564
-     - 0.557
-     - 0.232 to 0.246
-     - 0.239
+     - 0.635 to 0.644
+     - 0.640
+     - 0.273 to 0.285
+     - 0.279
 
-At slow the tracks' means lie from +0.064 ns (``u_track3``) to +0.577 ns
-(``u_track1``) against the top's registers, and at fast from +0.021 ns to
-0.214 ns later.
+Against the top's registers, the tracks' means lie from -0.107 ns
+(``u_track1``) to +0.145 ns (``u_track3``) at slow, and from -0.048 ns
+to +0.038 ns at fast. The top's own registers span the whole range at both
+corners.
 
 Every port budget counts from the mean clock arrival at the cluster's port
 registers, not from its clock pin. The chip's tree should therefore take each

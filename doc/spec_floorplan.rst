@@ -304,7 +304,7 @@ The sizes of the Metal5 grid over the cells:
   (run S8), so the width is set by the signal
   room and by the current limit, not by the drop.
 
-.. list-table:: Static drop in percent of 1.2 V (run C8 on S9, commit ``75b3bba``)
+.. list-table:: Static drop in percent of 1.2 V (run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
 
    * - Analysis
@@ -317,25 +317,25 @@ The sizes of the Metal5 grid over the cells:
      - 0.123%
      - 0.123%
      - 1.5%
-   * - ``signoff``, top (run C8)
+   * - ``signoff``, top (run C9)
      - the top's own pins
-     - 0.133%
-     - 0.199%
+     - 0.148%
+     - 0.258%
      - 1.5%
-   * - ``make ir-split``, worst track (S9)
+   * - ``make ir-split``, worst track (S10)
      - where the top's TopMetal2 crosses its pins
      - 0.127%
      - 0.127%
      - 1.5%
-   * - ``make ir-split``, top (C8)
+   * - ``make ir-split``, top (C9)
      - both ends of every TopMetal2 strap
-     - 0.193%
-     - 0.244%
+     - 0.210%
+     - 0.310%
      - 1.5%
    * - sum of the two levels
      -
-     - 0.320%
-     - 0.371%
+     - 0.337%
+     - 0.437%
      - 3%
 
 The 3% per rail is split 1.5% to each track and 1.5% to the top, because the
@@ -393,13 +393,13 @@ branch was 0.387 ns early, and three ``sg13g2_buf_16`` brought it to 0.075 ns
 (placement parasitics, slow corner).
 
 The table below is the flat clock report (``make clock-report``) of the
-build of C8 on S9. Sign-off of run C8 gives mean ``clk`` arrivals of
-4.680 ns at slow and 2.106 ns at fast, mean ``pclk`` arrivals of 0.530 and
-0.228 ns, and a clock skew of 0.928 ns. Sign-off of runs S8 and S9 gives a
+build of C9 on S10. Sign-off of run C9 gives mean ``clk`` arrivals of
+4.792 ns at slow and 2.158 ns at fast, mean ``pclk`` arrivals of 0.609 and
+0.265 ns, and a clock skew of 1.131 ns. Sign-off of runs S8 to S10 gives a
 mean ``clk`` arrival in the track alone of 2.572 ns at slow and 1.094 ns at
 fast.
 
-.. list-table:: Clock arrivals, late with the 5% derate (``make clock-report``, run C8 on S9, commit ``75b3bba``)
+.. list-table:: Clock arrivals, late with the 5% derate (``make clock-report``, run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
 
    * - Sinks
@@ -409,17 +409,17 @@ fast.
      - 2.492 to 2.777
      - 1.072 to 1.202
    * - first clock buffer of ``u_track0`` to ``u_track3`` in the top
-     - 2.889, 3.183, 2.988, 2.663
-     - 1.307, 1.406, 1.323, 1.208
+     - 2.657, 2.603, 2.750, 2.870
+     - 1.206, 1.190, 1.240, 1.285
    * - all registers, flat
-     - 4.160 to 5.602
-     - 1.861 to 2.496
+     - 4.236 to 5.764
+     - 1.894 to 2.601
    * - mean of each track's registers against the top's
-     - +0.331, +0.577, +0.390, +0.064
-     - +0.141, +0.214, +0.137, +0.021
+     - -0.065, -0.107, +0.031, +0.145
+     - -0.040, -0.048, -0.003, +0.038
    * - ``pclk`` registers
-     - 0.551 to 0.564
-     - 0.232 to 0.246
+     - 0.635 to 0.644
+     - 0.273 to 0.285
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -434,20 +434,23 @@ cycle at the track pins: 0.3 ns for up to 120 um of buffered wire across the
 channel and the east column to its interface register, 0.5 ns for that
 register's clock-to-output or setup with its scan mux, and 1.7 ns for the
 skew between the track's tree and the top's. The track keeps the rest of
-the cycle, about 4.4 ns after uncertainty and derate. In run C8 on S9 the
-track means lie within 0.577 ns of the top's at slow, so about 1.1 ns of the
+the cycle, about 4.4 ns after uncertainty and derate. In run C9 on S10 the
+track means lie within 0.145 ns of the top's at slow, so about 1.5 ns of the
 1.7 ns is unused. The samples get the cluster's 3.4 ns plus 0.2 ns for the
 30 um of wire from the west pins, so ``sample_in`` has a 3.6 ns input delay.
 
-Flat timing across both levels (``make flat-timing``, run C8 on S9) passes
-setup at slow (+0.438 ns) and hold at fast (+0.002 ns), but misses hold at
-slow by 0.049 ns (total -0.298 ns, in ``func`` and ``shift`` alike) on five
-byte stream outputs (``out_data_2[7]``, ``out_valid_0`` and three bits of
-``out_data_0``). In that session the zero minimum output delay counts from a
-clock arrival of 4.788 ns, taken at ``u_track0/u_delay_ram``, while the
-stream registers launch from about 4.3 ns. Sign-off of the top alone times
-the same ports with +0.293 ns. The cause has not been traced, so the miss
-stays open. Run C7 passed with +0.164 ns at slow and +0.026 ns at fast.
+Flat timing across both levels (``make flat-timing``, run C9 on S10) passes
+in ``func`` and ``shift`` alike, with setup at slow by +0.438 ns, hold at
+slow by +0.170 ns and hold at fast by +0.033 ns. The tightest crossing
+between the levels is the register bus read from a track into
+``u_reg_bus``, with +0.080 ns of hold at fast. In run C8 hold at slow missed
+by 0.049 ns on five byte stream outputs, because flat timing counts the zero
+minimum output delay from the mean arrival over every register, the tracks'
+among them, which the top's own flow could not see. The top's flow now reads
+the tracks' mean arrivals from the files beside their views and tightens
+input setup and output hold by the offset of that flat mean from the SDC's
+reference pin (+0.226 ns at slow on the routed top of run C9). Sign-off
+still reads the SDC unchanged.
 
 Paths between the east column and the north band run from flop to flop over
 up to about 4 mm of repeated wire, about 2 ns at the slow corner. The capture
@@ -455,15 +458,15 @@ sources of each track pass a register stage in the east column on their way
 to the capture engine, because track 3's ``cap_data`` missed setup by
 0.561 ns without it (run C1).
 
-.. list-table:: Setup and hold at sign-off, mode ``func`` (commit ``75b3bba``)
+.. list-table:: Setup and hold at sign-off, mode ``func`` (commit ``9b152c5``)
    :header-rows: 1
 
    * - Level
      - Setup at slow (ns)
      - Hold at fast (ns)
-   * - track (runs S8 and S9)
+   * - track (runs S8 to S10)
      - +0.438
      - +0.032
-   * - top (run C8)
-     - +0.615
-     - +0.086
+   * - top (run C9)
+     - +0.745
+     - +0.081
