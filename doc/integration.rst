@@ -299,10 +299,10 @@ at its pin with 0.20 ns of slew at slow (0.13 ns at fast), while the top's
 tree delivers 0.086 ns (``u_track3``) to 0.113 ns (``u_track1``) at slow and
 0.041 to 0.062 ns at fast. With the 0.086 ns that ``u_track3`` gets, the
 track's own session gives 2.310 ns for its latest register at slow instead
-of the view's 2.359 ns, so the views put a track's registers about 0.06 ns later than flat
-timing does (5.092 against 5.035 ns for ``u_track3`` with the driver). The
-cluster's bounds are set by its own registers and SRAMs, so they are not
-affected.
+of the view's 2.359 ns. The views therefore put a track's registers about
+0.06 ns later than flat timing does (5.092 against 5.035 ns for ``u_track3``
+with the driver). The cluster's bounds are set by the top's own registers
+and SRAMs, so they are not affected.
 
 .. list-table:: Register clock arrivals, late rising with the 5% derate (``make clock-report``, run C9 on S10, commit ``9b152c5``)
    :header-rows: 1
