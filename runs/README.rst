@@ -334,6 +334,14 @@ the commit named is the one whose flow built the run.
      - 0
      - clean
      - ``flat_port_budget.rst``
+   * - Release 1.2, commit ``f58cc65`` on the build of S10 and C9
+     - both
+     - ``make -j3 signoff SIGNOFF_FLAGS=--release``, no flow stage redone, 28 min 48 s: SIGNOFF PASS at both levels (31 and 32 checks); every project check passes but ``rc-correlation``
+     - +0.438 and +0.745
+     - +0.032 and +0.081
+     - 0 and 0
+     - clean
+     - ``../doc/release_1_2.rst``
    * - Mutant round 4, commit ``dbc22b5``
      - both
      - ``signoff run --only bench,coverage,mutants -j 2``, all three pass: top 27 of 30 and 18 of 20 mutants caught, track 27 of 30 and 19 of 20
