@@ -96,6 +96,6 @@ Every miss stands in `signoff/pending` with its figure and cause.
 - Mutant survivors: 5 at the top (27 of 30 draws and 18 of 20 control draws caught) and 4 at the track (27 of 30 and 19 of 20), after the capture run gained a dropout count that must saturate at 0xFFFF, which caught the counter without saturation (`runs/mutants_fourth.rst`). None of the nine changes what the specification lets a port show. The two clock gates held open change only power. The bench may not probe inside the design, so they are checked on the netlists by `make idle-clocks`, which is not part of the mutant score.
 - The track is about twice its planned size, and the die about 30% over its planned area. The plan's 100 um east column gave 25,987 global-route overflows at the top, so it is 200 um wide here.
 - Acquisition can fail at a half-bit lock (`runs/acquisition_after_reset.rst`). On the preamble tone the timing loop has a second stable point half a bit from the right phase, and which point it takes depends on the tone's phase at the first strobes. A track locked there starts the data half a bit off and recovers after a burst of errors, in which it can align on a false sync pattern and keep it, or its loops can fail to recover at all. A probe of 569 runs of the resets case over seeds, `pclk` phases and enable instants found 10 such failures, all on the +0.3% track, and a core reset and a plain disable at the same instant gave the same result in 120 of 120 pairs. The RTL follows the specification here (the timing loop matches the reference model exactly), and the specification has no rule that clears a false sync. A fix belongs in the specification and in the frozen RTL, and none was tried. The bench's own runs pass.
-- The stricter antenna deck of `signoff help closing` (the kit's antenna deck with diodes on a higher metal not counted), run by hand on the top's GDS of C8 in 10.6 minutes, reports two nets into the capture SRAMs: cumulative ratios of 222.7 (Metal2, near `u_capture_ram1`) and 202.2 (up to Metal3, near `u_capture_ram0` `A_DIN[7]`), against 200. The help's guide lets a ratio up to 220 stand, so the first is over it by 1%. On C7 the same deck reported none. The kit's own deck, which sign-off runs, passes. It is a probe without a bad-input test, not a sign-off, and no diode was added.
+- The stricter antenna deck of `signoff help closing` (the kit's antenna deck with diodes on a higher metal not counted), run by hand on the top's GDS of C9 in 12.7 minutes, reports no violation. On C8 it had reported two nets into the capture SRAMs at cumulative ratios of 222.7 and 202.2 against 200, and on C7 none. The kit's own deck, which sign-off runs, passes on every run. It is a probe without a bad-input test, not a sign-off, and no diode was added for it.
 - The static drop split of `make ir-split` rose from 0.733% (VDD) and 0.963% (VSS) on S5 and C4 to 1.146% and 1.307% on S8 and C7. The check read the estimation resistances that the flow saves into the database, ten times the kit's on Metal1, and the drop model joins the pin fingers of cells in adjacent rows through slivers of a few nanometres. With the kit's resistances the split reads 0.306% and 0.367% on S5 and C4 and 0.342% and 0.359% on S8 and C7 (`runs/ir_split_rise.rst`). The slivers stay in the model and keep the figure pessimistic. On the release layout (S10 and C9) the fixed check reads VDD 0.127% + 0.210% = 0.337%, VSS 0.127% + 0.310% = 0.437%.
 - Under `make -j signoff` a check that reads a failed part's output is not run, and `make` names it as not remade. The release run used `-j3`.
