@@ -278,3 +278,14 @@ Found during the work
      - The track's three RTL assertions are armed by a clock edge in reset and
        start as many edges later as they look back. Simulation only.
      - the top's gate-level runs, 22 of 22 in run C4
+   * - W8
+     - On the preamble tone the timing loop has a second stable point half a
+       bit from the right phase. A track that locks there starts the data half
+       a bit off, and in the burst of errors before it recovers it aligned on
+       a false sync pattern and kept it, or its loops did not recover, in 10
+       of 569 probe runs, all at +0.3%.
+     - serious
+     - Open. The RTL follows the specification, which has no rule that clears
+       a false sync, so a fix needs the specification and the frozen RTL.
+     - probe in ``tests/probes/`` (``runs/acquisition_after_reset.rst``); not
+       in the bench's runs, which pass
