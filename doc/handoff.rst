@@ -27,8 +27,10 @@ following, with ``LEVEL`` for the level's name:
      - abstract, occupied layers bloated
      - ``write_abstract_lef`` in ``flow/scripts/write_views.tcl``
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing model on the extracted parasitics, one corner a session
-     - ``write_timing_model`` in ``flow/scripts/write_views.tcl``
+     - timing model on the extracted parasitics, one corner a session, with
+       the input constraints measured on the level's own derated paths
+     - ``write_timing_model`` in ``flow/scripts/write_views.tcl``, the
+       constraints and clock tree paths written again by the same script
    * - ``LEVEL.v``
      - netlist without supply pins
      - ``flow/scripts/finish.tcl``
