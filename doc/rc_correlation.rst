@@ -25,9 +25,9 @@ Results
      - Net error, 5th to 95th percentile
    * - per-layer fit (release 1.2)
      - top, C9
-     - 38.7% (2,281 of 5,899)
-     - 878 (-7.29% to +12.74%)
-     - -29.0% to +48.6%
+     - 39.1% (2,308 of 5,899)
+     - 876 (-7.41% to +13.07%)
+     - -28.8% to +49.6%
    * - per-layer fit (releases 1.1 and 1.2)
      - track, S9 and S10 (equal to S8)
      - 46.7% (3,119 of 6,676)

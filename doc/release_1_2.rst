@@ -15,8 +15,10 @@ an empty build folder (``--record``, 79 min). Its sign-off failed only
 ``rebuilt``, because the top's drift row, RC fit and picture were not yet
 committed, and commit ``f58cc65`` added them. ``make -j3 signoff
 SIGNOFF_FLAGS=--release`` at ``f58cc65`` on the same build then redid no flow
-stage and took 28 min 48 s. No fresh-clone confirmation was run for this
-release.
+stage and took 28 min 48 s. As a fresh-clone confirmation, ``make -k -j3
+signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit ``1f527ee``
+into an empty build folder built both levels again to the same layout (the
+DEF of each level identical) and gave the same verdicts in 78 min 14 s.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +84,7 @@ Open in this release
      - Cause
    * - RC correlation (bar 90% of nets within 10%, all 1,000 paths within 5%)
      - per-layer fit on the release layout: track 46.7% of nets and 967
-       paths, top 38.7% and 878; best attempt 52.6% and 982 (track, S5)
+       paths, top 39.1% and 876; best attempt 52.6% and 982 (track, S5)
      - Coupling depends on which neighbouring tracks are taken, known only
        after detailed routing. Three attempts are recorded in ``runs/``. The
        flow keeps the platform's values.

@@ -342,6 +342,14 @@ the commit named is the one whose flow built the run.
      - 0 and 0
      - clean
      - ``../doc/release_1_2.rst``
+   * - Release 1.2 confirmation, make of commit ``1f527ee`` from a clean clone
+     - both
+     - ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` into an empty build folder, 78 min 14 s: layout equal to S10 and C9 (DEF identical), SIGNOFF PASS at both levels (31 and 32 checks); every project check passes but ``rc-correlation``
+     - +0.438 and +0.745
+     - +0.032 and +0.081
+     - 0 and 0
+     - clean
+     - ``../doc/release_1_2.rst``
    * - Mutant round 4, commit ``dbc22b5``
      - both
      - ``signoff run --only bench,coverage,mutants -j 2``, all three pass: top 27 of 30 and 18 of 20 mutants caught, track 27 of 30 and 19 of 20

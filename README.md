@@ -6,7 +6,7 @@ DARKHAN-RDC is a four-track data detection cluster for a tape drive read chip, o
 
 The picture is the routed top of run C9: the four tracks in a column, the capture SRAMs in the north band, the top's logic in the east column, and the clock trunk along the channel between tracks 1 and 2. `doc/images/rdc_track_routed.png` is the routed track of run S10, which is the layout of S9 and S8 to the byte. Both are drawn by `scripts/gds_image.py` from the final GDS, and sign-off compares the committed pictures with the ones each build draws.
 
-**Release 1.2. Both levels give SIGNOFF PASS under the release bars, and every project check passes except the RC correlation, which is missed after three recorded attempts. The design is not fully signed off for that reason alone.** The layout is that of runs S10 (track) and C9 (top), the make of commit `9b152c5` from a clean clone into an empty build folder. S10 equals S9 and S8 to the byte, with new timing views, and C9 counts the top's port budgets as flat timing does, which closes the flat hold miss of release 1.1 (`runs/flat_port_budget.rst`). Commit `f58cc65` added that build's records. At `f58cc65`, `make -j3 signoff SIGNOFF_FLAGS=--release` on the same build redid no flow stage and gave SIGNOFF PASS on `rdc_track` (31 checks) and on `rdc_cluster` (32 checks), in modes `func` and `shift` at the slow, typical and fast corners, goals included, in 28 min 48 s. Every project check passed there except `rc-correlation`. No fresh-clone confirmation was run for this release. `doc/release_1_2.rst` is the release note; `doc/release_1_1.rst` and `doc/release_1_0.rst` are the notes of the earlier releases.
+**Release 1.2. Both levels give SIGNOFF PASS under the release bars, and every project check passes except the RC correlation, which is missed after three recorded attempts. The design is not fully signed off for that reason alone.** The layout is that of runs S10 (track) and C9 (top), the make of commit `9b152c5` from a clean clone into an empty build folder. S10 equals S9 and S8 to the byte, with new timing views, and C9 counts the top's port budgets as flat timing does, which closes the flat hold miss of release 1.1 (`runs/flat_port_budget.rst`). Commit `f58cc65` added that build's records. At `f58cc65`, `make -j3 signoff SIGNOFF_FLAGS=--release` on the same build redid no flow stage and gave SIGNOFF PASS on `rdc_track` (31 checks) and on `rdc_cluster` (32 checks), in modes `func` and `shift` at the slow, typical and fast corners, goals included, in 28 min 48 s. Every project check passed there except `rc-correlation`. As a fresh-clone confirmation, `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone of commit `1f527ee` into an empty build folder built both levels again to the same layout (DEF of each level identical) and gave the same verdicts in 78 min 14 s: SIGNOFF PASS at both levels, every project check passing except `rc-correlation`. `doc/release_1_2.rst` is the release note; `doc/release_1_1.rst` and `doc/release_1_0.rst` are the notes of the earlier releases.
 
 ## Targets and measured results
 
@@ -29,7 +29,7 @@ Figures are from the runs named in each row: S10 (`rdc_track`, equal to S9 and S
 | Track start utilization | 52% | 52.1% in each of the four instances (`make channel-width`) | met |
 | Channels between tracks | at most 25 um | 22.68 um (`make channel-width`) | met |
 | Outline at RTL freeze | track 1272.00 x 839.16 um, top 1512.96 x 3840.48 um | die_area_um2 1,067,411.5 and 5,810,492.6 (runs S10 and C9) | met |
-| RC correlation | 90% of nets above 10 fF within 10%; 1,000 worst paths within 5% | per-layer fit on the release layout: track 46.7% of nets and 967 of 1,000 paths, top 38.7% and 878 (`make rc-correlation`, S10 and C9); best attempt, with a density term: track 52.6% and 982, top 45.5% and 941 (S5 and C4) | missed, after three attempts |
+| RC correlation | 90% of nets above 10 fF within 10%; 1,000 worst paths within 5% | per-layer fit on the release layout: track 46.7% of nets and 967 of 1,000 paths, top 39.1% and 876 (`make rc-correlation`, S10 and C9); best attempt, with a density term: track 52.6% and 982, top 45.5% and 941 (S5 and C4) | missed, after three attempts |
 | Stage margins | cover the drift to extracted sign-off on every full run | track: place 0.35 against 0.273 ns, clock tree 0.30 against 0.145 ns, global route 0.15 against -0.130 ns (worst of S5 and S7, which S8 to S10 repeat); top: place 2.00 against 1.775 ns, clock tree 1.20 against 1.031 ns, global route 0.60 against 0.503 ns (worst of C4, C7, C8, C9 and the trials C8a and C8b); C9 itself drifted 1.261, 0.475 and 0.144 ns (`doc/margins.rst`) | met |
 | Cell count | about 79,000 with ten SRAMs | 120,994 logic cells in all levels (sign-off's `all_levels_cells`, run C9: 4 x 29,028 + 4,882); 152,832 placed cells with buffers, ties, clock trees and antenna diodes (4 x 34,752 + 13,824) | over the estimate, see below |
 | Die | about 1,420 x 3,200 um | 1512.96 x 3840.48 um (5.81 mm2) | larger, from the track size and a 200 um east column |
@@ -90,7 +90,7 @@ Project checks, each with a bad-input test that must fail:
 
 Every miss stands in `signoff/pending` with its figure and cause.
 
-- RC correlation, missed after three attempts (`doc/rc_correlation.rst`, `runs/rc_attempt2.rst`, `runs/rc_attempt3.rst`). On the release layout (S10 and C9) the per-layer and via fit of each level (`scripts/checks/rc_fit_rdc_track.tcl` and `scripts/checks/rc_fit_rdc_cluster.tcl`, written by `make rc-fit`) places 46.7% of the track's nets above 10 fF within 10% of OpenRCX and 967 of its 1,000 worst paths within 5% (top 38.7% and 878 on C9). A coupling term on the global routes' density reached 52.6% and 982 on S5 (top 45.5% and 941 on C4), but OpenROAD's estimator cannot take such a term. The fits are not used by the flow, which keeps the platform's values scaled to sign-off's corner RC. Moving the flow to the per-layer fit needs a full rebuild and a new closure of both levels, and that is open. What limits the correlation is coupling to adjacent tracks, which is known only after detailed routing: per-layer values on the detailed route's exact lengths reach 51% of the track's nets.
+- RC correlation, missed after three attempts (`doc/rc_correlation.rst`, `runs/rc_attempt2.rst`, `runs/rc_attempt3.rst`). On the release layout (S10 and C9) the per-layer and via fit of each level (`scripts/checks/rc_fit_rdc_track.tcl` and `scripts/checks/rc_fit_rdc_cluster.tcl`, written by `make rc-fit`) places 46.7% of the track's nets above 10 fF within 10% of OpenRCX and 967 of its 1,000 worst paths within 5% (top 39.1% and 876 on C9). A coupling term on the global routes' density reached 52.6% and 982 on S5 (top 45.5% and 941 on C4), but OpenROAD's estimator cannot take such a term. The fits are not used by the flow, which keeps the platform's values scaled to sign-off's corner RC. Moving the flow to the per-layer fit needs a full rebuild and a new closure of both levels, and that is open. What limits the correlation is coupling to adjacent tracks, which is known only after detailed routing: per-layer values on the detailed route's exact lengths reach 51% of the track's nets.
 - The flat hold miss of release 1.1 is closed (`runs/flat_port_budget.rst`). The top's flow now counts its port budgets from the flat mean arrival, which it computes from the arrival files beside the track's views. That offset is one figure for both corners, because an SDC delay has no corner, so the fast corner is held to the slow corner's offset. The views take the slew that C8's tree delivered at `u_track0/clk` (0.20 ns at slow, 0.13 ns at fast). C9's tree delivers less, so the views' hold constraints err on the safe side, by about 0.06 ns inside the tracks at slow (`doc/integration.rst`).
 - The top's stages after synthesis do not take the track's fast and typical views, or their arrival files, as stage inputs, so a make that changes only those files redoes no stage of the top. A clean build, as for every release, is not affected.
 - Mutant survivors: 5 at the top (27 of 30 draws and 18 of 20 control draws caught) and 4 at the track (27 of 30 and 19 of 20), after the capture run gained a dropout count that must saturate at 0xFFFF, which caught the counter without saturation (`runs/mutants_fourth.rst`). None of the nine changes what the specification lets a port show. The two clock gates held open change only power. The bench may not probe inside the design, so they are checked on the netlists by `make idle-clocks`, which is not part of the mutant score.
