@@ -19,7 +19,7 @@ CLUSTER := build/rdc_cluster
 .PHONY: all tech synth-track floorplan-track pdn-track global-place-track place-track \
 	views-track synth-cluster cts-track global-route-track route-track eco-track final-track gds-track \
 	cts-cluster global-route-cluster route-cluster eco-cluster final-cluster gds-cluster views-cluster floorplan-cluster pdn-cluster place-cluster \
-	ci-flow ci-check-track check-floorplan check-floorplan-bad clean FORCE \
+	ci-flow ci-check-track check-floorplan check-floorplan-bad clean FORCE ci-steps \
 	signoff signoff-rdc_track signoff-rdc_cluster handoff handoff-rdc_track handoff-rdc_cluster handoff-setup ci ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster
 
 all: gds-track views-track gds-cluster views-cluster
@@ -192,7 +192,12 @@ $(TRACK)/views/rdc_track.lef: $(TRACK)/views.stamp $(TRACK)/final.gds
 # rdc_cluster, with the track as a hardened block
 
 CLUSTER_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
-CLUSTER_SETUP := flow/rdc_cluster/settings.tcl flow/rdc_cluster/clock_trunk.tcl flow/rdc_cluster/clock_balance.tcl flow/sdc/rdc_cluster_func.sdc flow/sdc/rdc_cluster_shift.sdc $(COMMON_STAGE_INPUTS)
+# The top's stages after synthesis read the track's views at every corner and
+# its clock arrival files, so a change of those alone redoes them.
+TRACK_VIEW_FILES := $(foreach corner,slow typ fast,$(TRACK)/views/rdc_track_$(corner).lib \
+	$(TRACK)/views/rdc_track_$(corner)_arrival.txt)
+CLUSTER_SETUP := flow/rdc_cluster/settings.tcl flow/rdc_cluster/clock_trunk.tcl flow/rdc_cluster/clock_balance.tcl flow/sdc/rdc_cluster_func.sdc flow/sdc/rdc_cluster_shift.sdc $(COMMON_STAGE_INPUTS) \
+	$(TRACK)/views/rdc_track.lef $(TRACK_VIEW_FILES)
 
 synth-cluster: $(CLUSTER)/1_synth.odb
 floorplan-cluster: $(CLUSTER)/2_floorplan.odb
@@ -282,21 +287,22 @@ handoff: handoff-rdc_track handoff-rdc_cluster handoff-setup
 define handoff_level
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	cp build/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
-	cp build/$(1)/views/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/$(1)/views/final.v $(HANDOFF)/$(1)/$(1).v
-	cp build/$(1)/final_pwr.v $(HANDOFF)/$(1)/$(1)_pwr.v
-	$(foreach corner,$(CORNERS),cp build/$(1)/final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef
+	cp $(2)/views/$(1).lef $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) $(HANDOFF)/$(1)/
+	cp $(2)/views/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/views/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/final_pwr.v $(HANDOFF)/$(1)/$(1)_pwr.v
+	$(foreach corner,$(CORNERS),cp $(2)/final_$(corner).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef
 	)
 	$(foreach mode,$(MODES),cp flow/sdc/$(1)_$(mode).sdc $(HANDOFF)/$(1)/
 	)
 endef
 
-handoff-rdc_track: $(TRACK)/views/rdc_track.lef $(TRACK)/final_pwr.v
-	$(call handoff_level,rdc_track)
+# The ECO's layout is the one that ships.
+handoff-rdc_track: eco-views-track
+	$(call handoff_level,rdc_track,$(ECO_TRACK))
 
-handoff-rdc_cluster: $(CLUSTER)/views/rdc_cluster.lef $(CLUSTER)/final_pwr.v
-	$(call handoff_level,rdc_cluster)
+handoff-rdc_cluster: eco-views-cluster
+	$(call handoff_level,rdc_cluster,$(ECO_CLUSTER))
 
 handoff-setup: $(TECH)/margins.tcl $(RC_FITS) $(RC)/correlation.log $(TIMING_CHECKS)/margin/stage_drift.txt
 	rm -rf $(HANDOFF)/setup
@@ -317,9 +323,11 @@ ci-check-track: $(TRACK)/4_1_global.odb
 			| tee $(TRACK)/logs/ci_checks_$$mode.log > /dev/null || exit 1; \
 		! grep -E '\[WARNING STA-0[0-9]{3}\]' $(TRACK)/logs/ci_checks_$$mode.log || exit 1; \
 	done
+	$(ci_passed)
 
 check-floorplan: $(TRACK)/4_1_global.odb
 	DESIGN=rdc_track $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TRACK)/logs/check_floorplan.log
+	$(ci_passed)
 
 # The check must fail on a floorplan setting that misses its target.
 check-floorplan-bad: $(TRACK)/4_1_global.odb
@@ -329,6 +337,7 @@ check-floorplan-bad: $(TRACK)/4_1_global.odb
 	else \
 		grep "FAIL" $(TRACK)/logs/check_floorplan_bad.log; \
 	fi
+	$(ci_passed)
 
 # Continuous integration: the sign-off command on the sources of both levels,
 # the track through global placement, and the early constraint check of
@@ -336,18 +345,37 @@ check-floorplan-bad: $(TRACK)/4_1_global.odb
 
 SIGNOFF_CORES ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ECO_CHECKS ?= lock,design,bench
+
+# Each step leaves a mark when it passes, and .ci/run counts the marks
+# against the list.
+CI_STEPS := ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-function-rdc_track_eco \
+	ci-function-rdc_cluster_eco ci-check-track check-floorplan check-floorplan-bad ci-early-track ci-early-cluster
+ci_passed = @mkdir -p build/ci && touch build/ci/$@.passed
+
+ci-steps:
+	@echo $(CI_STEPS)
 
 ci: ci-lock
-	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster
+	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track ci-function-rdc_cluster ci-function-rdc_track_eco \
+		ci-function-rdc_cluster_eco ci-early-track ci-early-cluster
 
 ci-lock:
 	signoff lock
+	$(ci_passed)
 
 ci-function-rdc_track ci-function-rdc_cluster: ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_$*_function
+	$(ci_passed)
+
+# The ECO's bench on the patched copy of the sources
+ci-function-rdc_track_eco ci-function-rdc_cluster_eco: ci-function-%: $(ECO_SRC)/applied
+	signoff run signoff/$*.toml --only $(CI_ECO_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_$*_function
+	$(ci_passed)
 
 ci-early-track: ci-flow
 	signoff run signoff/rdc_track.toml --early $(TRACK)/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_track_early
+	$(ci_passed)
 
 # The cluster's early check in CI runs on a netlist synthesized against the
 # placed track's views, so that CI does not wait for the track's routing.
@@ -373,6 +401,7 @@ $(CI_CLUSTER)/1_synth.v: $(PLACED_VIEWS)/rdc_track.lef $(CLUSTER_RTL) flow/rdc_c
 ci-early-cluster: $(CI_CLUSTER)/1_synth.v
 	signoff run signoff/rdc_cluster.toml --early $(CI_CLUSTER)/1_synth.v -D track_views=$(PLACED_VIEWS) \
 		-j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_cluster_early
+	$(ci_passed)
 
 # Sign-off of both levels, from the sources to GDS, the project's checks and
 # the hand-off. Each part names the builds it reads, so that it runs under -j
@@ -386,7 +415,8 @@ PROJECT_CHECKS ?= check-floorplan check-floorplan-bad scan-flush scan-flush-bad 
 # Flat timing reads the parasitics that the sign-off runs extracted, at their
 # corner RC.
 signoff:
-	$(MAKE) --no-print-directory -k FLAT_SOURCE=signoff signoff-rdc_track signoff-rdc_cluster $(PROJECT_CHECKS) handoff
+	$(MAKE) --no-print-directory -k FLAT_SOURCE=signoff signoff-rdc_track signoff-rdc_cluster $(PROJECT_CHECKS) \
+		eco-signoff eco-checks handoff
 
 # Each run compares the committed copies of generated files with the ones
 # just built ([[rebuilt]] in signoff/), so those are built first.
@@ -401,7 +431,10 @@ signoff-rdc_track signoff-rdc_cluster: signoff-%:
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$*.log
 
+# Functional ECO of release 1.3 on the released layout
+include eco/eco.mk
+
 clean:
-	rm -rf $(TECH) $(TRACK) $(CLUSTER)
+	rm -rf $(TECH) $(TRACK) $(CLUSTER) $(ECO)
 
 FORCE:

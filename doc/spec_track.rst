@@ -223,7 +223,8 @@ previous error. The phase error of strobe k is
 
 ``t_k = y_k d_(k-1) - y_(k-1) d_k``
 
-with y the interpolated sample and d the slicer decision. With
+with y the interpolated sample and d the slicer decision, except on a tone
+(below). With
 ``t' = t_k * 4096`` in Q2.22, ``p = t' >> KP_SHIFT`` and
 ``f += t' >> KI_SHIFT``. Both are 0 or held when either sample carried the
 window bit. A reseed loads f and never n.
@@ -236,6 +237,65 @@ datapath, so it holds 1.0 until the edge at which the track's input register
 takes sample 0, and its first update is at that edge. With the other loops
 held, every strobe, its mu and its interpolated sample, and so ``FREQUENCY``,
 then follow from the samples alone.
+
+Phase detector on a tone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a 1100 preamble tone the three-level slicer gives the timing loop two
+stable phases. Write the equalized tone as ``y_k = A sin(k pi/2 + theta)``
+with A = 113 half LSB at unit gain. At the correct phase (theta = pi/4) the
+samples read +80, +80, -80, -80 and every decision is +-1. Half a bit later
+(theta = pi/2) they read +113, 0, -113, 0, the samples near 0 are decided as
+0, and each error becomes ``-A sin(delta)`` for a phase delta away from that
+point, which pulls the loop back to it. Release 1.2 follows this rule alone,
+and a track can hold the tone there (runs/acquisition_after_reset.rst).
+
+The phase detector therefore takes the sign of the sample as its decision
+while a tone is running:
+
+``t_k = y_k s_(k-1) - y_(k-1) s_k``, with ``s = +1`` for ``y >= 0`` and
+``s = -1`` below,
+
+in every strobe where the 15 bits before it all followed the tone rule (the
+same run that holds the taps, see Equalizer) and at least one of ``d_k`` and
+``d_(k-1)`` is not 0. Every other strobe uses the slicer decisions as above.
+The slicer error, the gain and baseline loops and the taps keep the slicer
+decisions.
+
+With sign decisions the error on the tone is ``A (cos(theta) - sin(theta))``
+for every k while theta lies between 0 and pi/2, and the pattern repeats for
+each quarter period. Its only zero is the correct phase, and at the half-bit
+point the error jumps from -A to +A, so that point repels the loop. Where all
+four samples lie at 40 or more (theta between 20.7 and 69.3 degrees for A =
+113) the two rules give the same error, so the rule changes nothing once the
+loop is near the correct phase. Two strobes with zero decisions keep the
+slicer's rule, so a dropout or an erased gap, which reads as a run of zero
+decisions, moves nothing. A window holds the loop under either rule.
+
+The acquisition follows from the reset loop settings (``KP_SHIFT`` 2,
+``KI_SHIFT`` 10). The sign rule starts at the 16th bit of the tone. At the
+half-bit point the error is at least ``A (sin - cos)`` of 69.3 degrees, that is
+66, so p moves the phase by at least 66/4096 of a sample for each strobe, and
+the 0.256 samples (20.7 degrees of the tone) to the edge of the slicer's
+range take at most 16 strobes. From there both rules pull to the correct
+phase with a time constant of about 18 strobes. A tone that starts at the
+half-bit point is therefore held within 1/16 bit of the correct phase after
+about 60 strobes (67 cycles) when the frequency matches. The frequency
+integrator, which needs the longer time, is not changed by the rule, so a
+frequency offset is acquired as in release 1.2. A 2,400-bit tone leaves more
+than 2,000 bits of margin over these figures.
+
+The offsets that the timing loop holds are set by the loop filter, which the
+rule leaves alone. The reference model with the rule held no tone half a bit
+off at offsets of +-0.3%, +-0.53%, +-0.77% and +-1% in 64 tone phases each
+(without it: up to 30 of 64), so the rule holds for a tape that runs fast or
+slow.
+
+Data breaks the tone rule with a probability of one half for each bit, so
+sign decisions reach about two bits past the end of a tone. Random data keeps
+a run of 15 with a probability of about 2 to the power of -15 for each bit.
+The rule adds no register, so the timing loop keeps its 6 cycles, and there
+is no new setting.
 
 Detector
 ~~~~~~~~

@@ -1,0 +1,135 @@
+Release 1.3 functional ECO
+==========================
+
+Release 1.3 changes one rule of the track's timing loop on the released
+layout of release 1.2. On the 1100 preamble tone the loop could settle half a
+bit off, where the three-level slicer decides every other sample as 0 and the
+Mueller-Muller error pulls the phase back to that point. A track that held the
+tone there started its data half a bit late with its gain about 20% low, and
+in the error burst that followed it could align on a false sync or fail to
+recover (runs/acquisition_after_reset.rst, design review W8). In release 1.3
+the phase detector takes the sign of each sample as its decision while a tone
+is running, which leaves the half-bit point no restoring force. The rule and
+its figures are in the track specification, under Phase detector on a tone.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against 1.2
+   * - Track RTL
+     - ``timing_recovery``: the phase detector's decisions come from the sample
+       signs while the tone run is 15 and one of the two decisions is not 0.
+       No register, port or setting is added.
+   * - Reference model
+     - ``timing_loop_model`` follows the same rule, bit for bit.
+   * - Track netlist and layout
+     - the next-state cone of the phase error register, by the ECO stages
+       below
+   * - Top RTL and netlist
+     - unchanged
+   * - Top layout
+     - unchanged; signed off again against the ECO's track views, and its GDS
+       merged again with the ECO's track GDS
+   * - Ports, pins, pin order, outline, power grid, clock tree
+     - unchanged at both levels
+
+The sync search at the top keeps its single pattern. The false syncs and the
+loops that did not recover were both met only inside the burst that follows a
+half-bit lock, and a track that held the tone at the correct phase showed no
+burst in the 569 runs of the release 1.2 probe. With the rule no track holds
+the tone half a bit off, so no burst follows the tone, and a second pattern
+one frame later would only add latency to every acquisition and change the
+top's netlist. The probe's whole sweep on the patched design checks this
+(runs/eco_acquisition.rst).
+
+Sources
+-------
+
+rtl/ and tb/ stay as released, so that make still rebuilds release 1.2 and
+signs it off. eco/acquisition.patch holds the RTL, model and testbench
+changes. make applies it (``patch -p1``) to a copy in build/eco/src, which
+the ECO's synthesis, its sign-off configurations and its checks read.
+
+ECO stages
+----------
+
+The stages run in build/eco, a work folder whose flow/, scripts/ and
+build/tech are links to the project's and whose rtl/ and tb/ are the patched
+copy. The released flow scripts therefore run there unchanged and write the
+ECO's databases under build/eco/build/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+   * - Synthesis of the patched copy, with the release's settings
+     - ORFS synth and flow/scripts/synth.tcl
+     - 1_synth.v
+   * - Changed registers and their new cones
+     - eco/scripts/cone_diff.py
+     - eco_cones.tcl
+   * - New cones into the released database, dead gates swept
+     - eco/scripts/netlist.tcl
+     - eco_1_netlist.odb
+   * - New cells legalized, every released cell locked
+     - eco/scripts/place.tcl
+     - eco_2_place.odb
+   * - Incremental global route of the touched nets, detailed route,
+       antennas, fill
+     - eco/scripts/route.tcl
+     - eco_3_route.odb
+   * - Extraction, and repair confined to the new cells and their nets
+     - flow/scripts/eco_extract.tcl, eco/scripts/repair.tcl
+     - 7_eco.odb
+   * - Final database, netlist, parasitics, GDS, views
+     - flow/scripts/finish.tcl, scripts/write_gds.sh,
+       flow/scripts/write_views.tcl
+     - final.odb
+
+Synthesis restructures the whole netlist after a small change, so the
+changed registers are found by function rather than by structure.
+cone_diff.py gives every register output, macro output and port the same
+random 4,096-bit word in the released and the patched netlist, evaluates
+every cell's Liberty function on those words, and compares the words at
+each register's inputs. The phase error's bits 0 to 10 differ, and no other
+register does. Their cones in the patched netlist (163 cells, back to the
+interpolator output, the previous sample, the decision and the tone run
+registers) are copied into the released database under names that begin
+with ``eco_``. The released cells that fed only the old cones are removed.
+Equal words are no proof, so the sign-off's equivalence check proves the
+final netlist against the patched synthesis.
+
+Sign-off
+--------
+
+signoff/rdc_track_eco.toml and signoff/rdc_cluster_eco.toml include the
+same locked limits as release 1.2. Their ``[frozen]`` tables start from the
+released databases as make rebuilds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kept
+     - Goals
+   * - Track
+     - ports, pins, pin order, outline, clock tree, placement (except the
+       swept cells and the fill, which is placed again)
+     - cells added at most 250, removed at most 156, moved 0, nets rerouted
+       at most 450
+   * - Top
+     - everything: ports, netlist, logic, clock tree, placement, base layers,
+       pins, pin order, outline and the wires on every layer
+     - no cell added, removed or moved, no net rerouted
+
+``equiv`` compares each final netlist with its synthesis (the patched one for
+the track, the released one for the top, whose RTL is unchanged), and ``rtl``
+with the patched copy. The project's checks run on the ECO's layout as well
+(``make eco-checks``). ``make signoff`` builds and signs off release 1.2 and
+then the ECO, and ``make handoff`` hands off the ECO's layout.
