@@ -120,7 +120,8 @@ released databases as make rebuilds them.
      - Goals
    * - Track
      - ports, pins, pin order, outline, clock tree, placement (except the
-       swept cells and the fill, which is placed again)
+       120 swept cells, which eco/scripts/frozen_except.py lists from the
+       netlist stage's report)
      - cells added at most 250, removed at most 156, moved 0, nets rerouted
        at most 450
    * - Top

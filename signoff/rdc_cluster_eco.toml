@@ -12,8 +12,10 @@ gds = "build/eco/build/rdc_cluster/final.gds"
 
 # The top's RTL and netlist do not change. Its released database is signed
 # off again against the ECO's track views, and its whole layout is kept.
+# The start is the released DEF, since the final database is a copy of the
+# released one.
 [frozen]
-start = "build/rdc_cluster/final.odb"
+start = "build/rdc_cluster/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 
@@ -59,6 +61,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "rdc_track"
 lef = "$track_views/rdc_track.lef"
 gds = "build/eco/build/rdc_track/final.gds"
+# the ECO track's own sign-off run, where drc and lvs passed on this GDS
+report = "build/eco/build/signoff/rdc_track/report.json"
 lib = { slow = "$track_views/rdc_track_slow.lib", typical = "$track_views/rdc_track_typ.lib", fast = "$track_views/rdc_track_fast.lib" }
 
 # scan ports in func are held by case analysis and get a short budget there;

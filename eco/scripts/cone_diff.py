@@ -272,6 +272,9 @@ def main():
     cone = set()
     roots = []
     stack = []
+    # Synthesis' buffers are left out: they made the first ECO's cone 40
+    # cells deep and 0.96 ns short at the slow corner. Repair buffers the
+    # new nets again where their fanout needs it.
     for old_name, new_name, pins in changed:
         for pin in pins:
             net = new.source(new.cells[new_name][1][pin])

@@ -5,8 +5,8 @@ Usage: frozen_except.py REPORT CONFIG
 
 REPORT is reports/eco_netlist.txt of the netlist stage, whose line
 'removed NAME...' lists the released cells that the ECO removed. The list in
-CONFIG's except entry is replaced by the fill pattern and those names, and the
-script fails if the entry is missing.
+CONFIG's except entry is replaced by those names, and the script fails if
+the entry is missing.
 """
 import re
 import sys
@@ -18,7 +18,7 @@ with open(report_path) as report:
         words = line.split()
         if words and words[0] == "removed":
             removed = words[1:]
-names = ["FILLER_*"] + sorted(removed)
+names = sorted(removed)
 text = open(config_path).read()
 entry = "except = [" + ", ".join('"%s"' % name for name in names) + "]"
 text, count = re.subn(r"^except = \[.*\]$", entry, text, flags=re.M)

@@ -183,11 +183,61 @@ foreach name $root_net_names {
     }
 }
 
+# A released net that now drives more loads than the Liberty's fanout limit
+# of 8 hands the new cells' loads to a buffer of its own, and released loads
+# too where the buffer would be one load over. Repair later leaves released
+# nets alone.
+set max_fanout 8
+set fanout_buffers {}
+set buffer_master [$db findMaster sg13g2_buf_2]
+foreach name [lsort [dict keys $touched_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [string match "eco_*" $name]} {
+        continue
+    }
+    set released_loads {}
+    set eco_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match "eco_*" [[$iterm getInst] getName]]} {
+            lappend eco_loads $iterm
+        } else {
+            lappend released_loads $iterm
+        }
+    }
+    if {[llength $released_loads] + [llength $eco_loads] <= $max_fanout || ![llength $eco_loads]} {
+        continue
+    }
+    set moved $eco_loads
+    while {[llength $released_loads] + 1 > $max_fanout} {
+        lappend moved [lindex $released_loads end]
+        set released_loads [lrange $released_loads 0 end-1]
+    }
+    set buffer_name eco_fanout_[llength $fanout_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set buffered [odb::dbNet_create $block ${buffer_name}_X]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    dict set touched_nets ${buffer_name}_X 1
+    lappend fanout_buffers $buffer_name
+    incr added
+}
+puts "ECO netlist: [llength $fanout_buffers] fanout buffers on released nets"
+
 # Each new cell starts at the mean of the pins that it connects to, from
 # the unchanged cells' places, in the order that the cone is built.
 set pending [dict create]
 foreach entry $eco_cone_cells {
     dict set pending eco_[string trim [lindex $entry 0] _] 1
+}
+foreach name $fanout_buffers {
+    dict set pending $name 1
 }
 for {set round 0} {[dict size $pending] && $round < 50} {incr round} {
     dict for {name unused} $pending {
@@ -223,7 +273,7 @@ if {[dict size $pending]} {
 }
 
 set channel [open $build_dir/reports/eco_netlist.txt w]
-puts $channel "added [lsort [lmap entry $eco_cone_cells {string cat eco_[string trim [lindex $entry 0] _]}]]"
+puts $channel "added [lsort [concat [lmap entry $eco_cone_cells {string cat eco_[string trim [lindex $entry 0] _]}] $fanout_buffers]]"
 puts $channel "removed [lsort $removed_names]"
 close $channel
 set channel [open $build_dir/reports/eco_nets.txt w]

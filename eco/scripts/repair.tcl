@@ -44,38 +44,34 @@ set eco_setup_margin 0.10
 set hold_misses [expr {[sta::worst_slack -scene fast -min] < $eco_hold_margin ||
     [sta::worst_slack -scene slow -min] < $eco_hold_margin}]
 set setup_misses [expr {[sta::worst_slack -scene slow -max] < $eco_setup_margin}]
-if {!$hold_misses && !$setup_misses} {
-    puts "ECO repair: nothing to repair"
-    write_db $build_dir/7_eco.odb
-    exit 0
-}
 
-# Released cells and their nets are left alone: repair may size the new
-# cells and buffer the nets between them only.
+# Repair is confined to the ECO: released cells keep their masters, and only
+# nets between new cells can be buffered. The netlist stage has kept the
+# released nets within their fanout.
 set released {}
-set released_nets {}
 foreach inst [$block getInsts] {
     if {![string match "eco_*" [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
         lappend released [$inst getName]
     }
 }
+set released_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
-    set eco_only 1
     foreach iterm [$net getITerms] {
         if {![string match "eco_*" [[$iterm getInst] getName]]} {
-            set eco_only 0
+            lappend released_nets [$net getName]
             break
         }
     }
-    if {!$eco_only} {
-        lappend released_nets [$net getName]
-    }
 }
-set_dont_touch [get_cells $released]
-set_dont_touch [get_nets $released_nets]
+foreach name $released {
+    [$block findInst $name] setDoNotTouch 1
+}
+foreach name $released_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
 
 proc net_terms {} {
     set terms {}
@@ -95,6 +91,7 @@ set before [net_terms]
 remove_fillers
 set_placement_padding -global -left 0 -right 0
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $routed_wire_length
 if {$setup_misses} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 }
@@ -113,6 +110,13 @@ dict for {name status} $released_status {
 }
 
 set after [net_terms]
+if {$before eq $after} {
+    puts "ECO repair: nothing to repair"
+    filler_placement [read_list build/tech/fill_cells.txt]
+    global_connect
+    write_db $build_dir/7_eco.odb
+    exit 0
+}
 set touched 0
 dict for {name terms} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $terms} {

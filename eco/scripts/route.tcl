@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 set_propagated_clock [all_clocks]
 
+# The incremental router takes only nets that change after its start. The
+# new nets were made by the netlist stage and have neither wire nor guide,
+# and joining their pins again does not mark them, so each is made again
+# after the start. The touched released nets lose their old wires.
 global_route -start_incremental
 set rerouted 0
 foreach name [read_list $report_dir/eco_nets.txt] {
@@ -15,10 +19,23 @@ foreach name [read_list $report_dir/eco_nets.txt] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    if {[string match "eco_*" $name]} {
+        set iterms [$net getITerms]
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        foreach iterm $iterms {
+            $iterm connect $net
+        }
+    }
     incr rerouted
 }
 puts "ECO route: $rerouted nets routed again"
 global_route -end_incremental
+foreach name [read_list $report_dir/eco_nets.txt] {
+    if {![llength [[$block findNet $name] getGuides]]} {
+        error "ECO route: net $name got no route guide"
+    }
+}
 
 set route_args [list -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
