@@ -6,6 +6,9 @@ cd "$(dirname "$0")/../.."
 out=${PROBE_DIR:-build/probes/acquisition}
 jobs=${PROBE_JOBS:-2}
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# RTL and model from another tree, such as the patched copy in build/eco/src.
+# The bench itself is always this tree's, with the probe's patch.
+sources=${PROBE_SOURCES:-.}
 
 fail() {
     echo "acquisition_probe: FAIL $*"
@@ -15,24 +18,27 @@ fail() {
 for tool in verilator patch xargs awk; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
+[[ -d $sources/rtl && -d $sources/tb/model ]] || fail "$sources holds no rtl/ and tb/model/"
 rm -rf "$out"
 mkdir -p "$out/runs"
 
 # Patched bench
 cp -r tb "$out/tb"
 patch -s -d "$out" -p1 < tests/probes/acquisition_probe.patch || fail "the patch does not apply to tb/"
+rm -rf "$out/tb/model"
+cp -r "$sources/tb/model" "$out/tb/model"
 verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
     --top-module rdc_cluster_tb -Mdir "$out/bench" -o bench \
     "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-    scripts/checks/idle_clock_gates.v rtl/common/*.sv rtl/track/*.sv rtl/top/*.sv \
+    scripts/checks/idle_clock_gates.v "$sources"/rtl/common/*.sv "$sources"/rtl/track/*.sv "$sources"/rtl/top/*.sv \
     "$out"/tb/model/*.sv "$out/tb/rdc_channel_pkg.sv" "$out/tb/rdc_cluster_tb.sv" \
     > "$out/bench_build.log" 2>&1 || fail "the bench did not build, see $out/bench_build.log"
 
 # Model alone
 verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tone_lock_tb -Mdir "$out/model" -o tone_lock \
-    tb/model/*.sv tb/rdc_channel_pkg.sv tests/probes/tone_lock_tb.sv \
+    "$out"/tb/model/*.sv tb/rdc_channel_pkg.sv tests/probes/tone_lock_tb.sv \
     > "$out/model_build.log" 2>&1 || fail "the model probe did not build, see $out/model_build.log"
 
 # Runs, two at a time: name and plusargs on each line
