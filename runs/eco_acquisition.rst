@@ -10,14 +10,17 @@ decision of their own, so the loop is pushed away from that point instead of
 held there. The patch also carries the matching change of the reference model
 and the bench's part described below. On the probe cases and the probe's
 sweep from "Acquisition after a core reset", no track holds the tone half a
-bit off any more and no run fails.
+bit off any more and no run fails. The ECO has a weakness of its own, though.
+Just above the bench's +1% speed offset the loop can lock on a false
+frequency, where the release does not (see Pull-in range).
 
 Bench
 -----
 
 The patch gives the testbench the probe's run options (``+pclk_phase``,
-``+final_wait``, ``+tape_cycles``, ``+enable_at_ns``, ``+disable_instead``,
-and ``+limit_ns`` for the watchdog) and a test ``+test=acquisition``. It is
+``+final_wait``, ``+tape_cycles``, ``+enable_at_ns``, ``+disable_instead``),
+``+limit_ns`` for the watchdog, ``+offset`` for the speed offset of every
+track, and a test ``+test=acquisition``. It is
 the resets flow to its end: core reset 1,500 cycles after the enable, enable
 again on a fresh 2,400-bit tone, sync required on every track. Its final wait
 is 16,000 cycles and its tape 60,000 cycles unless the options say otherwise.
@@ -86,8 +89,8 @@ A run of the patched design, and the same case on the release::
     ERROR 285142.5 ns: track 3 found no sync after the core reset
 
 The run for the ECO's design files is ``+test=acquisition +seed=29
-+pclk_phase=11.5``. It takes 0.71 s, and the twelve runs together take 11.1 s
-one after another (Verilator 5.046, ``+period_ns=7.5`` appended as the
++pclk_phase=11.5``. It takes 0.7 to 0.8 s, and the twelve runs together take
+11.1 to 14.6 s one after another, depending on the machine's load (Verilator 5.046, ``+period_ns=7.5`` appended as the
 sign-off bench does). The eleven existing runs pass on the patched design.
 Seven of them print some lines differently, for example ``track_mbps`` of the
 workload at seed 4 moves from 120.321 to 120.323 and its ``power_from_ns``
@@ -98,9 +101,15 @@ Cases
 
 ``tests/eco/acquisition_cases.sh`` builds the bench twice, on the release RTL
 and model and on the patched copy, both with the bench's hunks, and runs each
-case of the probe's table on both. It prints one line per case and exits
-nonzero if a case passes on the release or fails with the ECO. With the
-patch cut down to its bench hunks it failed as it should (10 misses, exit 1).
+case on both. The ten cases of the probe's table must fail on the release and
+pass with the ECO. Three more at speed offsets of +1.03%, +1.15% and -1.15%
+must pass on both, because the release passes them. The script prints one
+line per case and exits nonzero on any other result. With the patch cut down
+to its bench hunks it failed as it should (10 misses). It now exits 1 on the
+three offset cases, which fail with the ECO::
+
+    s29_p3.9_o1.03 (kept) | frozen pass, 0 errors: ... | patched fail, 42 errors: ...; first: track 1 found no sync within 7,000 cycles of enable MISS
+    acquisition_cases: FAIL 3 results differ from the expected (fixed: fail on frozen, pass on patched; kept: pass on both)
 
 .. list-table:: Cases of ``+test=acquisition`` (track 3 at +0.3%)
    :header-rows: 1
@@ -136,7 +145,8 @@ patch cut down to its bench hunks it failed as it should (10 misses, exit 1).
      - 256, 0.95, 0
      - pass
 
-Every case fails on the release, as in the probe, and passes with the ECO.
+Every case of the probe fails on the release, as in the probe, and passes
+with the ECO.
 With ``CASES_SWEEP=1`` the script also runs the probe's 329 settings of seed
 and phase. On the release 276 of them fail and 53 pass. The slowest track
 holds the tone half a bit off in 149 runs, and 391 of 1,316 tracks show a gain
@@ -237,13 +247,90 @@ first strobe after which every strobe of the tone stays within 1/16 bit.
      - 337
      - 410 strobes, none half a bit off
 
-At -2% and +2% the loop does not lock on the tone. No run holds 1/16 bit over
-the last 200 strobes of a 2,400-bit tone, with the ECO or on the release, and
-the phase keeps slipping. With 8,000 bits of tone the release model locks in
-47 and 49 of 64 runs, the patched model in none (273 and 233 slips a run on
-average). The sign decisions therefore narrow the loop's pull-in range
-somewhere between 1% and 2%. We did not find the cause. The bench's channel
-and the probe stay within +0.3% to +1%, so no check fails on it.
+Pull-in range
+-------------
+
+The ECO narrows the range of speed offsets over which the loop locks on the
+tone, and on the RTL its edge now lies just above the bench's +1%. Above it
+the frequency integrator runs to the wrong sign during the tone and stays
+there. At +1.03% (seed 29, first enable of the resets flow) track 1's
+``FREQUENCY`` reaches +75,000 where the other tracks hold -47,500, and at
++1.15% track 1 reaches +93,000 to +106,000 against -53,000 (a scratch copy of
+the bench that printed the integrators). Such a track finds no sync, or a
+false one. We did not find why the sign decisions drive the
+integrator that way.
+
+The bench's hunks add a run option ``+offset`` that sets the offset of every
+track, and the scratch trace of the model was run at more offsets. A track counts
+as failed below if the run printed an error about it. Runs of one seed share
+the first enable, so the counts of the RTL are not independent.
+
+.. list-table:: Pull-in on the tone, ECO against release
+   :header-rows: 1
+
+   * - Offset
+     - RTL, tracks failed of 48, ECO
+     - RTL, release
+     - Model, phases locked of 64, ECO
+     - Model, release
+   * - +1.0%
+     - 0
+     - 0
+     - 64
+     - 64
+   * - +1.03%
+     - 2
+     - 0
+     - not run
+     - not run
+   * - +1.1%
+     - 1
+     - 0
+     - 64
+     - not run
+   * - +1.15%
+     - 14
+     - 0
+     - 64
+     - not run
+   * - +1.25%
+     - 44
+     - 0
+     - 48
+     - 64
+   * - +1.5%
+     - 48
+     - 1
+     - 0
+     - 64
+   * - +2%
+     - 48
+     - 48
+     - 0
+     - 0
+   * - -1.15%
+     - 4
+     - 0
+     - not run
+     - not run
+   * - -1.25%
+     - 37
+     - 0
+     - 63
+     - 64
+   * - -1.5%
+     - 48
+     - 1
+     - 0
+     - 64
+
+The RTL runs are ``+test=acquisition`` at seeds 5, 11 and 29 and ``pclk``
+phases 3.9, 4.5, 8.0 and 11.5 ns, made on a scratch copy with the same offset
+option, whose three kept cases gave the same failures on the committed bench. The model counts a phase as locked when
+every strobe of the tone's last 200 stays within 1/16 bit. With 8,000 bits of
+tone at +-2%, the release model locks in 47 and 49 of 64 phases and the ECO's
+in none. The cases script keeps three of the RTL failures (+1.03%, +1.15% and
+-1.15%) as cases that must pass on both designs.
 
 Not checked
 -----------
@@ -255,6 +342,7 @@ Not checked
   only, the others by ``GAIN`` alone.
 - The acquisition time on the RTL, and the RTL against the model with the
   gain, baseline and LMS loops running.
-- Negative offsets and offsets of 2% were run only on the model. The cause of
-  the lost pull-in at 2% is open.
+- The cause of the narrower pull-in range is open, and the acquisition time
+  was measured on the model only. Offsets other than the bench's +0.3% to +1%
+  were run on 12 settings each, not swept.
 - Other preamble lengths, ``RESYNC_LENGTH`` settings, and defects on the tone.

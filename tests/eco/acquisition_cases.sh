@@ -42,12 +42,17 @@ build patched & patched_build=$!
 wait $frozen_build || fail "the frozen bench did not build, see $out/frozen/build.log"
 wait $patched_build || fail "the patched bench did not build, see $out/patched/build.log"
 
-# Cases of the probe that failed on the release
+# Cases of the probe that failed on the release, which the ECO must fix, and
+# speed offsets just above the bench's 1%, which the release passes and the
+# ECO must not break
 {
-    for phase in 4.5 6.5 17.5 11.5 16.5 17.0 12.0 19.0; do echo "s29_p$phase +seed=29 +pclk_phase=$phase"; done
-    for phase in 3.9 4.3; do echo "s5_p$phase +seed=5 +pclk_phase=$phase"; done
+    for phase in 4.5 6.5 17.5 11.5 16.5 17.0 12.0 19.0; do echo "s29_p$phase fixed +seed=29 +pclk_phase=$phase"; done
+    for phase in 3.9 4.3; do echo "s5_p$phase fixed +seed=5 +pclk_phase=$phase"; done
+    echo "s29_p3.9_o1.03 kept +seed=29 +pclk_phase=3.9 +offset=0.0103"
+    echo "s29_p11.5_o1.15 kept +seed=29 +pclk_phase=11.5 +offset=0.0115"
+    echo "s11_p3.9_o-1.15 kept +seed=11 +pclk_phase=3.9 +offset=-0.0115"
 } > "$out/case_list.txt"
-while read -r name arguments; do
+while read -r name _ arguments; do
     echo "frozen_$name $arguments"
     echo "patched_$name $arguments"
 done < "$out/case_list.txt" \
@@ -55,8 +60,8 @@ done < "$out/case_list.txt" \
 
 # One line per case: result on each design and the acquisition of the track under test
 misses=0
-while read -r name arguments; do
-    line="$name"
+while read -r name expected _; do
+    line="$name ($expected)"
     for variant in frozen patched; do
         log=$out/runs/${variant}_$name.log
         if grep -qx "BENCH PASS" "$log"; then result=pass
@@ -67,7 +72,10 @@ while read -r name arguments; do
         [[ -n $summary ]] || summary="no acquisition line"
         errors=$(awk '/^INFO [0-9]+ errors/ {print $2}' "$log")
         line="$line | $variant $result, ${errors:-?} errors: $summary"
-        if [[ $variant == frozen && $result == pass ]] || [[ $variant == patched && $result == fail ]]; then
+        [[ $result == pass ]] || line="$line; first: $(grep -m 1 '^ERROR' "$log" | sed 's/^ERROR [0-9.]* ns: //')"
+        if [[ $variant == frozen && $expected == fixed && $result == pass ]] || [[ $variant == frozen && $expected == kept && $result == fail ]] \
+            || [[ $variant == patched && $result == fail ]]; then
+            line="$line MISS"
             misses=$((misses + 1))
         fi
     done
@@ -122,5 +130,5 @@ if [[ ${CASES_SWEEP:-0} == 1 ]]; then
         "$out/sweep_summary.txt" | sort
 fi
 
-[[ $misses -eq 0 ]] || fail "$misses results differ from fail on frozen and pass on patched"
-echo "acquisition_cases: PASS, every case fails on the frozen design and passes on the patched one"
+[[ $misses -eq 0 ]] || fail "$misses results differ from the expected (fixed: fail on frozen, pass on patched; kept: pass on both)"
+echo "acquisition_cases: PASS, every fixed case fails on the frozen design, and every case passes on the patched one"
