@@ -40,7 +40,8 @@
       "+test=resets +seed=5",
       "+test=capture +seed=6",
       "+test=workload +seed=4",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=acquisition +seed=29 +pclk_phase=11.5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -7,9 +7,12 @@ source $build_dir/eco_cones.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-if {[llength $eco_registers_added] || [llength $eco_registers_removed]} {
-    error "ECO netlist: registers added ($eco_registers_added) or removed ($eco_registers_removed) need scan and clock tree work that this stage does not do"
+if {[llength $eco_registers_removed]} {
+    error "ECO netlist: registers removed ($eco_registers_removed) need scan and clock tree work that this stage does not do"
 }
+set max_fanout 8
+set new_cells {}
+set new_nets {}
 
 # Names from the netlist carry plain brackets, the database's are escaped.
 proc db_name {name} {
@@ -67,8 +70,87 @@ set old_cone [fanin_cone $root_nets]
 set root_net_names [lmap net $root_nets {$net getName}]
 puts "ECO netlist: [llength $eco_registers_changed] registers changed, old cones hold [dict size $old_cone] cells"
 
+# Loads on a net, ports included
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The first released register of a list whose net on a pin has room for
+# another load under the fanout limit
+proc sibling_net {siblings pin} {
+    foreach name $siblings {
+        set inst [[ord::get_db_block] findInst [db_name $name]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [load_count $net] < $::max_fanout} {
+            return [list $inst $net]
+        }
+    }
+    error "ECO netlist: no released register of [lindex $siblings 0] and its like has room on $pin"
+}
+
+# Added registers are scan flops like the released ones. Each takes its
+# clock leaf, reset and scan enable from a released register on the same
+# clock and reset in the patched netlist, and they are stitched into the
+# chain right after the first one's clock sibling.
+set added_registers {}
+set chain_head ""
+foreach entry $eco_registers_added {
+    lassign $entry name master_name q_net clock_siblings reset_siblings
+    set master [$db findMaster [regsub {^sg13g2_dfrbpq} $master_name sg13g2_sdfrbpq]]
+    if {$master eq "NULL"} {
+        error "ECO netlist: no scan flop for $master_name"
+    }
+    set inst [odb::dbInst_create $block $master [db_name $name]]
+    if {[$block findNet [db_name $q_net]] ne "NULL"} {
+        set q_net ${q_net}_eco
+    }
+    set net [odb::dbNet_create $block [db_name $q_net]]
+    [$inst findITerm Q] connect $net
+    lappend new_nets [$net getName]
+    lassign [sibling_net $clock_siblings CLK] sibling clock_net
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm SCE] connect [[$sibling findITerm SCE] getNet]
+    lassign [sibling_net $reset_siblings RESET_B] unused reset_net
+    [$inst findITerm RESET_B] connect $reset_net
+    if {$chain_head eq ""} {
+        set chain_head $sibling
+    }
+    lappend added_registers $inst
+    lappend new_cells [$inst getName]
+}
+
+if {[llength $added_registers]} {
+    set head_net [[$chain_head findITerm Q] getNet]
+    set next_scan ""
+    foreach iterm [$head_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set next_scan $iterm
+        }
+    }
+    if {$next_scan eq ""} {
+        error "ECO netlist: [$chain_head getName] has no chain successor to stitch after"
+    }
+    set previous $head_net
+    foreach inst $added_registers {
+        [$inst findITerm SCD] connect $previous
+        set previous [[$inst findITerm Q] getNet]
+    }
+    $next_scan disconnect
+    $next_scan connect $previous
+    puts "ECO netlist: [llength $added_registers] registers added, stitched after [$chain_head getName]"
+}
+
 # New cells and their output nets
-set added 0
+set added [llength $added_registers]
 foreach entry $eco_cone_cells {
     lassign $entry cell master_name outputs
     set master [$db findMaster $master_name]
@@ -76,11 +158,17 @@ foreach entry $eco_cone_cells {
         error "ECO netlist: no master $master_name"
     }
     set inst [odb::dbInst_create $block $master eco_[string trim $cell _]]
+    lappend new_cells [$inst getName]
     foreach pin $outputs {
         set net [odb::dbNet_create $block eco_[string trim $cell _]_$pin]
         [$inst findITerm $pin] connect $net
+        lappend new_nets [$net getName]
     }
     incr added
+}
+set new_cell_names [dict create]
+foreach name $new_cells {
+    dict set new_cell_names $name 1
 }
 
 proc reference_net {reference} {
@@ -128,7 +216,7 @@ foreach entry $eco_cone_roots {
 # Every net that gains or loses a pin is routed again.
 set touched_nets [dict create]
 foreach inst [$block getInsts] {
-    if {[string match "eco_*" [$inst getName]]} {
+    if {[dict exists $new_cell_names [$inst getName]]} {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
                 dict set touched_nets [[$iterm getNet] getName] 1
@@ -192,7 +280,7 @@ set fanout_buffers {}
 set buffer_master [$db findMaster sg13g2_buf_2]
 foreach name [lsort [dict keys $touched_nets]] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [string match "eco_*" $name]} {
+    if {$net eq "NULL" || $name in $new_nets} {
         continue
     }
     set released_loads {}
@@ -201,7 +289,7 @@ foreach name [lsort [dict keys $touched_nets]] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        if {[string match "eco_*" [[$iterm getInst] getName]]} {
+        if {[dict exists $new_cell_names [[$iterm getInst] getName]]} {
             lappend eco_loads $iterm
         } else {
             lappend released_loads $iterm
@@ -226,6 +314,9 @@ foreach name [lsort [dict keys $touched_nets]] {
     }
     dict set touched_nets ${buffer_name}_X 1
     lappend fanout_buffers $buffer_name
+    lappend new_cells $buffer_name
+    lappend new_nets ${buffer_name}_X
+    dict set new_cell_names $buffer_name 1
     incr added
 }
 puts "ECO netlist: [llength $fanout_buffers] fanout buffers on released nets"
@@ -233,10 +324,7 @@ puts "ECO netlist: [llength $fanout_buffers] fanout buffers on released nets"
 # Each new cell starts at the mean of the pins that it connects to, from
 # the unchanged cells' places, in the order that the cone is built.
 set pending [dict create]
-foreach entry $eco_cone_cells {
-    dict set pending eco_[string trim [lindex $entry 0] _] 1
-}
-foreach name $fanout_buffers {
+foreach name $new_cells {
     dict set pending $name 1
 }
 for {set round 0} {[dict size $pending] && $round < 50} {incr round} {
@@ -273,8 +361,15 @@ if {[dict size $pending]} {
 }
 
 set channel [open $build_dir/reports/eco_netlist.txt w]
-puts $channel "added [lsort [concat [lmap entry $eco_cone_cells {string cat eco_[string trim [lindex $entry 0] _]}] $fanout_buffers]]"
+puts $channel "added [lsort $new_cells]"
+puts $channel "registers [lsort [lmap inst $added_registers {$inst getName}]]"
 puts $channel "removed [lsort $removed_names]"
+close $channel
+set channel [open $build_dir/reports/eco_new_cells.txt w]
+puts $channel [join [lsort $new_cells] \n]
+close $channel
+set channel [open $build_dir/reports/eco_new_nets.txt w]
+puts $channel [join [lsort $new_nets] \n]
 close $channel
 set channel [open $build_dir/reports/eco_nets.txt w]
 foreach name [lsort [dict keys $touched_nets]] {

@@ -11,11 +11,15 @@ remove_fillers
 
 # Released cells are locked around legalization, so that only the new ones
 # move, and get their own status back after it.
+set new_cells [dict create]
+set channel [open $build_dir/reports/eco_new_cells.txt r]
+foreach name [split [string trim [read $channel]]] {
+    dict set new_cells $name 1
+}
+close $channel
 set released_status [dict create]
-set new_cells 0
 foreach inst [$block getInsts] {
-    if {[string match "eco_*" [$inst getName]]} {
-        incr new_cells
+    if {[dict exists $new_cells [$inst getName]]} {
         continue
     }
     dict set released_status [$inst getName] [$inst getPlacementStatus]
@@ -31,11 +35,11 @@ check_placement -verbose
 # New cells as placed
 set channel [open $build_dir/reports/eco_place.txt w]
 foreach inst [$block getInsts] {
-    if {![string match "eco_*" [$inst getName]]} {
+    if {![dict exists $new_cells [$inst getName]]} {
         continue
     }
     puts $channel "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
 }
 close $channel
-puts "ECO place: $new_cells new cells legalized, [dict size $released_status] released cells held"
+puts "ECO place: [dict size $new_cells] new cells legalized, [dict size $released_status] released cells held"
 write_db $build_dir/eco_2_place.odb

@@ -48,9 +48,13 @@ set setup_misses [expr {[sta::worst_slack -scene slow -max] < $eco_setup_margin}
 # Repair is confined to the ECO: released cells keep their masters, and only
 # nets between new cells can be buffered. The netlist stage has kept the
 # released nets within their fanout.
+set new_cells [dict create]
+foreach name [read_list $report_dir/eco_new_cells.txt] {
+    dict set new_cells $name 1
+}
 set released {}
 foreach inst [$block getInsts] {
-    if {![string match "eco_*" [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    if {![dict exists $new_cells [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
         lappend released [$inst getName]
     }
 }
@@ -60,7 +64,7 @@ foreach net [$block getNets] {
         continue
     }
     foreach iterm [$net getITerms] {
-        if {![string match "eco_*" [[$iterm getInst] getName]]} {
+        if {![dict exists $new_cells [[$iterm getInst] getName]]} {
             lappend released_nets [$net getName]
             break
         }

@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 # new nets were made by the netlist stage and have neither wire nor guide,
 # and joining their pins again does not mark them, so each is made again
 # after the start. The touched released nets lose their old wires.
+set new_nets [read_list $report_dir/eco_new_nets.txt]
 global_route -start_incremental
 set rerouted 0
 foreach name [read_list $report_dir/eco_nets.txt] {
@@ -19,7 +20,7 @@ foreach name [read_list $report_dir/eco_nets.txt] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    if {[string match "eco_*" $name]} {
+    if {$name in $new_nets} {
         set iterms [$net getITerms]
         odb::dbNet_destroy $net
         set net [odb::dbNet_create $block $name]
