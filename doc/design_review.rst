@@ -285,7 +285,61 @@ Found during the work
        a false sync pattern and kept it, or its loops did not recover, in 10
        of 569 probe runs, all at +0.3%.
      - serious
-     - Open. The RTL follows the specification, which has no rule that clears
-       a false sync, so a fix needs the specification and the frozen RTL.
-     - probe in ``tests/probes/`` (``runs/acquisition_after_reset.rst``); not
-       in the bench's runs, which pass
+     - Fixed in release 1.3 by a functional ECO: during acquisition on a tone
+       the phase detector takes sample signs as its decisions (track
+       specification, Phase detector on a tone). No second sync rule at the
+       top, because no burst follows a tone held at the correct phase
+       (doc/eco.rst).
+     - ECO bench ``test=acquisition,seed=29,pclk_phase=11.5``; the probe's 10
+       failing cases and its 569-run sweep (``tests/eco/acquisition_cases.sh``,
+       ``runs/eco_acquisition.rst``)
+
+The timing loop change of release 1.3 had the same review. A reviewer given
+the requirements, the specification change and the ECO plan worked the tone
+at both phases and between, read levels of 0.6 to 1.5, offsets of both signs
+up to the limit of pull-in, defects and silence during the tone, resets and
+disables during acquisition, the loop-latency bound and the RTL against the
+model (48 cases, 168,000 cycles, no mismatch). The first rule, sign decisions
+whenever the tone run stood at 15, gave the three findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Data of 1000 repeated (0x88 and its rotations and inverses) reads +80,
+       0, -80, 0 at the correct phase, like the tone half a bit off, so the
+       rule pushed the loop away during data. The workload with a 256-bit
+       0x88 field failed on all four tracks at seeds 1, 4, 8 and 9 (bit slips,
+       250 to 2,000 wrong bytes); release 1.2 passed.
+     - serious
+     - The rule runs only while acquiring, which ends for good after 127 tone
+       bits with no zero decision.
+     - 0x88 field cases in ``tests/eco/acquisition_cases.sh``
+   * - E2
+     - A decision that flickers between 0 and +-1 at the slicer edge broke the
+       tone run, and the slicer's rule then pulled toward the half-bit point
+       for 15 bits. Pull-in fell from +-1.7% to about +1.1% in the model, and
+       at read levels of 0.7 to 0.9 the +1% track failed in up to 17 of 20
+       workload runs (release 1.2: at most 1). The bench's own offsets sweep
+       found false frequency locks from +1.03% and -1.15%.
+     - serious
+     - Once started, the rule stays on while either the slicer decision or
+       the sample sign follows the tone rule.
+     - read-level and offset cases in ``tests/eco/acquisition_cases.sh``;
+       model pull-in in ``runs/eco_acquisition.rst``
+   * - E3
+     - At the end of every tone the rule still acts on the first two data
+       bits. On the second one the slicer decision is 0, so its error is
+       about +-80 from noise instead of about 0, and the phase step across a
+       tone end grew from 0.004 to 0.012 bit on average (at most 0.022) in
+       the model.
+     - minor
+     - Open. Requiring that the current bit also follows the tone rule would
+       remove it; this was not tried.
+     - model only; no bench run fails on it

@@ -9,8 +9,12 @@ tone there started its data half a bit late with its gain about 20% low, and
 in the error burst that followed it could align on a false sync or fail to
 recover (runs/acquisition_after_reset.rst, design review W8). In release 1.3
 the phase detector takes the sign of each sample as its decision while a tone
-is running, which leaves the half-bit point no restoring force. The rule and
-its figures are in the track specification, under Phase detector on a tone.
+is being acquired, which leaves the half-bit point no restoring force. The
+rule and its figures are in the track specification, under Phase detector on
+a tone. The first form of the rule, sign decisions whenever a tone was
+running, failed the design review of the change on data of 1000 repeated and
+on pull-in range (design review E1 and E2), so the rule now ends once the
+tone is held and keeps going through a flicker at the slicer edge.
 
 What changes
 ------------
@@ -22,8 +26,9 @@ What changes
      - Release 1.3 against 1.2
    * - Track RTL
      - ``timing_recovery``: the phase detector's decisions come from the sample
-       signs while the tone run is 15 and one of the two decisions is not 0.
-       No register, port or setting is added.
+       signs while acquiring on a tone. Ten registers are added (synthesis
+       merges one of them with an equal register of the detector). No port
+       or setting is added.
    * - Reference model
      - ``timing_loop_model`` follows the same rule, bit for bit.
    * - Track netlist and layout
@@ -34,8 +39,15 @@ What changes
    * - Top layout
      - unchanged; signed off again against the ECO's track views, and its GDS
        merged again with the ECO's track GDS
-   * - Ports, pins, pin order, outline, power grid, clock tree
+   * - Ports, pins, pin order, outline, power grid
      - unchanged at both levels
+   * - Clock tree
+     - unchanged at the top. In the track the nine added registers hang on
+       existing leaf nets of their clock with room under the fanout limit of
+       8, and no clock buffer is added or moved.
+   * - Scan
+     - the added registers are scan flops, stitched into one chain after a
+       register of the timing loop, which grows by nine
 
 The sync search at the top keeps its single pattern. The false syncs and the
 loops that did not recover were both met only inside the burst that follows a
@@ -97,13 +109,24 @@ changed registers are found by function rather than by structure.
 cone_diff.py gives every register output, macro output and port the same
 random 4,096-bit word in the released and the patched netlist, evaluates
 every cell's Liberty function on those words, and compares the words at
-each register's inputs. The phase error's bits 0 to 10 differ, and no other
-register does. Their cones in the patched netlist (163 cells, back to the
-interpolator output, the previous sample, the decision and the tone run
-registers) are copied into the released database under names that begin
-with ``eco_``. The released cells that fed only the old cones are removed.
-Equal words are no proof, so the sign-off's equivalence check proves the
-final netlist against the patched synthesis.
+each register's inputs. An added register with the same inputs as a
+removed one is the same register under another name, which synthesis gives
+when it merges equal registers. The phase error's bits 0 to 10 differ, nine
+registers are added, and no other register changes. The added registers'
+and the changed registers' cones in the patched netlist, without
+synthesis' buffers, are copied into the released database (cone cells under
+names that begin with ``eco_``, registers under their RTL names), and the
+released cells that fed only the old cones are removed. A released net that
+would drive more than 8 loads hands the new loads to a buffer. Equal words
+are no proof, so the sign-off's equivalence check proves the final netlist
+against the patched synthesis.
+
+The new registers take their clock leaf, reset and scan enable from a
+released register on the same clock and reset in the patched netlist whose
+net has room under the fanout limit, and are stitched into that register's
+scan chain. Repair may size the new cells and buffer the nets between them.
+Released cells and every net with a released pin are held, so no released
+cell is resized or moved.
 
 Sign-off
 --------
@@ -119,10 +142,10 @@ released databases as make rebuilds them.
      - Kept
      - Goals
    * - Track
-     - ports, pins, pin order, outline, clock tree, placement (except the
-       120 swept cells, which eco/scripts/frozen_except.py lists from the
-       netlist stage's report)
-     - cells added at most 250, removed at most 156, moved 0, nets rerouted
+     - ports, pins, pin order, outline, clock tree and placement, except the
+       120 swept cells and the nine added registers, which
+       eco/scripts/frozen_except.py lists from the netlist stage's report
+     - cells added at most 300, removed at most 156, moved 0, nets rerouted
        at most 450
    * - Top
      - everything: ports, netlist, logic, clock tree, placement, base layers,

@@ -251,14 +251,23 @@ point, which pulls the loop back to it. Release 1.2 follows this rule alone,
 and a track can hold the tone there (runs/acquisition_after_reset.rst).
 
 The phase detector therefore takes the sign of the sample as its decision
-while a tone is running:
+while a tone is being acquired:
 
 ``t_k = y_k s_(k-1) - y_(k-1) s_k``, with ``s = +1`` for ``y >= 0`` and
-``s = -1`` below,
+``s = -1`` below.
 
-in every strobe where the 15 bits before it all followed the tone rule (the
-same run that holds the taps, see Equalizer) and at least one of ``d_k`` and
-``d_(k-1)`` is not 0. Every other strobe uses the slicer decisions as above.
+The sign rule applies in a strobe when all of the following hold, and the
+slicer decisions apply in every other strobe:
+
+* The track is acquiring. Acquiring is set by reset and by every enable, and
+  cleared for good once 127 bits in a row have followed the tone rule with no
+  zero decision, which only a tone held at the correct phase gives.
+* The tone is running. It starts when the 15 bits before the strobe all
+  followed the tone rule (the same run that holds the taps, see Equalizer),
+  and it stays on, from strobe to strobe, while either the slicer decision or
+  the sample sign is the negative of the one two bits before.
+* At least one of ``d_k`` and ``d_(k-1)`` is not 0.
+
 The slicer error, the gain and baseline loops and the taps keep the slicer
 decisions.
 
@@ -267,10 +276,23 @@ for every k while theta lies between 0 and pi/2, and the pattern repeats for
 each quarter period. Its only zero is the correct phase, and at the half-bit
 point the error jumps from -A to +A, so that point repels the loop. Where all
 four samples lie at 40 or more (theta between 20.7 and 69.3 degrees for A =
-113) the two rules give the same error, so the rule changes nothing once the
-loop is near the correct phase. Two strobes with zero decisions keep the
-slicer's rule, so a dropout or an erased gap, which reads as a run of zero
-decisions, moves nothing. A window holds the loop under either rule.
+113) the two rules give the same error. Near the edges of that range a
+sample flickers between 0 and +-1 and breaks the tone rule for the slicer's
+decisions, while the signs still alternate, so the rule is held on by the
+signs. Without that, the slicer's rule took over for 15 bits at each flicker
+and pulled back toward the half-bit point, which cost pull-in range at a low
+read level.
+
+The rule must end once the tone is acquired, because data can look like a
+tone. Data of 1000 repeated reads +80, 0, -80, 0 at the correct phase, the
+same decisions and the same sine as the tone half a bit off, so a rule that
+stayed on would push the loop half a bit away during such data. The count of
+127 bits without a zero decision cannot be reached on the tone half a bit
+off, where every other decision is 0, nor on that data. It is reached about
+127 bits after the loop holds the tone at the correct phase, well inside a
+2,400-bit preamble. Two strobes with zero decisions keep the slicer's rule,
+so a dropout or an erased gap, which reads as a run of zero decisions, moves
+nothing. A window holds the loop under either rule.
 
 The acquisition follows from the reset loop settings (``KP_SHIFT`` 2,
 ``KI_SHIFT`` 10). The sign rule starts at the 16th bit of the tone. At the
@@ -280,22 +302,15 @@ the 0.256 samples (20.7 degrees of the tone) to the edge of the slicer's
 range take at most 16 strobes. From there both rules pull to the correct
 phase with a time constant of about 18 strobes. A tone that starts at the
 half-bit point is therefore held within 1/16 bit of the correct phase after
-about 60 strobes (67 cycles) when the frequency matches. The frequency
-integrator, which needs the longer time, is not changed by the rule, so a
-frequency offset is acquired as in release 1.2. A 2,400-bit tone leaves more
-than 2,000 bits of margin over these figures.
+about 60 strobes (67 cycles) when the frequency matches. A frequency offset
+takes longer, because the frequency integrator must reach it first. The
+figures measured on the reference model over tone phases and offsets are in
+runs/eco_acquisition.rst.
 
-The offsets that the timing loop holds are set by the loop filter, which the
-rule leaves alone. The reference model with the rule held no tone half a bit
-off at offsets of +-0.3%, +-0.53%, +-0.77% and +-1% in 64 tone phases each
-(without it: up to 30 of 64), so the rule holds for a tape that runs fast or
-slow.
-
-Data breaks the tone rule with a probability of one half for each bit, so
-sign decisions reach about two bits past the end of a tone. Random data keeps
-a run of 15 with a probability of about 2 to the power of -15 for each bit.
-The rule adds no register, so the timing loop keeps its 6 cycles, and there
-is no new setting.
+The rule adds ten registers to the timing loop (acquiring, the 7-bit count,
+the tone flag and the sign of the sample two bits back) and no cycle: the
+phase error register still follows the interpolator output register by one
+cycle, and the timing loop keeps its 6 cycles. There is no new setting.
 
 Detector
 ~~~~~~~~

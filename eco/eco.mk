@@ -70,9 +70,9 @@ $(ECO_TRACK)/eco_cones.tcl: $(ECO_TRACK)/cones.stamp
 
 # Stages in the work folder, each on the previous database
 define eco_stage
-	cd $(ECO) && ECO_START=$(ECO_RELEASE_TRACK) DESIGN=rdc_track STAGE_INPUT=$(1) $(OPENROAD) $(2) 2>&1 \
-		| tee build/rdc_track/logs/$(basename $(notdir $(2))).log > /dev/null
-	! grep -E '\[WARNING STA-0[0-9]{3}\]' $(ECO_TRACK)/logs/$(basename $(notdir $(2))).log
+	cd $(ECO) && ECO_START=$(ECO_RELEASE_TRACK) DESIGN=rdc_track STAGE_INPUT=$(1) ECO_OUTPUT=$(3) $(OPENROAD) $(2) 2>&1 \
+		| tee build/rdc_track/logs/$(basename $(notdir $(2)))$(if $(3),_$(basename $(3))).log > /dev/null
+	! grep -E '\[WARNING STA-0[0-9]{3}\]' $(ECO_TRACK)/logs/$(basename $(notdir $(2)))$(if $(3),_$(basename $(3))).log
 endef
 
 $(ECO_TRACK)/netlist.stamp: $(ECO_TRACK)/eco_cones.tcl $(TRACK)/final.odb FORCE
@@ -93,12 +93,21 @@ $(ECO_TRACK)/route.stamp: $(ECO_TRACK)/eco_2_place.odb FORCE
 $(ECO_TRACK)/eco_3_route.odb: $(ECO_TRACK)/route.stamp
 	$(call eco_stage,eco_2_place.odb,eco/scripts/route.tcl)
 
+# Two rounds of repair, each on the parasitics extracted from the route
+# before it; a round with nothing to repair only copies the database.
 $(ECO_TRACK)/repair.stamp: $(ECO_TRACK)/eco_3_route.odb FORCE
 	@$(STAMP) $@ $< flow/scripts/eco_extract.tcl eco/scripts/repair.tcl $(TRACK_SETUP)
 
-$(ECO_TRACK)/7_eco.odb: $(ECO_TRACK)/repair.stamp
+$(ECO_TRACK)/eco_4_repair.odb: $(ECO_TRACK)/repair.stamp
 	$(call eco_stage,eco_3_route.odb,flow/scripts/eco_extract.tcl)
-	$(call eco_stage,eco_3_route.odb,eco/scripts/repair.tcl)
+	$(call eco_stage,eco_3_route.odb,eco/scripts/repair.tcl,eco_4_repair.odb)
+
+$(ECO_TRACK)/repair_2.stamp: $(ECO_TRACK)/eco_4_repair.odb FORCE
+	@$(STAMP) $@ $< flow/scripts/eco_extract.tcl eco/scripts/repair.tcl $(TRACK_SETUP)
+
+$(ECO_TRACK)/7_eco.odb: $(ECO_TRACK)/repair_2.stamp
+	$(call eco_stage,eco_4_repair.odb,flow/scripts/eco_extract.tcl)
+	$(call eco_stage,eco_4_repair.odb,eco/scripts/repair.tcl,7_eco.odb)
 
 # Final database, GDS, views and netlist by the released scripts
 $(ECO_TRACK)/final.stamp: $(ECO_TRACK)/7_eco.odb FORCE

@@ -7,8 +7,9 @@ odb = "build/eco/build/rdc_track/final.odb"
 gds = "build/eco/build/rdc_track/final.gds"
 
 # The ECO starts from the released database as make rebuilds it. Only the
-# phase detector's cone changes: the ports, pins, outline and clock tree
-# stay, and no released cell moves. The old cone's cells that the patched
+# phase detector's cone changes and nine registers are added: the ports,
+# pins and outline stay, no released cell moves, and the clock tree changes
+# only by the added registers' sinks. The old cone's cells that the patched
 # netlist no longer uses are removed.
 # The except list is written by eco/scripts/frozen_except.py from the
 # netlist stage's report.
@@ -16,14 +17,15 @@ gds = "build/eco/build/rdc_track/final.gds"
 start = "build/rdc_track/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["_42034_", "_42036_", "_42037_", "_42040_", "_42042_", "_42043_", "_42044_", "_42046_", "_42047_", "_42048_", "_42050_", "_42064_", "_42065_", "_42066_", "_42067_", "_42069_", "_42070_", "_42071_", "_42073_", "_42074_", "_42075_", "_42079_", "_42080_", "_42083_", "_42086_", "_42087_", "_42090_", "_42091_", "_42093_", "_42094_", "_42095_", "_42096_", "_42097_", "_42098_", "_42099_", "_42101_", "_42102_", "_42103_", "_42104_", "_42108_", "_42109_", "_42110_", "_42111_", "_42112_", "_42113_", "_42114_", "_42115_", "_42116_", "_42117_", "_42118_", "_42119_", "_42120_", "_42122_", "_42124_", "_42125_", "_42126_", "_42127_", "_42128_", "_42129_", "_42130_", "_42131_", "_42132_", "_42133_", "_42135_", "_42136_", "_42137_", "_42138_", "_42139_", "_42141_", "_42142_", "_42143_", "_42145_", "_42147_", "_42148_", "_42149_", "_42150_", "_42151_", "_42153_", "_42154_", "_42155_", "_42157_", "_42159_", "_42160_", "_42161_", "_42162_", "_42163_", "_42165_", "_42166_", "_42167_", "_42169_", "_42170_", "_42171_", "_42173_", "_42174_", "_42175_", "_42177_", "_42178_", "_42179_", "_42181_", "_42183_", "_42184_", "_42185_", "_42186_", "_42187_", "_42188_", "_42189_", "_42190_", "_42191_", "_42192_", "_42193_", "_42194_", "_42195_", "_42196_", "_42197_", "_42198_", "_42199_", "_42200_", "_42201_", "_42202_", "_42203_", "u_timing.acquiring$_DFFE_PN1P_", "u_timing.lock_run[0]$_DFFE_PN0P_", "u_timing.lock_run[1]$_DFFE_PN0P_", "u_timing.lock_run[2]$_DFFE_PN0P_", "u_timing.lock_run[3]$_DFFE_PN0P_", "u_timing.lock_run[4]$_DFFE_PN0P_", "u_timing.lock_run[5]$_DFFE_PN0P_", "u_timing.lock_run[6]$_DFFE_PN0P_", "u_timing.tone_held$_DFF_PN0_"]
-reason = "the cells of the old phase detector cone that the patched netlist no longer uses are swept"
+reason = "the cells of the old phase detector cone that the patched netlist no longer uses are swept, and the registers that the acquisition rule adds join the clock tree"
 
-# Targets of the ECO plan: the new cone of 163 cells with room for repair
-# buffers and diodes, at most the old cone's 156 cells removed, no released
-# cell moved, and the nets of the new and old cones routed again.
+# Targets of the ECO plan: the new cones (237 cells with the added registers
+# and fanout buffers) with room for repair buffers and diodes, at most the
+# old cone's 156 cells removed, no released cell moved, and the nets of the
+# new and old cones and the clock leaves of the added registers routed again.
 [[goal]]
 figure = "cells_added"
-max = 250
+max = 300
 
 [[goal]]
 figure = "cells_removed"

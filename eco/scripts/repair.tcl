@@ -40,7 +40,11 @@ proc report_slacks {when} {
     }
 }
 report_slacks "ECO before repair"
-set eco_setup_margin 0.10
+set output $build_dir/$::env(ECO_OUTPUT)
+# The new cones are estimated on global routes until they are routed, and in
+# the first run their setup slack fell by 0.30 ns from that estimate to the
+# extracted route, so setup is repaired to a margin that covers it.
+set eco_setup_margin 0.35
 set hold_misses [expr {[sta::worst_slack -scene fast -min] < $eco_hold_margin ||
     [sta::worst_slack -scene slow -min] < $eco_hold_margin}]
 set setup_misses [expr {[sta::worst_slack -scene slow -max] < $eco_setup_margin}]
@@ -96,8 +100,17 @@ remove_fillers
 set_placement_padding -global -left 0 -right 0
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $routed_wire_length
+# Sizing first. Buffering builds its trees from the global routes, which
+# the router restores from the guides and which can miss pins on a routed
+# database (RSZ-0074 in the second round of the first run), so a stop in
+# buffering keeps the sizing and is reported.
 if {$setup_misses} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -sequence sizeup,swap
+    if {[sta::worst_slack -scene slow -max] < $eco_setup_margin} {
+        if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning} message]} {
+            puts "ECO repair: buffering stopped: $message"
+        }
+    }
 }
 if {$hold_misses} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
@@ -118,7 +131,7 @@ if {$before eq $after} {
     puts "ECO repair: nothing to repair"
     filler_placement [read_list build/tech/fill_cells.txt]
     global_connect
-    write_db $build_dir/7_eco.odb
+    write_db $output
     exit 0
 }
 set touched 0
@@ -147,4 +160,4 @@ check_antennas -report_file $report_dir/eco_repair_antennas.rpt
 filler_placement [read_list build/tech/fill_cells.txt]
 global_connect
 check_placement -verbose
-write_db $build_dir/7_eco.odb
+write_db $output
