@@ -12,7 +12,7 @@ fail() {
     exit 1
 }
 
-for tool in verilator patch xargs awk; do
+for tool in verilator patch xargs awk python3; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 rm -rf "$out"
@@ -42,45 +42,75 @@ build patched & patched_build=$!
 wait $frozen_build || fail "the frozen bench did not build, see $out/frozen/build.log"
 wait $patched_build || fail "the patched bench did not build, see $out/patched/build.log"
 
-# Cases of the probe that failed on the release, which the ECO must fix, and
-# speed offsets just above the bench's 1%, which the release passes and the
-# ECO must not break
+# Cases, one a line: name, rule and plusargs. The rules:
+#   fixed  probe cases that failed on the release, which the ECO must fix
+#   kept   must pass on both designs: speed offsets just above the bench's 1%,
+#          the released runs of the design files, and data fields of 1000
+#          repeated, which the release reads and the first tone rule did not
+#   level  read amplitude sweep, which must pass with the ECO wherever the
+#          release passes
 {
-    for phase in 4.5 6.5 17.5 11.5 16.5 17.0 12.0 19.0; do echo "s29_p$phase fixed +seed=29 +pclk_phase=$phase"; done
-    for phase in 3.9 4.3; do echo "s5_p$phase fixed +seed=5 +pclk_phase=$phase"; done
-    echo "s29_p3.9_o1.03 kept +seed=29 +pclk_phase=3.9 +offset=0.0103"
-    echo "s29_p11.5_o1.15 kept +seed=29 +pclk_phase=11.5 +offset=0.0115"
-    echo "s11_p3.9_o-1.15 kept +seed=11 +pclk_phase=3.9 +offset=-0.0115"
+    for phase in 4.5 6.5 17.5 11.5 16.5 17.0 12.0 19.0; do echo "s29_p$phase fixed +test=acquisition +seed=29 +pclk_phase=$phase"; done
+    for phase in 3.9 4.3; do echo "s5_p$phase fixed +test=acquisition +seed=5 +pclk_phase=$phase"; done
+    echo "s29_p3.9_o1.03 kept +test=acquisition +seed=29 +pclk_phase=3.9 +offset=0.0103"
+    echo "s29_p11.5_o1.15 kept +test=acquisition +seed=29 +pclk_phase=11.5 +offset=0.0115"
+    echo "s11_p3.9_o-1.15 kept +test=acquisition +seed=11 +pclk_phase=3.9 +offset=-0.0115"
+    python3 -c 'import json, sys
+for index, plusargs in enumerate(json.load(open(sys.argv[1]))["bench"]["plusargs"]):
+    if "+test=acquisition" not in plusargs: print(f"design{index} kept {plusargs} +period_ns=7.5")' designs/rdc_track_eco.json
+    for seed in 1 4 8 9; do echo "field88_s$seed kept +test=workload +seed=$seed +data_field=88"; done
+    for level in 0.6 0.7 0.8 0.9 1.0; do
+        for seed in $(seq 10 29); do echo "level${level}_s$seed level +test=workload +seed=$seed +read_level=$level"; done
+    done
 } > "$out/case_list.txt"
+[[ $(grep -c '^design' "$out/case_list.txt") -eq 11 ]] || fail "designs/rdc_track_eco.json did not give the 11 released runs"
 while read -r name _ arguments; do
     echo "frozen_$name $arguments"
     echo "patched_$name $arguments"
 done < "$out/case_list.txt" \
-    | xargs -P "$jobs" -L 1 sh -c 'name=$0; "'"$out"'/${name%%_*}/bench/bench" +test=acquisition "$@" > "'"$out"'/runs/$name.log" 2>&1 || true'
+    | xargs -P "$jobs" -L 1 sh -c 'name=$0; "'"$out"'/${name%%_*}/bench/bench" "$@" > "'"$out"'/runs/$name.log" 2>&1 || true'
 
-# One line per case: result on each design and the acquisition of the track under test
+# One line per case: result on each design and the acquisition of the track
+# under test. The level sweep is counted per level instead.
 misses=0
-while read -r name expected _; do
-    line="$name ($expected)"
+: > "$out/level_results.txt"
+while read -r name rule _; do
+    line="$name ($rule)"
+    results=""
     for variant in frozen patched; do
         log=$out/runs/${variant}_$name.log
         if grep -qx "BENCH PASS" "$log"; then result=pass
         elif grep -qx "BENCH FAIL" "$log"; then result=fail
         else fail "$variant $name ended without a result, see $log"; fi
+        results="$results $result"
         summary=$(awk '/^ACQUISITION track [0-9] tone phase/ {
                            sub(/ \(GAIN [^)]*\)/, ""); sub(/^ACQUISITION /, ""); print}' "$log")
-        [[ -n $summary ]] || summary="no acquisition line"
         errors=$(awk '/^INFO [0-9]+ errors/ {print $2}' "$log")
-        line="$line | $variant $result, ${errors:-?} errors: $summary"
+        line="$line | $variant $result, ${errors:-?} errors${summary:+: $summary}"
         [[ $result == pass ]] || line="$line; first: $(grep -m 1 '^ERROR' "$log" | sed 's/^ERROR [0-9.]* ns: //')"
-        if [[ $variant == frozen && $expected == fixed && $result == pass ]] || [[ $variant == frozen && $expected == kept && $result == fail ]] \
-            || [[ $variant == patched && $result == fail ]]; then
-            line="$line MISS"
-            misses=$((misses + 1))
-        fi
     done
-    echo "$line"
+    read -r frozen patched <<< "$results"
+    miss=0
+    case $rule in
+        fixed) [[ $frozen == fail && $patched == pass ]] || miss=1 ;;
+        kept) [[ $frozen == pass && $patched == pass ]] || miss=1 ;;
+        level) [[ $frozen == fail || $patched == pass ]] || miss=1 ;;
+    esac
+    if [[ $miss -eq 1 ]]; then
+        line="$line MISS"
+        misses=$((misses + 1))
+    fi
+    if [[ $rule == level ]]; then
+        echo "$name $frozen $patched" >> "$out/level_results.txt"
+        [[ $frozen == pass && $patched == pass ]] || echo "$line"
+    else
+        echo "$line"
+    fi
 done < "$out/case_list.txt"
+awk '{level = $1; sub(/_s[0-9]+$/, "", level); sub(/^level/, "", level); runs[level]++
+      if ($2 == "pass") frozen[level]++; if ($3 == "pass") patched[level]++}
+     END {for (level in runs) printf "read level %s: frozen passes %d of %d, patched %d of %d\n",
+              level, frozen[level], runs[level], patched[level], runs[level]}' "$out/level_results.txt" | sort
 
 # With CASES_SWEEP=1, the probe's 329 settings of seed and pclk phase on both
 # designs, for the limits of the acquisition checks
@@ -130,5 +160,5 @@ if [[ ${CASES_SWEEP:-0} == 1 ]]; then
         "$out/sweep_summary.txt" | sort
 fi
 
-[[ $misses -eq 0 ]] || fail "$misses results differ from the expected (fixed: fail on frozen, pass on patched; kept: pass on both)"
-echo "acquisition_cases: PASS, every fixed case fails on the frozen design, and every case passes on the patched one"
+[[ $misses -eq 0 ]] || fail "$misses results differ from the expected (fixed: fail on frozen, pass on patched; kept: pass on both; level: pass on patched where frozen passes)"
+echo "acquisition_cases: PASS, every fixed case fails on the frozen design, every kept case passes on both, and no level run fails on the patched design alone"
