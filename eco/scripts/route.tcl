@@ -5,11 +5,12 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 set_propagated_clock [all_clocks]
 
-# The incremental router takes only nets that change after its start. The
-# new nets were made by the netlist stage and have neither wire nor guide,
-# and joining their pins again does not mark them, so each is made again
-# after the start. The touched released nets lose their old wires.
-set new_nets [read_list $report_dir/eco_new_nets.txt]
+# The incremental router takes only nets that change after its start, and
+# neither joining a net's pins again nor removing its wire marks every net:
+# the new nets, which have no guide yet, and the clock leaves that gained an
+# added register kept their old guides in the first runs and were left open.
+# Each touched net is therefore made again after the start, with its type,
+# its non-default rule and its pins.
 global_route -start_incremental
 set rerouted 0
 foreach name [read_list $report_dir/eco_nets.txt] {
@@ -17,16 +18,23 @@ foreach name [read_list $report_dir/eco_nets.txt] {
     if {$net eq "NULL"} {
         error "ECO route: no net $name"
     }
+    if {[llength [$net getBTerms]]} {
+        error "ECO route: touched net $name reaches a port"
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    if {$name in $new_nets} {
-        set iterms [$net getITerms]
-        odb::dbNet_destroy $net
-        set net [odb::dbNet_create $block $name]
-        foreach iterm $iterms {
-            $iterm connect $net
-        }
+    set iterms [$net getITerms]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+        $iterm connect $net
     }
     incr rerouted
 }
