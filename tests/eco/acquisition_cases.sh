@@ -160,5 +160,32 @@ if [[ ${CASES_SWEEP:-0} == 1 ]]; then
         "$out/sweep_summary.txt" | sort
 fi
 
+# With CASES_OFFSETS=1, the pull-in range on the RTL: every track at one
+# offset, 12 settings of seed and pclk phase, tracks named in an error counted
+if [[ ${CASES_OFFSETS:-0} == 1 ]]; then
+    for offset in -0.025 -0.020 -0.015 -0.0125 -0.012 -0.0115 -0.010 0.010 0.0103 0.0115 0.012 0.0125 0.015 0.020 0.025; do
+        for seed in 5 11 29; do
+            for phase in 3.9 4.5 8.0 11.5; do echo "offset${offset}_s${seed}_p$phase +seed=$seed +pclk_phase=$phase +offset=$offset"; done
+        done
+    done > "$out/offset_list.txt"
+    while read -r name arguments; do
+        echo "frozen_$name $arguments"
+        echo "patched_$name $arguments"
+    done < "$out/offset_list.txt" \
+        | xargs -P "$jobs" -L 1 sh -c 'name=$0; "'"$out"'/${name%%_*}/bench/bench" +test=acquisition "$@" > "'"$out"'/runs/$name.log" 2>&1 || true'
+    for variant in frozen patched; do
+        while read -r name _; do
+            log=$out/runs/${variant}_$name.log
+            grep -qx "BENCH PASS\|BENCH FAIL" "$log" || fail "$variant $name ended without a result, see $log"
+            offset=${name%%_*}
+            echo "${offset#offset} $variant $(grep '^ERROR' "$log" | grep -o 'track [0-3]' | sort -u | wc -l)"
+        done < "$out/offset_list.txt"
+    done \
+        | awk '{tracks[$1 " " $2] += 4; failed[$1 " " $2] += $3; offsets[$1] = 1}
+               END {for (offset in offsets) printf "offset %s: frozen %d of %d tracks failed, patched %d of %d\n", offset,
+                        failed[offset " frozen"], tracks[offset " frozen"], failed[offset " patched"], tracks[offset " patched"]}' \
+        | sort -k2,2g
+fi
+
 [[ $misses -eq 0 ]] || fail "$misses results differ from the expected (fixed: fail on frozen, pass on patched; kept: pass on both; level: pass on patched where frozen passes)"
 echo "acquisition_cases: PASS, every fixed case fails on the frozen design, every kept case passes on both, and no level run fails on the patched design alone"
