@@ -2,17 +2,21 @@ Acquisition ECO on the preamble tone
 ====================================
 
 The ECO in ``eco/acquisition.patch`` changes the timing loop's phase
-detector. While the tone run is saturated (the 15 bits before have followed
-the tone rule) and at least one of the current and previous slicer decisions
-is nonzero, the detector takes the sign of each sample as its decision instead
-of the three-level slicer. Half a bit off, the samples near 0 then get a
-decision of their own, so the loop is pushed away from that point instead of
-held there. The patch also carries the matching change of the reference model
-and the bench's part described below. On the probe cases and the probe's
-sweep from "Acquisition after a core reset", no track holds the tone half a
-bit off any more and no run fails. The ECO has a weakness of its own, though.
-Just above the bench's +1% speed offset the loop can lock on a false
-frequency, where the release does not (see Pull-in range).
+detector so that it can no longer hold the 1100 preamble tone half a bit off.
+The figures below are for the final rule, which is the RTL and model hunks of
+the patch as of commit ``e1c64e1``. The detector takes the sign of each sample
+as its decision in place of the three-level slicer while the track is
+``acquiring``, the tone run has reached 15 (or the rule has already started,
+``tone_held``) and one of the current and previous slicer decisions is
+nonzero. Once started, the rule stays on while either the slicer decisions or
+the sample signs follow the tone rule, so a sample flickering at the slicer's
+40 edge does not end it. ``acquiring`` is set by reset and enable and is
+cleared for good after 127 tone bits in a row with no zero decision
+(``lock_run``). From then on the detector is the release's.
+
+On every case, sweep and probe run below the final rule passes, and the model
+locks every tone phase at every offset from -2.5% to +2.5%. No failure of the
+final rule was found.
 
 Bench
 -----
@@ -20,12 +24,28 @@ Bench
 The patch gives the testbench the probe's run options (``+pclk_phase``,
 ``+final_wait``, ``+tape_cycles``, ``+enable_at_ns``, ``+disable_instead``),
 ``+limit_ns`` for the watchdog, ``+offset`` for the speed offset of every
-track, and a test ``+test=acquisition``. It is
-the resets flow to its end: core reset 1,500 cycles after the enable, enable
-again on a fresh 2,400-bit tone, sync required on every track. Its final wait
-is 16,000 cycles and its tape 60,000 cycles unless the options say otherwise.
-The bench may look only at ports and registers, so the acquisition is judged
-by three quantities:
+track, and a test ``+test=acquisition``. Two options change the written
+tape and the read signal of every track:
+
+.. list-table:: Channel options of the bench
+   :header-rows: 1
+
+   * - Option
+     - Effect
+   * - ``+data_field=88``
+     - frames 6 and 10 carry the byte (hex) 32 times, after 64 random bits of
+       data, so ``88`` gives 256 bits of 1000 repeated
+   * - ``+read_level=0.7``
+     - read amplitude of every track as a fraction of the nominal 20 LSB
+       (``level`` of the channel)
+
+The bench prints an ``INFO read level`` line when either option is given and
+is otherwise unchanged. The test ``+test=acquisition`` is the resets flow to
+its end: core reset 1,500 cycles after the enable, enable again on a fresh
+2,400-bit tone, sync required on every track. Its final wait is 16,000 cycles
+and its tape 60,000 cycles unless the options say otherwise. The bench may
+look only at ports and registers, so the acquisition is judged by three
+quantities:
 
 .. list-table:: Acquisition checks (limits from the derivation below and the sweep of 329 runs)
    :header-rows: 1
@@ -64,108 +84,169 @@ the same margin above 0.96. The detector turns the tone into 1100 at the
 correct phase, where every bit is the complement of the one two before. Half a
 bit off it gives 1110 or 0100, in which every other bit repeats, so half the
 bits follow the rule and the limit sits midway. The slicer error is not seen
-at any port, so the detection errors after the tone stand in for it, and the
-bench's messages say so. The captured bits are placed on the tape where they
-give the fewest errors over those 2,000 bits. No run at the correct phase had
-an error there, and the fewest half a bit off was 44.
+at any port, so the detection errors after the tone stand in for it. The
+captured bits are placed on the tape where they give the fewest errors over
+those 2,000 bits.
 
 The capture engine records the detected bits (``CAP_SOURCE`` 2) of the slowest
-track, at +0.3%, which is track 3 at seeds 5 and 29 and track 1 at seeds 11
-and 31. It is started 400 cycles
-before the tone's last sample leaves the look-ahead delay and takes 192 words.
-``GAIN`` is read on data at least 6,000 cycles after the tone. Every register
-access comes after the enable, so the enable instant and the tone phase are
-those of the resets flow. With the bench's hunks alone on the release RTL and
-model, the eleven runs of the design files print exactly the lines of the
-release bench.
+track. It is started 400 cycles before the tone's last sample leaves the
+look-ahead delay and takes 192 words. ``GAIN`` is read on data at least 6,000
+cycles after the tone. Every register access comes after the enable, so the
+enable instant and the tone phase are those of the resets flow.
 
-A run of the patched design, and the same case on the release::
-
-    ACQUISITION track 0 gain ratio 0.94 (GAIN 426 on the tone, 467 on data)
-    ACQUISITION track 3 tone phase correct (256 of 256 bits follow the tone), gain ratio 0.95 (GAIN 42f on the tone, 468 on data), errors 0 of 2000 after the tone
-
-    ERROR 251198.2 ns: track 3 held the tone half a bit off: 128 of the last 256 detected tone bits follow the tone, at least 192 expected
-    ERROR 251198.2 ns: track 3: 109 of the first 2000 detected bits after the tone differ from the tape, at most 4 allowed (stand-in for the slicer error)
-    ERROR 285142.5 ns: track 3 found no sync after the core reset
-
-The run for the ECO's design files is ``+test=acquisition +seed=29
-+pclk_phase=11.5``. It takes 0.7 to 0.8 s, and the twelve runs together take
-11.1 to 14.6 s one after another, depending on the machine's load (Verilator 5.046, ``+period_ns=7.5`` appended as the
-sign-off bench does). The eleven existing runs pass on the patched design.
-Seven of them print some lines differently, for example ``track_mbps`` of the
+The eleven released runs of the design files, built with the bench's hunks on
+the release RTL and model, print exactly the lines of the release bench
+(a scratch build of the release bench, compared with the cases script's logs
+line by line, Verilator's own closing lines left out). On the
+patched design they pass, and seven of them print some lines differently
+because the tracks find sync earlier, for example ``track_mbps`` of the
 workload at seed 4 moves from 120.321 to 120.323 and its ``power_from_ns``
-from 35244 to 30991, because the tracks find sync earlier.
+from 35244 to 30991. The twelfth run is ``+test=acquisition +seed=29
++pclk_phase=11.5``.
 
 Cases
 -----
 
 ``tests/eco/acquisition_cases.sh`` builds the bench twice, on the release RTL
-and model and on the patched copy, both with the bench's hunks, and runs each
-case on both. The ten cases of the probe's table must fail on the release and
-pass with the ECO. Three more at speed offsets of +1.03%, +1.15% and -1.15%
-must pass on both, because the release passes them. The script prints one
-line per case and exits nonzero on any other result. With the patch cut down
-to its bench hunks it failed as it should (10 misses). It now exits 1 on the
-three offset cases, which fail with the ECO::
+and model and on the patched copy, both with the bench's hunks, and runs
+every case on both. It prints one line per case and exits nonzero when a
+result breaks the case's rule:
 
-    s29_p3.9_o1.03 (kept) | frozen pass, 0 errors: ... | patched fail, 42 errors: ...; first: track 1 found no sync within 7,000 cycles of enable MISS
-    acquisition_cases: FAIL 3 results differ from the expected (fixed: fail on frozen, pass on patched; kept: pass on both)
-
-.. list-table:: Cases of ``+test=acquisition`` (track 3 at +0.3%)
+.. list-table:: Rules of the cases script
    :header-rows: 1
 
-   * - Seed
-     - ``pclk`` phase (ns)
+   * - Rule
+     - Cases
+     - Release
+     - ECO
+   * - fixed
+     - the ten failures of the probe, ``+test=acquisition`` at seeds 29 and 5
+     - must fail
+     - must pass
+   * - kept
+     - speed offsets +1.03%, +1.15% and -1.15%, the eleven released runs of
+       the design files, the 0x88 field at seeds 1, 4, 8 and 9
+     - must pass
+     - must pass
+   * - level
+     - workload at seeds 10 to 29 and read levels 0.6, 0.7, 0.8, 0.9 and 1.0
+     - recorded
+     - must pass where the release passes
+
+On the final patch the script passed with ``CASES_SWEEP=1`` and
+``CASES_OFFSETS=1`` (647 s with six jobs, both builds of about 395 s each
+included)::
+
+    s29_p11.5 (fixed) | frozen fail, 47 errors: track 3 tone phase half a bit off (128 of 256 bits follow the tone), gain ratio 0.77, errors 109 of 2000 after the tone; ... | patched pass, 0 errors: track 3 tone phase correct (256 of 256 bits follow the tone), gain ratio 0.95, errors 0 of 2000 after the tone
+    s29_p3.9_o1.03 (kept) | frozen pass, 0 errors: track 0 tone phase correct (256 of 256 bits follow the tone), gain ratio 0.94, errors 0 of 2000 after the tone | patched pass, 0 errors: ...
+    level0.6_s22 (level) | frozen fail, 17 errors; first: track 2: first bytes aa 44 5f b8 at 33243.8 ns follow no sync pattern written after enable | patched pass, 0 errors
+    acquisition_cases: PASS, every fixed case fails on the frozen design, every kept case passes on both, and no level run fails on the patched design alone
+
+.. list-table:: Cases of ``+test=acquisition`` (track 3 at +0.3%, the offset cases with every track at the offset)
+   :header-rows: 1
+
+   * - Case
      - Release: tone bits, gain ratio, errors
      - Release
      - ECO: tone bits, gain ratio, errors
      - ECO
-   * - 29
-     - 4.5, 6.5, 17.5
+   * - seed 29, ``pclk`` phase 4.5, 6.5, 17.5 ns
      - 128, 0.77 to 0.78, 93 to 222
      - fail, false sync
      - 256, 0.95, 0
      - pass
-   * - 29
-     - 11.5, 16.5, 17.0
+   * - seed 29, ``pclk`` phase 11.5, 16.5, 17.0 ns
      - 128, 0.77 to 0.78, 101 to 109
      - fail, false sync
      - 256, 0.95, 0
      - pass
-   * - 29
-     - 12.0, 19.0
+   * - seed 29, ``pclk`` phase 12.0, 19.0 ns
      - 128, 0.64, 498 and 538
      - fail, loops not recovered
      - 256, 0.95, 0
      - pass
-   * - 5
-     - 3.9, 4.3
+   * - seed 5, ``pclk`` phase 3.9, 4.3 ns
      - 128, 0.64, 505
      - fail, no sync
      - 256, 0.95, 0
      - pass
+   * - +1.03%, +1.15%, -1.15%
+     - 256, 0.94 to 0.95, 0
+     - pass
+     - 256, 0.94 to 0.95, 0
+     - pass
 
-Every case of the probe fails on the release, as in the probe, and passes
-with the ECO.
+Data of 1000 repeated reads like the tone half a bit off, and the first rule
+(below) pushed the loop off during such data. The field cases and the level
+sweep were also run on a copy with the first rule's RTL and model hunks
+(commit ``a33f725``) and the bench's present hunks, which shows that both
+catch it:
+
+.. list-table:: Workload with a 256-bit 0x88 field in frames 6 and 10
+   :header-rows: 1
+
+   * - Seed
+     - Release
+     - First rule
+     - Final rule
+   * - 1, 4, 8, 9
+     - 4 of 4 pass
+     - 4 of 4 fail, most field bytes delivered as 0xcc or 0x99
+     - 4 of 4 pass
+
+.. list-table:: Workload at seeds 10 to 29 over read level, runs passed of 20
+   :header-rows: 1
+
+   * - Read level
+     - Release
+     - First rule
+     - Final rule
+   * - 0.6
+     - 19
+     - 14
+     - 20
+   * - 0.7
+     - 20
+     - 6
+     - 20
+   * - 0.8
+     - 19
+     - 3
+     - 20
+   * - 0.9
+     - 20
+     - 11
+     - 20
+   * - 1.0
+     - 20
+     - 20
+     - 20
+
+The release's two failures (seed 22 at 0.6 and seed 17 at 0.8) are a track
+that aligns on no sync pattern after the enable. They pass with the final
+rule, and we did not look further into them.
+
 With ``CASES_SWEEP=1`` the script also runs the probe's 329 settings of seed
 and phase. On the release 276 of them fail and 53 pass. The slowest track
 holds the tone half a bit off in 149 runs, and 391 of 1,316 tracks show a gain
-ratio below the limit, which are the probe's own counts. With the ECO all 329
-pass, with gain ratios of 0.94 to 0.96 and no error after the tone.
+ratio of 0.64 to 0.79. With the final rule all 329 pass, every tested track
+holds the correct phase with no error after the tone, and the gain ratios of
+the 1,316 tracks lie between 0.94 and 0.96.
 
 Probe sweep
 -----------
 
-``PROBE_SOURCES=build/eco/src tests/probes/acquisition_after_reset.sh`` runs
+``PROBE_SOURCES=<patched copy> tests/probes/acquisition_after_reset.sh`` runs
 the probe's bench on the patched RTL and model, with the same 569 runs, the
-exact timing loop runs and the model probe (commit ``3e7f376``)::
+exact timing loop runs and the model probe (418 s with four jobs)::
 
     exact_s29: 4 tracks match the model, 0 half a bit off on the tone
     runs 569, failed 0
     reset against disable at the same enable instant: 120 of 120 pairs agree
     tone_lock offset 0.0030: 0 of 64 half a bit off
+    tone_lock_long offset 0.0030: 0 of 64 half a bit off
 
-.. list-table:: Tone lock of the final enable over 329 runs, release against ECO
+.. list-table:: Tone lock of the final enable over 329 runs, release against final rule
    :header-rows: 1
 
    * - Offset
@@ -199,150 +280,188 @@ exact timing loop runs and the model probe (commit ``3e7f376``)::
      - 0
      - 5.2 mean, 5.5 max
 
-The 240 runs of the reset against disable pairs all pass (4 failures in each
-variant on the release). In the exact timing loop runs at the reset Kp with a
-full tone, ``FREQUENCY`` matches the patched model after each segment on all
-16 tracks, which checks the RTL's new rule against the model's, and the model
-holds no tone half a bit off (three on the release). The model alone holds no
-tone phase of 64 half a bit off at any of the four offsets, after 2,400 or
-8,000 bits of tone (release 29, 30, 21 and 0).
+The release's columns are those of "Acquisition after a core reset". All 240
+runs of the reset against disable pairs pass. In the exact timing loop runs,
+``FREQUENCY`` matches the patched model after each segment on all 16 tracks,
+which checks the RTL's final rule against the model's, and the model holds no
+tone half a bit off. The model alone holds no tone phase of 64 half a bit off
+at the four offsets, after 2,400 or 8,000 bits of tone.
 
-Acquisition time of the model
------------------------------
+Pull-in range and acquisition time
+----------------------------------
 
-A scratch copy of the model probe traced every strobe on a 2,400-bit tone at
+``tests/probes/tone_pullin.sh`` runs the timing loop model alone on a tone at
 gain 1.0, with the taps in their reset state, Kp 2 and Ki 10, over 64 tone
-phases. The phase of a strobe is the distance of its instant (sample n - 2
-plus mu/256, from the interpolator's input register) from the nearest bit
-instant on tape. Over the tone's last 200 strobes the mean phase of every
-locked run lies within 0.004 bit of 0. The acquisition time runs from the first strobe to the
-first strobe after which every strobe of the tone stays within 1/16 bit.
+phases, on the release model and on the patched one. The phase of a strobe is
+the distance of its instant (sample n - 2 plus mu/256, from the interpolator's
+input register) from the nearest bit on tape. A run counts as locked when
+every strobe of the tone's last 200 lies within 1/16 bit, and its acquisition
+time runs from the first strobe to the first one after which every strobe of
+the tone stays within 1/16 bit (58 s, two jobs).
 
-.. list-table:: Acquisition on the tone, model, worst and mean of 64 phases
+.. list-table:: Model, phases locked of 64 after a 2,400-bit tone (8,000 bits in parentheses)
    :header-rows: 1
 
    * - Offset
-     - Worst (strobes)
-     - Worst (cycles)
-     - Mean (strobes)
-     - Release model
+     - Release
+     - Final rule
+   * - -2.5%
+     - 0 (0)
+     - 64 (64)
+   * - -2%
+     - 0 (39)
+     - 64 (64)
+   * - -1.5%
+     - 64 (64)
+     - 64 (64)
+   * - -1.2%
+     - 64 (64)
+     - 64 (64)
    * - -1%
-     - 408
-     - 457
-     - 345
-     - 408 strobes, none half a bit off
+     - 64 (64)
+     - 64 (64)
+   * - +1%
+     - 64 (64)
+     - 64 (64)
+   * - +1.2%
+     - 64 (64)
+     - 64 (64)
+   * - +1.5%
+     - 64 (64)
+     - 64 (64)
+   * - +2%
+     - 0 (49)
+     - 64 (64)
+   * - +2.5%
+     - 0 (0)
+     - 64 (64)
+
+.. list-table:: Model, acquisition on a 2,400-bit tone, worst and mean of the locked phases
+   :header-rows: 1
+
+   * - Offset
+     - Final rule, worst (strobes)
+     - Final rule, worst (cycles)
+     - Final rule, mean (strobes)
+     - Release, worst and mean (strobes)
+   * - -1%
+     - 407
+     - 458
+     - 346
+     - 407 and 349
    * - -0.3%
      - 198
-     - 219
-     - 88
-     - 28 of 64 half a bit off, the rest within 135 strobes
+     - 221
+     - 84
+     - 124 and 52, 28 of 64 half a bit off
    * - +0.3%
-     - 181
      - 201
-     - 73
-     - 28 of 64 half a bit off, the rest within 119 strobes
+     - 225
+     - 77
+     - 128 and 44, 28 of 64 half a bit off
    * - +1%
      - 403
-     - 444
-     - 337
-     - 410 strobes, none half a bit off
+     - 446
+     - 338
+     - 410 and 340
 
-Pull-in range
--------------
+At +-1.5% the final rule settles within 477 strobes at worst where the
+release needs 974 to 1,075, and at +-2.5% within 662. Near zero offset the
+final rule takes longer than the release's good phases, because it starts
+from every phase, the half-bit ones included.
 
-The ECO narrows the range of speed offsets over which the loop locks on the
-tone, and on the RTL its edge now lies just above the bench's +1%. Above it
-the frequency integrator runs to the wrong sign during the tone and stays
-there. At +1.03% (seed 29, first enable of the resets flow) track 1's
-``FREQUENCY`` reaches +75,000 where the other tracks hold -47,500, and at
-+1.15% track 1 reaches +93,000 to +106,000 against -53,000 (a scratch copy of
-the bench that printed the integrators). Such a track finds no sync, or a
-false one. We did not find why the sign decisions drive the
-integrator that way.
+With ``CASES_OFFSETS=1`` the cases script runs the bench's RTL at more speed
+offsets, every track at the offset (``+test=acquisition`` at seeds 5, 11 and
+29 and ``pclk`` phases 3.9, 4.5, 8.0 and 11.5 ns, 12 runs and 48 tracks per
+offset). A track counts as failed if the run printed an error about it. The
+final rule passes every run up to +-2.5%, where the release fails every track
+from +-2% on.
 
-The bench's hunks add a run option ``+offset`` that sets the offset of every
-track, and the scratch trace of the model was run at more offsets. A track counts
-as failed below if the run printed an error about it. Runs of one seed share
-the first enable, so the counts of the RTL are not independent.
-
-.. list-table:: Pull-in on the tone, ECO against release
+.. list-table:: RTL, tracks failed of 48 with every track at the offset
    :header-rows: 1
 
    * - Offset
-     - RTL, tracks failed of 48, ECO
-     - RTL, release
-     - Model, phases locked of 64, ECO
-     - Model, release
-   * - +1.0%
+     - Release
+     - Final rule
+   * - -2.5%
+     - 48
      - 0
+   * - -2%
+     - 48
      - 0
-     - 64
-     - 64
-   * - +1.03%
-     - 2
-     - 0
-     - not run
-     - not run
-   * - +1.1%
+   * - -1.5%
      - 1
      - 0
-     - 64
-     - not run
-   * - +1.15%
-     - 14
+   * - -1.25%
      - 0
-     - 64
-     - not run
-   * - +1.25%
-     - 44
      - 0
-     - 48
-     - 64
-   * - +1.5%
-     - 48
-     - 1
-     - 0
-     - 64
-   * - +2%
-     - 48
-     - 48
+   * - -1.2%
      - 0
      - 0
    * - -1.15%
-     - 4
      - 0
-     - not run
-     - not run
-   * - -1.25%
-     - 37
      - 0
-     - 63
-     - 64
-   * - -1.5%
-     - 48
+   * - -1%
+     - 0
+     - 0
+   * - +1%
+     - 0
+     - 0
+   * - +1.03%
+     - 0
+     - 0
+   * - +1.15%
+     - 0
+     - 0
+   * - +1.2%
+     - 0
+     - 0
+   * - +1.25%
+     - 0
+     - 0
+   * - +1.5%
      - 1
      - 0
-     - 64
+   * - +2%
+     - 48
+     - 0
+   * - +2.5%
+     - 48
+     - 0
 
-The RTL runs are ``+test=acquisition`` at seeds 5, 11 and 29 and ``pclk``
-phases 3.9, 4.5, 8.0 and 11.5 ns, made on a scratch copy with the same offset
-option, whose three kept cases gave the same failures on the committed bench. The model counts a phase as locked when
-every strobe of the tone's last 200 stays within 1/16 bit. With 8,000 bits of
-tone at +-2%, the release model locks in 47 and 49 of 64 phases and the ECO's
-in none. The cases script keeps three of the RTL failures (+1.03%, +1.15% and
--1.15%) as cases that must pass on both designs.
+Runs of one seed share the first enable, so the counts of the RTL are not
+independent.
+
+First rule
+----------
+
+The first version of the patch (commits ``237f83f`` to ``a33f725``) took sign
+decisions whenever the tone run was 15, with no end to acquisition. It fixed
+the ten probe cases and passed the 329 settings and the probe's 569 runs, and
+its model locked within 408 strobes at +-1%. It had two faults. Data of 1000
+repeated (bytes 0x88, 0x11, 0x22, 0x44 and their complements) kept the rule
+on during data and pushed the loop half a bit off, so bits slipped (the field
+and level tables above). A decision flickering at the slicer edge broke the
+tone run and so the rule, which narrowed the pull-in range. Its RTL failed 2,
+14 and 4 of 48 tracks at +1.03%, +1.15% and -1.15% (a false frequency lock,
+``FREQUENCY`` of a failing track near +75,000 to +106,000 against -47,500 to
+-53,000 on the others), and its model locked no phase at +1.5%, -1.5% and +2%. The
+final rule ends acquisition for good after a clean run of tone and holds the
+rule through such flicker.
 
 Not checked
 -----------
 
 - ``signoff run`` on the ECO's design files, gate-level runs, coverage and
-  mutants with the new run. No hierarchical reference or file write was found
-  in the bench's hunks by search.
+  mutants with the new runs.
+- A data field of 1000 repeated that reaches the loop before acquisition
+  ends, as with a preamble shorter than 127 clean tone bits. The field runs
+  put it in frames 6 and 10, long after the tone. Bytes other than 0x88 were
+  not run.
 - The tone phase and the errors after the tone are judged on the slowest track
   only, the others by ``GAIN`` alone.
 - The acquisition time on the RTL, and the RTL against the model with the
   gain, baseline and LMS loops running.
-- The cause of the narrower pull-in range is open, and the acquisition time
-  was measured on the model only. Offsets other than the bench's +0.3% to +1%
-  were run on 12 settings each, not swept.
-- Other preamble lengths, ``RESYNC_LENGTH`` settings, and defects on the tone.
+- Offsets beyond +-2.5%, read levels below 0.6, other preamble lengths,
+  ``RESYNC_LENGTH`` settings, and defects on the tone.
+- The cause of the release's two failures in the level sweep.
