@@ -15,6 +15,46 @@ S8 to the byte, so the track's figures of S8 hold for it. Each table names its r
 in its caption, and the last section lists the file or command that each
 table was read from, so that a rebuilt layout can be read the same way.
 
+Release 1.3
+-----------
+
+Release 1.3 ships the layout of a functional ECO on release 1.2 (doc/eco.rst).
+Only the track's timing loop changes: during acquisition on the preamble tone
+its phase detector takes sample signs as decisions, so a track no longer
+holds the tone half a bit off and then reads its first data with a burst of
+errors or a false sync. What the chip team sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against 1.2
+   * - Ports, pins, pin order, outlines, LEF of both levels
+     - unchanged (the ECO track's LEF equals the released one to the byte)
+   * - Registers, fields, reset values, software sequence
+     - unchanged; no new setting
+   * - Behaviour at the ports
+     - after an enable, every track acquires the tone at the correct phase;
+       ``GAIN`` read near the end of the tone no longer shows the 0.71 of a
+       half-bit lock. Data, sync search and every latency are unchanged.
+   * - Top database, placement, routing, power grid, clock tree
+     - unchanged; signed off again against the ECO's track views
+   * - Track layout
+     - 237 cells and 4 repair buffers added, 120 cells removed, 303 nets
+       routed again, nine scan registers added to one chain; no released cell
+       moved or resized
+   * - Views to take again
+     - the track's Liberty at every corner, its arrival files, netlist, SPEF
+       and GDS; the top's GDS (it holds the tracks), Liberty, netlist and SPEF
+   * - Track timing
+     - setup slack at the slow corner falls from +0.438 to the ECO's figure in
+       the README; the worst path is now the new phase detector cone, inside
+       the track
+
+The figures in the rest of these notes are release 1.2's. The ECO moves no
+pin and no port budget, so they hold for release 1.3 except where the
+README's table gives a new figure.
+
 Views
 -----
 
