@@ -606,10 +606,11 @@ After an enable each track acquires bit timing on the 1100 preamble tone. From
 release 1.3 the timing loop holds the tone at the correct phase only (track
 specification, Phase detector on a tone). In release 1.2 a track could hold
 it half a bit off, then start its data with a burst of detection errors and,
-in a few runs, align on a false sync. The change adds no register, field or
-reset value, and no setting turns it off. ``GAIN`` read near the end of a tone
-gives the amplitude that data will be read with, where release 1.2 could show
-about 0.71 of it. The sync search is unchanged.
+in a few runs, align on a false sync. The change adds nothing to the register
+map, changes no field or reset value, and has no setting that turns it off.
+``GAIN`` read near the end of a tone gives the amplitude that data will be
+read with, where release 1.2 could show about 0.71 of it. The sync search is
+unchanged.
 
 Output streams
 --------------

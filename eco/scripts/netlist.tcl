@@ -218,7 +218,7 @@ set touched_nets [dict create]
 foreach inst [$block getInsts] {
     if {[dict exists $new_cell_names [$inst getName]]} {
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
                 dict set touched_nets [[$iterm getNet] getName] 1
             }
         }

@@ -5,38 +5,37 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 set_propagated_clock [all_clocks]
 
-# The incremental router takes only nets that change after its start, and
-# neither joining a net's pins again nor removing its wire marks every net:
-# the new nets, which have no guide yet, and the clock leaves that gained an
-# added register kept their old guides in the first runs and were left open.
-# Each touched net is therefore made again after the start, with its type,
-# its non-default rule and its pins.
-global_route -start_incremental
+# The incremental router reroutes a net only where its pins differ from what
+# it saw at its start. The netlist stage has already joined the new cells, so
+# the router took their nets as unchanged: new nets stayed unrouted, and
+# clock leaves that gained an added register kept routes that missed it. The
+# new cells' pins are therefore taken off before the start and joined again
+# after it, and every touched net loses its old wire.
+set new_cells [dict create]
+foreach name [read_list $report_dir/eco_new_cells.txt] {
+    dict set new_cells $name 1
+}
+set joins {}
 set rerouted 0
 foreach name [read_list $report_dir/eco_nets.txt] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "ECO route: no net $name"
     }
-    if {[llength [$net getBTerms]]} {
-        error "ECO route: touched net $name reaches a port"
-    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    set iterms [$net getITerms]
-    set type [$net getSigType]
-    set rule [$net getNonDefaultRule]
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    if {$rule ne "NULL"} {
-        $net setNonDefaultRule $rule
-    }
-    foreach iterm $iterms {
-        $iterm connect $net
+    foreach iterm [$net getITerms] {
+        if {[dict exists $new_cells [[$iterm getInst] getName]]} {
+            lappend joins $iterm $name
+            $iterm disconnect
+        }
     }
     incr rerouted
+}
+global_route -start_incremental
+foreach {iterm name} $joins {
+    $iterm connect [$block findNet $name]
 }
 puts "ECO route: $rerouted nets routed again"
 global_route -end_incremental
