@@ -260,6 +260,9 @@ $(CLUSTER)/views/rdc_cluster.lef: $(CLUSTER)/views.stamp $(CLUSTER)/final.gds
 	cp $(CLUSTER)/final.v $(CLUSTER)/final.spef $(CLUSTER)/final.gds $(CLUSTER)/views/
 	cp flow/sdc/rdc_cluster_func.sdc $(CLUSTER)/views/rdc_cluster.sdc
 
+# Functional ECO of release 1.3 on the released layout
+include eco/eco.mk
+
 # Netlists with supply pins
 $(TRACK)/final_pwr.v $(CLUSTER)/final_pwr.v: build/%/final_pwr.v: build/%/final.odb flow/scripts/write_power_netlist.tcl
 	DESIGN=$* $(OPENROAD) flow/scripts/write_power_netlist.tcl > build/$*/logs/power_netlist.log 2>&1
@@ -430,9 +433,6 @@ SIGNOFF_FLAGS ?=
 signoff-rdc_track signoff-rdc_cluster: signoff-%:
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$*.log
-
-# Functional ECO of release 1.3 on the released layout
-include eco/eco.mk
 
 clean:
 	rm -rf $(TECH) $(TRACK) $(CLUSTER) $(ECO)

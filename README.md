@@ -51,9 +51,10 @@ The project needs the installed OpenROAD, OpenROAD-flow-scripts, Yosys (with `re
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it on a clean clone): `signoff run --only lock,design,bench,coverage,mutants` on both levels, the track through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), the floorplan check and its bad-input test, and `signoff run --early` on both levels |
-| `make signoff` | both levels from the sources to GDS, `signoff run` on each, every project check below and the hand-off; each part names the builds it reads, so `-j` may be given |
-| `make handoff` | `build/handoff/`: each level's GDS, LEF, Liberty, netlist with and without supply pins, SPEF at each corner and SDC of each mode, and the set-up's cell lists, RC fit, correlation report and margin table of this build (`doc/handoff.rst`) |
+| `make ci` | the test command (`.ci/run` calls it on a clean clone and counts the steps that passed): `signoff run --only lock,design,bench,coverage,mutants` on both levels, `signoff run --only lock,design,bench` on both ECO configurations, the track through global placement with its checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), the floorplan check and its bad-input test, and `signoff run --early` on both levels |
+| `make signoff` | release 1.2 of both levels from the sources to GDS, then the ECO of release 1.3 on its databases (`make eco`), `signoff run` on all four configurations, every project check below on release 1.2 and again on the ECO's layout (`make eco-checks`), and the hand-off; each part names the builds it reads, so `-j` may be given |
+| `make eco` | the functional ECO (`doc/eco.rst`): the patches in `eco/` applied to a copy in `build/eco/src`, its synthesis, the ECO stages on the released track database, and the views of both levels in `build/eco/build/` |
+| `make handoff` | `build/handoff/`: each level's GDS, LEF, Liberty, netlist with and without supply pins, SPEF at each corner and SDC of each mode, of the ECO's layout, which is the one that ships, and the set-up's cell lists, RC fit, correlation report and margin table of this build (`doc/handoff.rst`) |
 | `make views-track views-cluster` | hand-off views of each level: LEF, Liberty at slow, typical and fast (one corner a session), GDS, netlist, SPEF and SDC |
 | `make clean` | removes the build |
 
@@ -77,12 +78,13 @@ Project checks, each with a bad-input test that must fail:
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, `common/` wrappers for SRAMs, clock gates and synchronizers, `track/` and `top/` |
+| `rtl/` | SystemVerilog of release 1.2, `common/` wrappers for SRAMs, clock gates and synchronizers, `track/` and `top/` |
+| `eco/` | the functional ECO of release 1.3: the patch to `rtl/` and `tb/`, its make rules and its stages |
 | `tb/` | cluster testbench, reference model and channel generator |
 | `flow/` | ORFS synthesis configuration, SDC by level and mode, and the team's own OpenROAD stages |
 | `scripts/` | technology set-up, stamps, GDS, pictures, and the project checks in `checks/` |
 | `mk/` | make rules of the project checks |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (release 1.2 and the ECO of each level), the locked limits and the pending list |
 | `doc/` | specification (with floorplan and clocking as built), interface, design review, integration notes for the chip team, hand-off, stage margins, RC correlation, release note |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -92,7 +94,6 @@ Every miss stands in `signoff/pending` with its figure and cause.
 
 - RC correlation, missed after three attempts (`doc/rc_correlation.rst`, `runs/rc_attempt2.rst`, `runs/rc_attempt3.rst`). On the release layout (S10 and C9) the per-layer and via fit of each level (`scripts/checks/rc_fit_rdc_track.tcl` and `scripts/checks/rc_fit_rdc_cluster.tcl`, written by `make rc-fit`) places 46.7% of the track's nets above 10 fF within 10% of OpenRCX and 967 of its 1,000 worst paths within 5% (top 39.1% and 876 on C9). A coupling term on the global routes' density reached 52.6% and 982 on S5 (top 45.5% and 941 on C4), but OpenROAD's estimator cannot take such a term. The fits are not used by the flow, which keeps the platform's values scaled to sign-off's corner RC. Moving the flow to the per-layer fit needs a full rebuild and a new closure of both levels, and that is open. What limits the correlation is coupling to adjacent tracks, which is known only after detailed routing: per-layer values on the detailed route's exact lengths reach 51% of the track's nets.
 - The flat hold miss of release 1.1 is closed (`runs/flat_port_budget.rst`). The top's flow now counts its port budgets from the flat mean arrival, which it computes from the arrival files beside the track's views. That offset is one figure for both corners, because an SDC delay has no corner, so the fast corner is held to the slow corner's offset. The views take the slew that C8's tree delivered at `u_track0/clk` (0.20 ns at slow, 0.13 ns at fast). C9's tree delivers less, so the views' hold constraints err on the safe side, by about 0.06 ns inside the tracks at slow (`doc/integration.rst`).
-- The top's stages after synthesis do not take the track's fast and typical views, or their arrival files, as stage inputs, so a make that changes only those files redoes no stage of the top. A clean build, as for every release, is not affected.
 - Mutant survivors: 5 at the top (27 of 30 draws and 18 of 20 control draws caught) and 4 at the track (27 of 30 and 19 of 20), after the capture run gained a dropout count that must saturate at 0xFFFF, which caught the counter without saturation (`runs/mutants_fourth.rst`). None of the nine changes what the specification lets a port show. The two clock gates held open change only power. The bench may not probe inside the design, so they are checked on the netlists by `make idle-clocks`, which is not part of the mutant score.
 - The track is about twice its planned size, and the die about 30% over its planned area. The plan's 100 um east column gave 25,987 global-route overflows at the top, so it is 200 um wide here.
 - Acquisition can fail at a half-bit lock (`runs/acquisition_after_reset.rst`). On the preamble tone the timing loop has a second stable point half a bit from the right phase, and which point it takes depends on the tone's phase at the first strobes. A track locked there starts the data half a bit off and recovers after a burst of errors, in which it can align on a false sync pattern and keep it, or its loops can fail to recover at all. A probe of 569 runs of the resets case over seeds, `pclk` phases and enable instants found 10 such failures, all on the +0.3% track, and a core reset and a plain disable at the same instant gave the same result in 120 of 120 pairs. The RTL follows the specification here (the timing loop matches the reference model exactly), and the specification has no rule that clears a false sync. A fix belongs in the specification and in the frozen RTL, and none was tried. The bench's own runs pass.
