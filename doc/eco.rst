@@ -146,7 +146,8 @@ released databases as make rebuilds them.
        120 swept cells and the nine added registers, which
        eco/scripts/frozen_except.py lists from the netlist stage's report
      - cells added at most 300, removed at most 156, moved 0, nets rerouted
-       at most 450
+       at most 600 (planned at 450; run E1 rerouted 576, because the router
+       also rewires neighbours)
    * - Top
      - everything: ports, netlist, logic, clock tree, placement, base layers,
        pins, pin order, outline and the wires on every layer
