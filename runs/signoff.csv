@@ -36,3 +36,21 @@ rdc_track,setup_slack_ns,0.438013
 rdc_track,synth_cells,36824
 rdc_track,timed_endpoints,16730
 rdc_track,wire_length_um,1.40697e+06
+rdc_track_eco,bench_cycles,33581
+rdc_track_eco,bench_idle_from_ns,962
+rdc_track_eco,bench_idle_to_ns,61144
+rdc_track_eco,bench_power_from_ns,30991
+rdc_track_eco,bench_power_to_ns,251858
+rdc_track_eco,bench_track_mbps,120.326
+rdc_track_eco,cell_area_um2,526345
+rdc_track_eco,core_area_um2,1.03948e+06
+rdc_track_eco,die_area_um2,1.06741e+06
+rdc_track_eco,excepted_endpoints,0
+rdc_track_eco,exceptions,4
+rdc_track_eco,hold_slack_ns,0.03412
+rdc_track_eco,period_ns,7.5
+rdc_track_eco,power_mw,56.4552
+rdc_track_eco,setup_slack_ns,0.205978
+rdc_track_eco,synth_cells,37329
+rdc_track_eco,timed_endpoints,16775
+rdc_track_eco,wire_length_um,1.41939e+06
