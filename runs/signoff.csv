@@ -18,6 +18,25 @@ rdc_cluster,setup_slack_ns,0.744635
 rdc_cluster,synth_cells,5195
 rdc_cluster,timed_endpoints,6825
 rdc_cluster,wire_length_um,1.36808e+06
+rdc_cluster_eco,bench_cycles,33581
+rdc_cluster_eco,bench_idle_from_ns,962
+rdc_cluster_eco,bench_idle_to_ns,61144
+rdc_cluster_eco,bench_power_from_ns,30991
+rdc_cluster_eco,bench_power_to_ns,251858
+rdc_cluster_eco,bench_track_mbps,120.326
+rdc_cluster_eco,cell_area_um2,281755
+rdc_cluster_eco,core_area_um2,5.74722e+06
+rdc_cluster_eco,die_area_um2,5.81049e+06
+rdc_cluster_eco,excepted_endpoints,350
+rdc_cluster_eco,exceptions,16
+rdc_cluster_eco,hold_slack_ns,0.080586
+rdc_cluster_eco,max_delays_ns,17.5
+rdc_cluster_eco,period_ns,7.5
+rdc_cluster_eco,power_mw,242.902
+rdc_cluster_eco,setup_slack_ns,0.744635
+rdc_cluster_eco,synth_cells,5195
+rdc_cluster_eco,timed_endpoints,6825
+rdc_cluster_eco,wire_length_um,1.36808e+06
 rdc_track,bench_cycles,33581
 rdc_track,bench_idle_from_ns,962
 rdc_track,bench_idle_to_ns,61144
