@@ -343,3 +343,9 @@ whenever the tone run stood at 15, gave the three findings below.
      - Open. Requiring that the current bit also follows the tone rule would
        remove it; this was not tried.
      - model only; no bench run fails on it
+
+The mutants of the ECO's sign-off runs found two survivors in the new logic
+of the track (the tone flag and the older sign never updated). The ECO bench's
+acquisition run was moved to a read level of 0.8, where both fail and the
+patch passes; at the top's draw the older sign of ``u_track0`` alone still
+survives, and is listed in the README.

@@ -5,7 +5,7 @@ One row for each run that reached a stage. Slack is at the slow corner in
 ``func`` (setup) and at the fast corner (hold). Rows P1 to P7 are placed runs,
 with placement parasitics and ideal clocks. Rows R are the flow's own figures
 after routing and extraction, rows S and C are whole ``signoff run`` results
-of the track and the top. Area is standard-cell area without macros. A record of each run
+of the track and the top, and rows E are the functional ECO of release 1.3. Area is standard-cell area without macros. A record of each run
 that decided something is in the file named in the last column.
 
 .. list-table::
@@ -350,6 +350,30 @@ the commit named is the one whose flow built the run.
      - 0 and 0
      - clean
      - ``../doc/release_1_2.rst``
+   * - E1, ``make eco-views-track`` at commit ``391022e`` on the build of the release 1.2 confirmation
+     - rdc_track (ECO)
+     - functional ECO on S10: 241 cells added, 120 removed, none moved or resized, 576 nets routed again; ``signoff run --release`` at ``8a6e748``: SIGNOFF PASS (31 checks)
+     - +0.206
+     - +0.034
+     - 0
+     - clean
+     - ``eco_track.rst``
+   * - C9 on E1, commit ``8a6e748``
+     - rdc_cluster (ECO)
+     - the released top signed off again against E1's views, whole layout kept: ``signoff run --release`` SIGNOFF PASS (32 checks); flat timing, ir-split, idle-power, idle-clocks, scan-flush, reset-x-check, loop-latency, channel-width pass on E1 and C9; ``rc-correlation`` reported and missed
+     - +0.745
+     - +0.081
+     - 0
+     - clean
+     - ``../doc/release_1_3.rst``
+   * - Acquisition cases and sweep of release 1.3, patch of commit ``e1c64e1``
+     - both (RTL)
+     - ``tests/eco/acquisition_cases.sh`` and the probe's 569 runs on the patched RTL: the 10 failing cases fail on 1.2 and pass on 1.3, no half-bit lock and no failure on 1.3
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``eco_acquisition.rst``
    * - Mutant round 4, commit ``dbc22b5``
      - both
      - ``signoff run --only bench,coverage,mutants -j 2``, all three pass: top 27 of 30 and 18 of 20 mutants caught, track 27 of 30 and 19 of 20
