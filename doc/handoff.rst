@@ -5,8 +5,11 @@ Chip integration gets each level as a hardened block, together with the
 technology set-up that built it. ``make handoff`` collects them in
 ``build/handoff/`` from the build in ``build/``. ``make signoff`` runs it after
 both levels are built, so the hand-off always comes from the databases that
-were signed off. It reuses what the views targets (``views-track``,
-``views-cluster``) wrote, and adds only the netlist with supply pins.
+were signed off. From release 1.3 the hand-off carries the ECO's layout,
+which is the one that ships: it reuses what the ECO's views targets
+(``eco-views-track``, ``eco-views-cluster``, in ``build/eco/build/``) wrote,
+and adds only the netlist with supply pins. The set-up folder still comes
+from release 1.2's build, whose flow the ECO reuses unchanged.
 
 Views of each level
 -------------------
