@@ -2,9 +2,9 @@
 
 DARKHAN-RDC is a four-track data detection cluster for a tape drive read chip, on IHP SG13G2 at 133 MHz. Each track takes 8-bit samples from the analog front end, equalizes them, recovers timing by interpolation and detects bits with a 16-state noise-predictive Viterbi detector. Asperity and dropout detectors watch the samples ahead of a look-ahead delay, so the loops freeze before a defect arrives and the bits read through it are marked as erasures. The top holds the APB registers, the cross-track defect correlator, four byte streams and a capture engine. `rdc_track` is hardened once and placed four times inside `rdc_cluster`.
 
-<img src="doc/images/rdc_cluster_routed.png" alt="rdc_cluster after routing" width="240">
+<img src="doc/images/rdc_cluster_eco_routed.png" alt="rdc_cluster of release 1.3 after routing" width="240">
 
-The picture is the routed top of run C9 (release 1.2; the ECO of release 1.3 does not change the top's layout): the four tracks in a column, the capture SRAMs in the north band, the top's logic in the east column, and the clock trunk along the channel between tracks 1 and 2. `doc/images/rdc_track_routed.png` is the routed track of run S10, which is the layout of S9 and S8 to the byte. Both are drawn by `scripts/gds_image.py` from the final GDS, and sign-off compares the committed pictures with the ones each build draws.
+The picture is the routed top of release 1.3, C9 with the ECO's tracks: the four tracks in a column, the capture SRAMs in the north band, the top's logic in the east column, and the clock trunk along the channel between tracks 1 and 2. `doc/images/rdc_track_eco_routed.png` is the ECO's track (E1), and `doc/images/rdc_cluster_routed.png` and `doc/images/rdc_track_routed.png` are release 1.2's C9 and S10. All are drawn by `scripts/gds_image.py` from the final GDS; sign-off of release 1.2 compares its two pictures with the ones each build draws, and the ECO's two were copied from build/eco/build by hand at commit `8a6e748`.
 
 **Release 1.3. Both levels of the ECO give SIGNOFF PASS under the release bars, and every project check passes on the ECO's layout except the RC correlation, which is missed after three recorded attempts. The design is not fully signed off for that reason alone, and release 1.3 was not made from a fresh clone (below).** Release 1.3 is a functional ECO on the layout of release 1.2 (`doc/eco.rst`, `doc/release_1_3.rst`). During acquisition on the preamble tone the track's phase detector takes the sign of each sample as its decision, so that no track holds the tone half a bit off (design review W8, E1 and E2). The top's netlist and layout are unchanged. `make eco` applies `eco/acquisition.patch` to a copy of the sources and runs the ECO's stages on the released track database, as make rebuilds it (run E1, `runs/eco_track.rst`). It was made at commit `391022e` on the build folder of the release 1.2 confirmation below, and `signoff run signoff/rdc_track_eco.toml --release` and `signoff run signoff/rdc_cluster_eco.toml --release` at commit `8a6e748` gave SIGNOFF PASS on the track (31 checks) and on the top against the ECO's track (32 checks), frozen tables and goals included. The ECO added 241 cells to the track and removed 120, moved and resized no released cell, and routed 576 nets again. The probe's ten failing cases fail on release 1.2 and pass on 1.3, and its sweep of 569 runs gives no half-bit lock and no failure on 1.3 (`runs/eco_acquisition.rst`).
 
