@@ -294,9 +294,9 @@ Found during the work
        failing cases and its 569-run sweep (``tests/eco/acquisition_cases.sh``,
        ``runs/eco_acquisition.rst``)
 
-The timing loop change of release 1.3 had the same review. A reviewer given
-the requirements, the specification change and the ECO plan worked the tone
-at both phases and between, read levels of 0.6 to 1.5, offsets of both signs
+The timing loop change of release 1.3 had the same review, with only the
+requirements, the specification change and the ECO plan as its input. It
+worked the tone at both phases and between, read levels of 0.6 to 1.5, offsets of both signs
 up to the limit of pull-in, defects and silence during the tone, resets and
 disables during acquisition, the loop-latency bound and the RTL against the
 model (48 cases, 168,000 cycles, no mismatch). The first rule, sign decisions
