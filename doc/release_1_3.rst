@@ -57,6 +57,10 @@ fail on release 1.2 and pass on 1.3, and the probe's whole sweep of 569 runs
 on 1.3 gives no half-bit lock and no failure (``tests/eco/acquisition_cases.sh``
 and ``runs/eco_acquisition.rst``).
 
+Release 1.2's own configurations, ``signoff run signoff/rdc_track.toml
+--release`` and ``signoff run signoff/rdc_cluster.toml --release`` on the same
+build at commit ``8d6efbd``, still give SIGNOFF PASS (31 and 32 checks).
+
 What is still open
 ------------------
 
