@@ -59,7 +59,7 @@ and ``runs/eco_acquisition.rst``).
 
 Release 1.2's own configurations, ``signoff run signoff/rdc_track.toml
 --release`` and ``signoff run signoff/rdc_cluster.toml --release`` on the same
-build at commit ``8d6efbd``, still give SIGNOFF PASS (31 and 32 checks).
+build at commit ``8a6e748``, still give SIGNOFF PASS (31 and 32 checks).
 
 What is still open
 ------------------

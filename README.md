@@ -8,7 +8,7 @@ The picture is the routed top of release 1.3, C9 with the ECO's tracks: the four
 
 **Release 1.3. Both levels of the ECO give SIGNOFF PASS under the release bars, and every project check passes on the ECO's layout except the RC correlation, which is missed after three recorded attempts. The design is not fully signed off for that reason alone, and release 1.3 was not made from a fresh clone (below).** Release 1.3 is a functional ECO on the layout of release 1.2 (`doc/eco.rst`, `doc/release_1_3.rst`). During acquisition on the preamble tone the track's phase detector takes the sign of each sample as its decision, so that no track holds the tone half a bit off (design review W8, E1 and E2). The top's netlist and layout are unchanged. `make eco` applies `eco/acquisition.patch` to a copy of the sources and runs the ECO's stages on the released track database, as make rebuilds it (run E1, `runs/eco_track.rst`). It was made at commit `391022e` on the build folder of the release 1.2 confirmation below, and `signoff run signoff/rdc_track_eco.toml --release` and `signoff run signoff/rdc_cluster_eco.toml --release` at commit `8a6e748` gave SIGNOFF PASS on the track (31 checks) and on the top against the ECO's track (32 checks), frozen tables and goals included. The ECO added 241 cells to the track and removed 120, moved and resized no released cell, and routed 576 nets again. The probe's ten failing cases fail on release 1.2 and pass on 1.3, and its sweep of 569 runs gives no half-bit lock and no failure on 1.3 (`runs/eco_acquisition.rst`).
 
-Release 1.2 (runs S10 and C9, `doc/release_1_2.rst`) stays buildable from `rtl/` and `tb/`, and `make signoff` builds and signs it off before the ECO. Its own configurations still give SIGNOFF PASS under the release bars on the same build at commit `8d6efbd` (31 and 32 checks). Its layout is the make of commit `9b152c5` from a clean clone, and `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone of commit `1f527ee` into an empty build folder gave SIGNOFF PASS at both levels in 78 min 14 s. `doc/release_1_1.rst` and `doc/release_1_0.rst` are the notes of the earlier releases.
+Release 1.2 (runs S10 and C9, `doc/release_1_2.rst`) stays buildable from `rtl/` and `tb/`, and `make signoff` builds and signs it off before the ECO. Its own configurations still give SIGNOFF PASS under the release bars on the same build at commit `8a6e748` (31 and 32 checks). Its layout is the make of commit `9b152c5` from a clean clone, and `make -k -j3 signoff SIGNOFF_FLAGS=--release` from a clean clone of commit `1f527ee` into an empty build folder gave SIGNOFF PASS at both levels in 78 min 14 s. `doc/release_1_1.rst` and `doc/release_1_0.rst` are the notes of the earlier releases.
 
 ## Targets and measured results
 
