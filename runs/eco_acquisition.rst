@@ -102,7 +102,45 @@ patched design they pass, and seven of them print some lines differently
 because the tracks find sync earlier, for example ``track_mbps`` of the
 workload at seed 4 moves from 120.321 to 120.323 and its ``power_from_ns``
 from 35244 to 30991. The twelfth run is ``+test=acquisition +seed=29
-+pclk_phase=11.5``.
++pclk_phase=11.5 +read_level=0.8``.
+
+The thirteenth run, ``+test=acquisition +seed=3 +pclk_phase=3.9
++read_level=0.8`` (commit ``c42b653``), puts track 0 at +1% and track 1 at
++0.3%. It answers the survivor of the top's mutant draw in the new logic,
+number 98 of the ECO top's sign-off on the build of the release 1.2
+confirmation: ``u_track0``'s older sign never updated (its ``sample_valid``
+condition stuck at 0). The mutant bench of that sign-off
+(``mutants/bench0``, run with ``+signoff_mutant=98``) was run at seeds 3, 7,
+11, 27 and 31, the seeds that put track 0 at +1%, ``pclk`` phases 3.9 and
+11.5 ns and read levels 0.7, 0.8 and 1.0:
+
+.. list-table:: Mutant 98 against acquisition runs with track 0 at +1%
+   :header-rows: 1
+
+   * - Read level
+     - Mutant caught (errors in track 0)
+     - Without the mutant
+   * - 0.8
+     - 10 of 10
+     - 10 of 10 pass
+   * - 0.7
+     - 7 of 10
+     - 10 of 10 pass
+   * - 1.0
+     - 0 of 10
+     - 10 of 10 pass
+
+Without the older sign, the rule's second test (sample signs follow the tone)
+fails and the rule rests on the slicer decisions alone, which flicker at the
+slicer edge at a low read level; track 0, at the largest offset, then loses
+the tone rule and fails, as the first rule did (E2). The run also fails on
+release 1.2 (track 1 holds the tone half a bit off, 115 of 2,000 bits wrong
+after the tone), so it is a fixed case of the cases script as well. The
+script with that case, run without the two sweeps on four jobs, passed: the 11
+fixed cases fail on the release and pass on the ECO, every kept case passes
+on both, and the level sweep gave the figures of the table below. Whether
+the sign-off's own mutant run catches 98 with it is in the release 1.3 run
+record.
 
 Cases
 -----
@@ -120,7 +158,8 @@ result breaks the case's rule:
      - Release
      - ECO
    * - fixed
-     - the ten failures of the probe, ``+test=acquisition`` at seeds 29 and 5
+     - the ten failures of the probe, ``+test=acquisition`` at seeds 29 and 5,
+       and the design files' 13th run (seed 3, read level 0.8)
      - must fail
      - must pass
    * - kept
@@ -169,6 +208,12 @@ included)::
      - 128, 0.64, 505
      - fail, no sync
      - 256, 0.95, 0
+     - pass
+   * - seed 3, ``pclk`` phase 3.9 ns, read level 0.8 (track 1 at +0.3%,
+       track 0 at +1%)
+     - 128, 0.76, 115
+     - fail
+     - 256, 0.92, 0
      - pass
    * - +1.03%, +1.15%, -1.15%
      - 256, 0.94 to 0.95, 0
