@@ -41,7 +41,6 @@
       "+test=capture +seed=6",
       "+test=workload +seed=4",
       "+test=resets +seed=11",
-      "+test=acquisition +seed=29 +pclk_phase=11.5 +read_level=0.8",
       "+test=acquisition +seed=3 +pclk_phase=3.9 +read_level=0.8"
     ]
   },

@@ -44,7 +44,8 @@ wait $patched_build || fail "the patched bench did not build, see $out/patched/b
 
 # Cases, one a line: name, rule and plusargs. The rules:
 #   fixed  probe cases that failed on the release, which the ECO must fix, and
-#          the design files' 13th run (track 0 at +1%, read level 0.8)
+#          the acquisition runs that the design files had and have at read
+#          level 0.8 (seed 29, and seed 3 with track 0 at +1%)
 #   kept   must pass on both designs: speed offsets just above the bench's 1%,
 #          the released runs of the design files, and data fields of 1000
 #          repeated, which the release reads and the first tone rule did not
@@ -53,6 +54,7 @@ wait $patched_build || fail "the patched bench did not build, see $out/patched/b
 {
     for phase in 4.5 6.5 17.5 11.5 16.5 17.0 12.0 19.0; do echo "s29_p$phase fixed +test=acquisition +seed=29 +pclk_phase=$phase"; done
     for phase in 3.9 4.3; do echo "s5_p$phase fixed +test=acquisition +seed=5 +pclk_phase=$phase"; done
+    echo "s29_p11.5_l0.8 fixed +test=acquisition +seed=29 +pclk_phase=11.5 +read_level=0.8"
     echo "s3_p3.9_l0.8 fixed +test=acquisition +seed=3 +pclk_phase=3.9 +read_level=0.8"
     echo "s29_p3.9_o1.03 kept +test=acquisition +seed=29 +pclk_phase=3.9 +offset=0.0103"
     echo "s29_p11.5_o1.15 kept +test=acquisition +seed=29 +pclk_phase=11.5 +offset=0.0115"
