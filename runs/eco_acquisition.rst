@@ -101,18 +101,21 @@ line by line, Verilator's own closing lines left out). On the
 patched design they pass, and seven of them print some lines differently
 because the tracks find sync earlier, for example ``track_mbps`` of the
 workload at seed 4 moves from 120.321 to 120.323 and its ``power_from_ns``
-from 35244 to 30991. The twelfth run is ``+test=acquisition +seed=29
-+pclk_phase=11.5 +read_level=0.8``.
+from 35244 to 30991.
 
-The thirteenth run, ``+test=acquisition +seed=3 +pclk_phase=3.9
-+read_level=0.8`` (commit ``c42b653``), puts track 0 at +1% and track 1 at
-+0.3%. It answers the survivor of the top's mutant draw in the new logic,
-number 98 of the ECO top's sign-off on the build of the release 1.2
-confirmation: ``u_track0``'s older sign never updated (its ``sample_valid``
-condition stuck at 0). The mutant bench of that sign-off
-(``mutants/bench0``, run with ``+signoff_mutant=98``) was run at seeds 3, 7,
-11, 27 and 31, the seeds that put track 0 at +1%, ``pclk`` phases 3.9 and
-11.5 ns and read levels 0.7, 0.8 and 1.0:
+The twelfth run is ``+test=acquisition +seed=3 +pclk_phase=3.9
++read_level=0.8`` since commit ``1065333``; until then it was
+``+test=acquisition +seed=29 +pclk_phase=11.5 +read_level=0.8``, which stays
+a fixed case of the cases script. The design check allows 12 runs: a
+thirteenth run (commit ``c42b653``) failed it in CI with "13 runs (at most
+12)". Seed 3 puts track 0 at +1% and track 1 at +0.3%. The run answers the
+survivor of the top's mutant draw in the new logic, number 98 of the ECO
+top's sign-off on the build of the release 1.2 confirmation: ``u_track0``'s
+older sign never updated (its ``sample_valid`` condition stuck at 0). The
+mutant bench of that sign-off (``mutants/bench0``, run with
+``+signoff_mutant=98``) was run at seeds 3, 7, 11, 27 and 31, the seeds that
+put track 0 at +1%, ``pclk`` phases 3.9 and 11.5 ns and read levels 0.7, 0.8
+and 1.0:
 
 .. list-table:: Mutant 98 against acquisition runs with track 0 at +1%
    :header-rows: 1
@@ -130,17 +133,20 @@ condition stuck at 0). The mutant bench of that sign-off
      - 0 of 10
      - 10 of 10 pass
 
-Without the older sign, the rule's second test (sample signs follow the tone)
-fails and the rule rests on the slicer decisions alone, which flicker at the
-slicer edge at a low read level; track 0, at the largest offset, then loses
-the tone rule and fails, as the first rule did (E2). The run also fails on
-release 1.2 (track 1 holds the tone half a bit off, 115 of 2,000 bits wrong
-after the tone), so it is a fixed case of the cases script as well. The
-script with that case, run without the two sweeps on four jobs, passed: the 11
-fixed cases fail on the release and pass on the ECO, every kept case passes
-on both, and the level sweep gave the figures of the table below. Whether
-the sign-off's own mutant run catches 98 with it is in the release 1.3 run
-record.
+With the mutant, track 0 of the chosen run finds no sync within 7,000 cycles
+of enable, and its ``GAIN`` on the tone is 0.75 of its value on data. The
+older sign feeds the rule's test that the sample signs follow the tone, so
+the rule then rests on the slicer decisions alone, as the first rule did
+(E2); the failing track was not traced further than these two lines. The
+track draw's two survivors of the first E1 sign-off, the tone flag (mutant 2)
+and the older sign (mutant 91) never updated, which only the seed 29 run had
+caught, fail the seed 3 run too (in track 0), with the mutant bench of the
+ECO track's sign-off on the same build; without a mutant both runs pass.
+
+The seed 3 run also fails on release 1.2 (track 1 holds the tone half a bit
+off, 115 of 2,000 bits wrong after the tone), so it is a fixed case of the
+cases script as well. Whether the sign-off's own mutant runs catch 98, 2 and
+91 with it is in the release 1.3 run record.
 
 Cases
 -----
@@ -159,7 +165,8 @@ result breaks the case's rule:
      - ECO
    * - fixed
      - the ten failures of the probe, ``+test=acquisition`` at seeds 29 and 5,
-       and the design files' 13th run (seed 3, read level 0.8)
+       and the acquisition runs of the design files at read level 0.8, the
+       present one (seed 3) and the earlier one (seed 29 at 11.5 ns)
      - must fail
      - must pass
    * - kept
@@ -180,6 +187,12 @@ included)::
     s29_p3.9_o1.03 (kept) | frozen pass, 0 errors: track 0 tone phase correct (256 of 256 bits follow the tone), gain ratio 0.94, errors 0 of 2000 after the tone | patched pass, 0 errors: ...
     level0.6_s22 (level) | frozen fail, 17 errors; first: track 2: first bytes aa 44 5f b8 at 33243.8 ns follow no sync pattern written after enable | patched pass, 0 errors
     acquisition_cases: PASS, every fixed case fails on the frozen design, every kept case passes on both, and no level run fails on the patched design alone
+
+At commit ``1065333``, with the two acquisition cases at read level 0.8 (12
+fixed cases), the script passed again without the two sweeps (three jobs):
+every fixed case fails on the release and passes on the ECO, every kept case
+passes on both, and the level sweep gave the figures of the level table
+below.
 
 .. list-table:: Cases of ``+test=acquisition`` (track 3 at +0.3%, the offset cases with every track at the offset)
    :header-rows: 1
@@ -208,6 +221,11 @@ included)::
      - 128, 0.64, 505
      - fail, no sync
      - 256, 0.95, 0
+     - pass
+   * - seed 29, ``pclk`` phase 11.5 ns, read level 0.8
+     - 128, 0.76, 89
+     - fail
+     - 256, 0.92, 0
      - pass
    * - seed 3, ``pclk`` phase 3.9 ns, read level 0.8 (track 1 at +0.3%,
        track 0 at +1%)
