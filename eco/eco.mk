@@ -147,7 +147,9 @@ $(ECO_TRACK)/final_pwr.v: $(ECO_TRACK)/final.odb flow/scripts/write_power_netlis
 # with the ECO's track.
 ECO_CLUSTER_FILES := final.odb final.def final.v final.spef final_slow.spef final_typ.spef final_fast.spef
 
-$(ECO_CLUSTER)/release.stamp: $(CLUSTER)/final.odb FORCE
+# The views sessions write the SPEF copies at each corner, so the released
+# files are complete only once the top's views are written.
+$(ECO_CLUSTER)/release.stamp: $(CLUSTER)/final.odb $(CLUSTER)/views/rdc_cluster.lef FORCE
 	@$(STAMP) $@ $(addprefix $(CLUSTER)/,$(ECO_CLUSTER_FILES))
 
 $(ECO_CLUSTER)/final.odb: $(ECO_CLUSTER)/release.stamp | eco-root

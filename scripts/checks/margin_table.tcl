@@ -149,16 +149,33 @@ foreach level $levels {
 }
 
 # This build's runs
-# A level whose drift equals a committed row is that run again. Any other
-# drift is a new run, named by MARGIN_RUN_<level> ("S7 1a2b3c4"), and replaces
-# a committed row of the same run and level.
+# A level whose drift equals a committed row, each stage within
+# same_run_ns, is that run again. The clock tree stage's final
+# optimize_mirroring flips a few trunk buffers differently from run to run at
+# the same thread count, which moves that stage's figure by about 0.001 ns;
+# the next stage's legalization undoes the flips, so the routed database of a
+# level repeats exactly. Any other drift is a new run, named by
+# MARGIN_RUN_<level> ("S7 1a2b3c4"), and replaces a committed row of the same
+# run and level.
+set same_run_ns 0.002
+proc same_drift {row_figures figures} {
+    if {[llength $row_figures] != [llength $figures]} {
+        return 0
+    }
+    foreach committed $row_figures measured $figures {
+        if {abs($committed - $measured) > $::same_run_ns + 1e-9} {
+            return 0
+        }
+    }
+    return 1
+}
 set notes {}
 foreach level $levels {
     set figures [dict get $measured $level]
     set found ""
     foreach entry $runs {
         lassign $entry run commit row_level row_figures
-        if {$row_level eq $level && $row_figures eq $figures} {
+        if {$row_level eq $level && [same_drift $row_figures $figures]} {
             set found $run
         }
     }
