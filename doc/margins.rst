@@ -34,8 +34,14 @@ most.
 The check fails when a margin that a build used is below that build's drift.
 It also writes the table again (``build/checks_timing/margin/stage_drift.txt``)
 with the rows committed so far and the drift of this build. A level whose
-drift equals a committed row is taken as that run again. Any other drift is a
-new run, named with ``TRACK_RUN`` or ``CLUSTER_RUN`` (run and commit), for
+drift is within 0.002 ns of a committed row at every stage is taken as that
+run again. The tolerance is there because the clock tree stage's last
+command, ``optimize_mirroring``, flips a few trunk buffers differently from
+run to run: the top's clock tree drift of C9 read 0.474 ns in the make of
+commit ``1065333`` against the committed 0.475 ns, while the routed databases
+of both makes were identical. It was probed by hand (a row 0.003 ns off is a
+new run, 0.001 ns off is matched) and has no bad-input test in make. Any
+other drift is a new run, named with ``TRACK_RUN`` or ``CLUSTER_RUN`` (run and commit), for
 example::
 
    make margin-table TRACK_RUN="S7 1a2b3c4" CLUSTER_RUN="C6 1a2b3c4"

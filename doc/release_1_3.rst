@@ -18,12 +18,12 @@ track database (run E1, ``runs/eco_track.rst``).
 Verdicts
 --------
 
-The ECO was built by make on the build folder of the release 1.2
-confirmation (a clean-clone make of ``1f527ee``, layout of S10 and C9), at
-commit ``391022e``, and signed off there with ``signoff run ... --record``
-and then ``signoff run ... --release`` at commit ``8a6e748`` (track 31
-checks, top 32, goals and frozen tables included). The project checks ran on
-the ECO's layout with ``make eco-checks``' rules in build/eco.
+Release 1.3 is commit ``51fdc7a``. ``make -k -j3 signoff SIGNOFF_FLAGS=--release``
+on a fresh clone of it, into an empty build folder, rebuilt release 1.2 from
+the sources, made the ECO on it, signed off all four configurations under the
+release bars, ran every project check on both layouts and wrote the hand-off,
+in 1 h 42 min 15 s (``runs/release_1_3.rst``). Only ``rc-correlation``
+failed, as listed below. Later commits change documents only.
 
 .. list-table::
    :header-rows: 1
@@ -39,41 +39,65 @@ the ECO's layout with ``make eco-checks``' rules in build/eco.
    * - ``rdc_cluster_eco`` (C9 on E1)
      - SIGNOFF PASS, 32 checks
      - +0.745, +1.637, +2.110 (``shift`` +8.051)
-     - +0.081, +0.146, +0.246
+     - +0.083, +0.146, +0.246 (``shift`` +0.081 at fast)
+   * - ``rdc_track`` (release 1.2, S10)
+     - SIGNOFF PASS, 31 checks
+     - +0.438, +2.326, +3.151 (``shift`` +25.842)
+     - +0.032, +0.084, +0.170
+   * - ``rdc_cluster`` (release 1.2, C9)
+     - SIGNOFF PASS, 32 checks
+     - +0.745, +1.637, +2.110 (``shift`` +8.051)
+     - +0.083, +0.146, +0.246 (``shift`` +0.081 at fast)
+
+These are the figures of run E1 and of the ECO's first release runs at
+commit ``8a6e748``, to every digit that ``runs/signoff.csv`` records, and
+the layout pictures that the make drew equal the committed ones to the byte.
 
 ECO figures of the track: 241 cells added (nine scan registers, 220 cone
 cells, 8 fanout buffers on released nets and 4 repair buffers), 120 removed,
-none resized, none moved, 576 nets routed again. The top: no cell added,
-removed or moved, no net rerouted, and its whole layout kept. The ECO
+none resized, none moved, 576 nets routed again. Setup at slow went from
++0.438 ns to +0.206 ns, hold at fast from +0.032 ns to +0.034 ns, and the
+static drop from 0.123% to 0.123% (0.12275% to 0.12292%). The top: no cell
+added, removed or moved, no net rerouted, and its whole layout kept. The ECO
 track's LEF equals the released one to the byte.
+
+The project checks on the ECO's layout (``make eco-checks``) pass: flat
+timing (setup +0.206 ns at slow, hold +0.038 ns at fast and +0.176 ns at
+slow), ir-split (VDD 0.337%, VSS 0.437%), idle-power (10.23% of full load),
+idle-clocks, scan-flush, reset-x-check, loop-latency (ACS 1 cycle, timing
+loop 6) and channel-width (22.68 um). The RC correlation is reported and
+missed (track 46.4% of nets and 928 of 1,000 paths, top 39.1% and 876).
 
 Acquisition
 -----------
 
-The probe's failing cases are cases of the ECO's bench. The design file's
-twelfth run, ``+test=acquisition +seed=29 +pclk_phase=11.5 +read_level=0.8``,
-fails on release 1.2 and passes on 1.3. The 10 failing cases of the probe
-fail on release 1.2 and pass on 1.3, and the probe's whole sweep of 569 runs
-on 1.3 gives no half-bit lock and no failure (``tests/eco/acquisition_cases.sh``
-and ``runs/eco_acquisition.rst``).
+The probe's failing cases are cases of the ECO's bench. The design files'
+twelfth run, ``+test=acquisition +seed=3 +pclk_phase=3.9 +read_level=0.8``
+(track 0 at +1%), fails on release 1.2 (track 1 half a bit off) and passes
+on 1.3. It replaced seed 29 at 11.5 ns, because the design files allow 12
+runs and this one also catches the top draw's mutant in the new logic (below);
+seed 29 at 11.5 ns stays a fixed case of the cases script. The 10 failing
+cases of the probe fail on release 1.2 and pass on 1.3, and the probe's whole
+sweep of 569 runs on 1.3 gives no half-bit lock and no failure
+(``tests/eco/acquisition_cases.sh`` and ``runs/eco_acquisition.rst``).
 
-Release 1.2's own configurations, ``signoff run signoff/rdc_track.toml
---release`` and ``signoff run signoff/rdc_cluster.toml --release`` on the same
-build at commit ``8a6e748``, still give SIGNOFF PASS (31 and 32 checks).
+Mutants of the release runs: track 27 of 30 and 19 of 20 control caught,
+top 27 of 30 and 18 of 20. The survivors (track 14, 20, 25, 97; top 7, 18,
+23, 99, 110) are those of release 1.2's runs; none is in the ECO's logic.
 
 What is still open
 ------------------
 
-- A make of release 1.3 from a fresh clone into an empty build folder was not
-  run. The ECO was made on the build of the release 1.2 confirmation, whose
-  release databases a clean make rebuilds to the byte.
 - The RC correlation, missed after three attempts, as in release 1.2.
 - Design review E3: the sign rule still acts on the first two data bits after
   each tone (minor, model only).
-- A mutant survivor in the new logic at the top's draw: the older sign of
-  ``u_track0`` never updated. The bench's one acquisition run does not catch
-  it there; a run with every track at +1% does, but passes on release 1.2,
-  and the design file has no thirteenth run.
-- The acquisition run fails at a read level of 0.6 on 1.3 too, where the
-  workload run passes: its gain-ratio limit was set at the bench's level.
+- The acquisition run fails at a read level of 0.6 on 1.3 too, on its
+  gain-ratio bound only: at that level the patched loop holds the tone at
+  the correct phase with no error after it, and the gain ratio is 0.84 to
+  0.87 against the bound's 0.86 (a probe of five runs, ``runs/release_1_3.rst``).
+  The bound was set at the bench's level and is left as it is.
+- The top's clock tree stage is not the same file twice (``optimize_mirroring``
+  flips a few trunk buffers), though the routed databases repeat; the margin
+  table takes a drift within 0.002 ns of a committed row as that run, and
+  that tolerance has no bad-input test in make.
 - The open items of release 1.2 that the ECO does not touch (README).
