@@ -39,9 +39,11 @@ run again. The tolerance is there because the clock tree stage's last
 command, ``optimize_mirroring``, flips a few trunk buffers differently from
 run to run: the top's clock tree drift of C9 read 0.474 ns in the make of
 commit ``1065333`` against the committed 0.475 ns, while the routed databases
-of both makes were identical. It was probed by hand (a row 0.003 ns off is a
-new run, 0.001 ns off is matched) and has no bad-input test in make. Any
-other drift is a new run, named with ``TRACK_RUN`` or ``CLUSTER_RUN`` (run and commit), for
+of both makes were identical. ``make margin-table-bad`` moves every committed
+row by 0.003 ns and fails unless the table then names both levels' drift as
+no committed run's; with the tolerance widened to 0.005 ns in a copy of the
+script, that test counted no such note and would fail. Any other drift is a
+new run, named with ``TRACK_RUN`` or ``CLUSTER_RUN`` (run and commit), for
 example::
 
    make margin-table TRACK_RUN="S7 1a2b3c4" CLUSTER_RUN="C6 1a2b3c4"

@@ -179,7 +179,10 @@ margin-table: $(MARGIN)/stage_drift.txt
 	cat $(MARGIN)/margin_table.log
 	! grep -q "^margin_table.*: FAIL" $(MARGIN)/margin_table.log
 
-# The table must fail on margins below the measured drift.
+# The table must fail on margins below the measured drift, and must not take
+# this build as a committed run when every committed row is 0.003 ns off, more
+# than the 0.002 ns by which one run's clock tree stage may differ from the
+# next (scripts/checks/margin_table.tcl, same_run_ns).
 margin-table-bad: margin-slacks
 	if MARGINS=tests/cases/margin_below_drift.tcl MARGIN_OUT=$(MARGIN)/bad tclsh scripts/checks/margin_table.tcl \
 		> $(MARGIN)/margin_table_bad.log 2>&1; then \
@@ -187,3 +190,12 @@ margin-table-bad: margin-slacks
 	else \
 		grep "^margin_table.*FAIL" $(MARGIN)/margin_table_bad.log; \
 	fi
+	mkdir -p $(MARGIN)/rows_off
+	awk '$$1 == "drift" {for (i = 5; i <= 7; i++) $$i = sprintf("%.3f", $$i + 0.003)} {print}' flow/stage_drift.txt \
+		> $(MARGIN)/rows_off/committed.txt
+	DRIFT_TABLE=$(MARGIN)/rows_off/committed.txt MARGIN_OUT=$(MARGIN)/rows_off tclsh scripts/checks/margin_table.tcl \
+		> $(MARGIN)/margin_table_rows_off.log 2>&1 || true
+	test $$(grep -cE "^margin_table rdc_(track|cluster): note the drift of this build is no committed run's" \
+		$(MARGIN)/margin_table_rows_off.log) -eq 2 || \
+		{ echo "margin_table took this build as a committed run 0.003 ns off, see $(MARGIN)/margin_table_rows_off.log"; exit 1; }
+	grep -E "^margin_table rdc_(track|cluster): note" $(MARGIN)/margin_table_rows_off.log
