@@ -349,5 +349,5 @@ of the track (the tone flag and the older sign never updated). The ECO bench's
 acquisition run was moved to a read level of 0.8, where both fail and the
 patch passes; at the top's draw the older sign of ``u_track0`` still
 survived. The acquisition run is now seed 3 with track 0 at +1%, and in the
-release make of commit ``51fdc7a`` the sign-off's mutant runs caught all
+release make of commit ``81249b5`` the sign-off's mutant runs caught all
 three (``runs/release_1_3.rst``).

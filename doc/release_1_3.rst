@@ -18,12 +18,14 @@ track database (run E1, ``runs/eco_track.rst``).
 Verdicts
 --------
 
-Release 1.3 is commit ``51fdc7a``. ``make -k -j3 signoff SIGNOFF_FLAGS=--release``
+Release 1.3 is commit ``81249b5``. ``make -k -j3 signoff SIGNOFF_FLAGS=--release``
 on a fresh clone of it, into an empty build folder, rebuilt release 1.2 from
 the sources, made the ECO on it, signed off all four configurations under the
 release bars, ran every project check on both layouts and wrote the hand-off,
-in 1 h 42 min 15 s (``runs/release_1_3.rst``). Only ``rc-correlation``
-failed, as listed below. Later commits change documents only.
+in 1 h 29 min 23 s (``runs/release_1_3.rst``). Only ``rc-correlation``
+failed, as listed below. Later commits change documents only. The same make
+of ``51fdc7a`` before it gave the same verdicts and figures; ``81249b5``
+adds the margin table's test of its same-run tolerance.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +54,8 @@ failed, as listed below. Later commits change documents only.
 These are the figures of run E1 and of the ECO's first release runs at
 commit ``8a6e748``, to every digit that ``runs/signoff.csv`` records, and
 the layout pictures that the make drew equal the committed ones to the byte.
+The stricter antenna deck of ``signoff help closing``, run by hand on the
+hand-off GDS of the top, reports no violation.
 
 ECO figures of the track: 241 cells added (nine scan registers, 220 cone
 cells, 8 fanout buffers on released nets and 4 repair buffers), 120 removed,
@@ -97,7 +101,7 @@ What is still open
   0.87 against the bound's 0.86 (a probe of five runs, ``runs/release_1_3.rst``).
   The bound was set at the bench's level and is left as it is.
 - The top's clock tree stage is not the same file twice (``optimize_mirroring``
-  flips a few trunk buffers), though the routed databases repeat; the margin
-  table takes a drift within 0.002 ns of a committed row as that run, and
-  that tolerance has no bad-input test in make.
+  flips a few trunk buffers), though the databases from global route on
+  repeat; the margin table takes a drift within 0.002 ns of a committed row
+  as that run (tested in make with rows 0.003 ns off).
 - The open items of release 1.2 that the ECO does not touch (README).

@@ -366,9 +366,9 @@ the commit named is the one whose flow built the run.
      - 0
      - clean
      - ``../doc/release_1_3.rst``
-   * - Release 1.3, make of commit ``51fdc7a`` from a fresh clone
+   * - Release 1.3, make of commit ``81249b5`` from a fresh clone (and of ``51fdc7a`` before it, the same but the margin table's new test)
      - both, and both ECO levels
-     - ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` into an empty build folder, 1 h 42 min 15 s: SIGNOFF PASS on ``rdc_track`` and ``rdc_cluster`` (31 and 32 checks) and on ``rdc_track_eco`` and ``rdc_cluster_eco`` (31 and 32); every project check passes on both layouts but ``rc-correlation``; hand-off written; figures equal to S10, C9, E1 and C9 on E1
+     - ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` into an empty build folder, 1 h 29 min 23 s (``51fdc7a``: 1 h 42 min 15 s): SIGNOFF PASS on ``rdc_track`` and ``rdc_cluster`` (31 and 32 checks) and on ``rdc_track_eco`` and ``rdc_cluster_eco`` (31 and 32); every project check passes on both layouts but ``rc-correlation``; hand-off written; figures equal to S10, C9, E1 and C9 on E1
      - +0.438 and +0.745; ECO +0.206 and +0.745
      - +0.032 and +0.081; ECO +0.034 and +0.081
      - 0

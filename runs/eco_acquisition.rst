@@ -145,7 +145,7 @@ ECO track's sign-off on the same build; without a mutant both runs pass.
 
 The seed 3 run also fails on release 1.2 (track 1 holds the tone half a bit
 off, 115 of 2,000 bits wrong after the tone), so it is a fixed case of the
-cases script as well. In the release make of commit ``51fdc7a``
+cases script as well. In the release make of commit ``81249b5``
 (``release_1_3.rst``) the sign-off's own mutant runs caught 98 at the top and
 2 and 91 at the track, each with this run.
 

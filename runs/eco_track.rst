@@ -118,7 +118,7 @@ Not checked
 - A make of the ECO from a clean clone was not part of E1, which was built
   on the build folder of the release 1.2 confirmation (a clean-clone make of
   ``1f527ee``), whose release databases are those of S10 and C9. The release
-  make of commit ``51fdc7a`` from a fresh clone made it again with the same
+  make of commit ``81249b5`` from a fresh clone made it again with the same
   stage lines and sign-off figures (``release_1_3.rst``).
 - The stricter antenna deck of the closing notes on the ECO's GDS.
 - Whether a timing-driven placement of the new cells would have met timing

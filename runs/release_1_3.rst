@@ -1,12 +1,12 @@
-Release 1.3: make of commit 51fdc7a from a fresh clone
+Release 1.3: make of commit 81249b5 from a fresh clone
 =======================================================
 
-Release 1.3 was made by one command on a fresh clone of commit ``51fdc7a``,
+Release 1.3 was made by one command on a fresh clone of commit ``81249b5``,
 whose build folder was an empty folder (a link to it, as the README asks):
 
 ::
 
-    git clone <repository> rel13b && cd rel13b && git checkout 51fdc7a
+    git clone <repository> rel13c && cd rel13c && git checkout 81249b5
     ln -s <empty folder> build
     make -k -j3 signoff SIGNOFF_FLAGS=--release
 
@@ -17,10 +17,22 @@ ECO's layout (``make eco-checks``), and wrote the hand-off of the ECO's
 layout. Later commits change only documents and run records, no input of
 make or of sign-off.
 
-Time: started 11:16:01 UTC and ended 12:58:16 UTC on 2026-12-25, 1 h 42 min
-15 s of wall time (6,135 s), 41,254 s of user time, 701% CPU on average, at
+Time: started 13:11:13 UTC and ended 14:40:36 UTC on 2026-12-25, 1 h 29 min
+23 s of wall time (5,363 s), 35,172 s of user time, 684% CPU on average, at
 most 4.1 GB resident in one process. The flow ran with ``NUM_CORES=8`` in
-each stage and make with three jobs.
+each stage and make with three jobs. A KLayout probe (below) ran beside it
+for ten minutes.
+
+The make of commit ``51fdc7a`` before it, also from a fresh clone into an
+empty build folder (11:16:01 to 12:58:16 UTC, 1 h 42 min 15 s), gave the
+same verdicts, figures and hand-off, and the same check lines but the top's
+clock tree drift (below). ``81249b5`` only adds the
+margin table's test of its same-run tolerance (below), which that make did
+not have. The two makes' placed, clock tree, global route, routed and final
+databases of both levels (``4_place.odb``, ``5_cts.odb``, ``6_grt.odb``,
+``7_route.odb``, ``final.odb``) and the ECO track's ``final.odb`` are
+identical by checksum, except the top's ``5_cts.odb`` (below); their four
+GDS files differ only in the dates of their library and cell headers.
 
 make ended with status 2, and only for ``rc-correlation``, which failed on
 release 1.2 and again on the ECO's layout, as listed (below). ``-k`` let
@@ -84,10 +96,10 @@ Mutants of the release runs
      - Survivors
    * - ``rdc_track_eco``
      - 27 of 30 and 19 of 20 control
-     - 14, 20, 25, 97, as before the ECO
+     - 14, 20, 25, 97: the same mutations as release 1.2's survivors 14, 19, 25, 95 in this make
    * - ``rdc_cluster_eco``
      - 27 of 30 and 18 of 20 control
-     - 7, 18, 23, 99, 110, as before the ECO
+     - 7, 18, 23, 99, 110: the same mutations as release 1.2's survivors 7, 18, 23, 98, 109 in this make
 
 Mutant 98 of the top's draw (``u_track0``'s older sign never updated, the
 ECO's new logic) is caught by the bench's acquisition run
@@ -129,7 +141,7 @@ Project checks
      - 22.68 um, 52.1% in each track
      - the same
    * - margin table
-     - passes; drifts track 0.208, 0.043, -0.197 ns, top 1.261, 0.474, 0.144 ns
+     - passes; drifts track 0.208, 0.043, -0.197 ns (S7), top 1.261, 0.475, 0.144 ns (C9)
      - not part of ``eco-checks`` (the ECO has no placement or clock tree stage of its own)
    * - rc-correlation
      - FAIL: track 46.7% of nets, 967 of 1,000 paths; top 39.1% and 876
@@ -137,18 +149,24 @@ Project checks
 
 Every project check's bad-input test in the make failed on its bad input as
 intended (floorplan, scan flush, reset-X, loop latency, channel width, RC
-correlation, ir-split, idle power, idle clocks, margin table).
+correlation, ir-split, idle power, idle clocks, margin table with margins
+below the drift and with rows 0.003 ns off).
 
-The top's clock tree stage drifted 0.474 ns here against the 0.475 ns of C9's
-committed row. The clock tree stage's last command, ``optimize_mirroring``,
-flips a few trunk buffers differently from run to run, so 5_cts.odb is not
-the same file twice; the routed databases were identical between two such
-makes (``6_grt.odb``, ``7_route.odb`` and ``final.odb`` compared by checksum
-between the fresh-clone make of ``1065333`` and the build before it, and
-three more clock tree runs of the top each gave another ``5_cts.odb`` with
-the same slack after repair). The margin table
-takes a drift within 0.002 ns of a committed row as that run, which is why
-``rebuilt`` passed.
+The top's clock tree stage drifted 0.475 ns here, as in C9's committed row,
+and 0.474 ns in the make of ``51fdc7a``. The clock tree stage's last command,
+``optimize_mirroring``, flips a few trunk buffers differently from run to
+run, so ``5_cts.odb`` is not the same file twice; the next stage's
+legalization undoes the flips, and ``6_grt.odb`` to ``final.odb`` were
+identical between the two makes (and between the make of ``1065333`` and the
+build before it). The margin table takes a drift within 0.002 ns of a
+committed row as that run, which is why ``rebuilt`` passed in both makes.
+``make margin-table-bad`` now moves every committed row by 0.003 ns and
+requires that neither level is then taken as a committed run; in this make
+it printed both levels' note (``margin_table rdc_track: note the drift of
+this build is no committed run's`` and the same for ``rdc_cluster``). On the
+build of the ``51fdc7a`` make, a copy of the script with the tolerance at
+0.005 ns gave no such note, so the test fails on a tolerance that is too
+wide.
 
 Earlier attempts at the release make
 ------------------------------------
@@ -164,8 +182,10 @@ Earlier attempts at the release make
   ``51fdc7a`` fixed both: the stamp waits for the top's views, and the
   margin table has its 0.002 ns tolerance.
 - A first fresh-clone make of ``51fdc7a`` was stopped by a machine restart
-  after ``rdc_track`` had passed. This record is the second, on an empty
-  build folder.
+  after ``rdc_track`` had passed. The second one passed as described above.
+  Its figures were recorded first, and the margin table's tolerance was then
+  given its test in make (``81249b5``), which is why the release make was
+  run once more.
 
 Read level 0.6 (a probe, not part of make)
 ------------------------------------------
@@ -173,7 +193,7 @@ Read level 0.6 (a probe, not part of make)
 The acquisition run's gain-ratio bound (0.86 to 1.04) was set at the bench's
 read level. The frozen and the patched benches were built as
 ``tests/eco/acquisition_cases.sh`` builds them, from the sources of
-``51fdc7a``, and five acquisition runs were made on each at
+``51fdc7a`` (the same as ``81249b5``'s), and five acquisition runs were made on each at
 ``+read_level=0.6``: seed 3 at ``pclk_phase`` 3.9 ns, seed 29 at 11.5 ns, and
 seeds 5, 11 and 31 at the bench's phase.
 
@@ -198,14 +218,20 @@ reads the data without error; the bench's bound fails because the gain loop
 has not settled as far on the tone at this amplitude. The bound is left as it
 is, and the miss stays listed in the README.
 
+Stricter antenna deck (a probe, not part of make)
+-------------------------------------------------
+
+The stricter copy of the kit's antenna deck from ``signoff help closing``
+(diodes that only a higher metal joins not counted) was run by hand with
+KLayout on the hand-off GDS of the ECO's top (the top of C9 with E1's
+tracks merged) from the ``51fdc7a`` make, which equals this make's but for
+its header dates: no violation in any of its rules, in 10 min 5 s. On C9
+with release 1.2's tracks it had reported none either.
+
 Not checked in this make
 ------------------------
 
-- The stricter antenna deck of ``signoff help closing``, which was run by hand
-  on C9 only, was not run on the ECO's track.
-- The margin table's 0.002 ns tolerance has no bad-input test in make. By
-  hand, on the build of ``1065333``, a clock tree row 0.003 ns off was
-  reported as an unrecorded run and one 0.001 ns off was matched.
-- The layout was compared with earlier builds through its figures and
-  pictures only; the databases of the earlier builds were on a machine that
-  was replaced, so no database checksum was compared in this make.
+- The databases of the earlier builds (E1 at ``391022e``, the release 1.2
+  confirmation) were on a machine that was replaced, so this make was
+  compared with them through the recorded figures and the pictures only; it
+  was compared by checksum with the make of ``51fdc7a``.
