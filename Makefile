@@ -263,6 +263,9 @@ $(CLUSTER)/views/rdc_cluster.lef: $(CLUSTER)/views.stamp $(CLUSTER)/final.gds
 # Functional ECO of release 1.3 on the released layout
 include eco/eco.mk
 
+# Release 1.4, laid out again on the RC fit with a planned clock
+include release_1_4.mk
+
 # Netlists with supply pins
 $(TRACK)/final_pwr.v $(CLUSTER)/final_pwr.v: build/%/final_pwr.v: build/%/final.odb flow/scripts/write_power_netlist.tcl
 	DESIGN=$* $(OPENROAD) flow/scripts/write_power_netlist.tcl > build/$*/logs/power_netlist.log 2>&1
@@ -274,13 +277,14 @@ built_by = $(foreach file,$(1),$(if $(filter $(TRACK)/final.% $(CLUSTER)/final.%
 # Project checks that the sign-off command does not make, one file per group
 include $(sort $(wildcard mk/*.mk))
 
-# Hand-off
+# Hand-off of release 1.4
 # Each level's views as the views targets wrote them, the netlist with supply
 # pins, SPEF at each corner (the copies with sign-off's corner RC that the
 # views sessions read) and the SDC of each mode; then the set-up, each
 # level's RC fit with its correlation report, and the margin table of this
 # build. The fits and the table are the ones just built, which sign-off
-# compares with the committed copies.
+# compares with the committed copies. Release 1.4 ships only once both of its
+# levels signed off.
 HANDOFF := build/handoff
 CORNERS := slow typ fast
 MODES := func shift
@@ -300,21 +304,29 @@ define handoff_level
 	)
 endef
 
-# The ECO's layout is the one that ships.
-handoff-rdc_track: eco-views-track
-	$(call handoff_level,rdc_track,$(ECO_TRACK))
+handoff-rdc_track: r14-handoff-ready
+	$(R14_MAKE) views-track build/rdc_track/final_pwr.v
+	$(call handoff_level,rdc_track,$(R14_TRACK))
 
-handoff-rdc_cluster: eco-views-cluster
-	$(call handoff_level,rdc_cluster,$(ECO_CLUSTER))
+handoff-rdc_cluster: r14-handoff-ready
+	$(R14_MAKE) views-cluster build/rdc_cluster/final_pwr.v
+	$(call handoff_level,rdc_cluster,$(R14_CLUSTER))
 
-handoff-setup: $(TECH)/margins.tcl $(RC_FITS) $(RC)/correlation.log $(TIMING_CHECKS)/margin/stage_drift.txt
+R14_RC := $(R14_BUILD)/checks_timing/rc
+R14_MARGIN := $(R14_BUILD)/checks_timing/margin
+
+handoff-setup: r14-handoff-ready
+	$(R14_MAKE) build/tech/margins.tcl $(RC_FITS) $(RC)/correlation.log $(MARGIN)/stage_drift.txt
 	rm -rf $(HANDOFF)/setup
 	mkdir -p $(HANDOFF)/setup
-	cp $(TECH)/*.txt $(TECH)/margins.tcl $(HANDOFF)/setup/
-	cp $(RC_FITS) $(foreach level,$(RC_LEVELS),$(RC)/correlation_$(level)_rc_fit_$(level).rpt) $(HANDOFF)/setup/
-	grep "^rc_correlation" $(RC)/correlation.log > $(HANDOFF)/setup/rc_correlation.txt
-	cp $(TIMING_CHECKS)/margin/stage_drift.txt $(TIMING_CHECKS)/margin/margin_table.rst $(HANDOFF)/setup/
-	grep "^margin_table" $(TIMING_CHECKS)/margin/margin_table.log > $(HANDOFF)/setup/margin_table.txt
+	cp $(R14_BUILD)/tech/*.txt $(R14_BUILD)/tech/margins.tcl $(HANDOFF)/setup/
+	cp flow/release_1_4/rdc_track/rc_estimate.tcl $(HANDOFF)/setup/rc_estimate_rdc_track.tcl
+	cp flow/release_1_4/rdc_cluster/rc_estimate.tcl $(HANDOFF)/setup/rc_estimate_rdc_cluster.tcl
+	cp $(foreach level,$(RC_LEVELS),$(R14_RC)/rc_fit_$(level).tcl) $(HANDOFF)/setup/
+	cp $(foreach level,$(RC_LEVELS),$(R14_RC)/correlation_$(level)_rc_estimate.rpt) $(HANDOFF)/setup/
+	grep "^rc_correlation" $(R14_RC)/correlation.log > $(HANDOFF)/setup/rc_correlation.txt
+	cp $(R14_MARGIN)/stage_drift.txt $(R14_MARGIN)/margin_table.rst $(HANDOFF)/setup/
+	grep "^margin_table" $(R14_MARGIN)/margin_table.log > $(HANDOFF)/setup/margin_table.txt
 
 # CI: the track through global placement, its checks, and the floorplan check
 
@@ -353,7 +365,8 @@ CI_ECO_CHECKS ?= lock,design,bench
 # Each step leaves a mark when it passes, and .ci/run counts the marks
 # against the list.
 CI_STEPS := ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-function-rdc_track_eco \
-	ci-function-rdc_cluster_eco ci-check-track check-floorplan check-floorplan-bad ci-early-track ci-early-cluster
+	ci-function-rdc_cluster_eco ci-check-track check-floorplan check-floorplan-bad ci-early-track ci-early-cluster \
+	ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-flow-14 ci-early-track-14 ci-early-cluster-14
 ci_passed = @mkdir -p build/ci && touch build/ci/$@.passed
 
 ci-steps:
@@ -361,7 +374,8 @@ ci-steps:
 
 ci: ci-lock
 	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track ci-function-rdc_cluster ci-function-rdc_track_eco \
-		ci-function-rdc_cluster_eco ci-early-track ci-early-cluster
+		ci-function-rdc_cluster_eco ci-early-track ci-early-cluster ci-function-rdc_track_14 \
+		ci-function-rdc_cluster_14 ci-early-track-14 ci-early-cluster-14
 
 ci-lock:
 	signoff lock
@@ -419,7 +433,7 @@ PROJECT_CHECKS ?= check-floorplan check-floorplan-bad scan-flush scan-flush-bad 
 # corner RC.
 signoff:
 	$(MAKE) --no-print-directory -k FLAT_SOURCE=signoff signoff-rdc_track signoff-rdc_cluster $(PROJECT_CHECKS) \
-		eco-signoff eco-checks handoff
+		eco-signoff eco-checks signoff-14 r14-checks handoff
 
 # Each run compares the committed copies of generated files with the ones
 # just built ([[rebuilt]] in signoff/), so those are built first.

@@ -351,3 +351,123 @@ patch passes; at the top's draw the older sign of ``u_track0`` still
 survived. The acquisition run is now seed 3 with track 0 at +1%, and in the
 release make of commit ``81249b5`` the sign-off's mutant runs caught all
 three (``runs/release_1_3.rst``).
+
+Release 1.4
+-----------
+
+Release 1.4 lays out release 1.3's function again on the flow's own RC fit
+with a planned clock distribution. Its job plan was reviewed first (J1 to
+J3 below, with the minor findings J4 to J8 folded into the plan), and then
+its clock plan (K1 to K8) by a reviewer who had no part in it, working the
+farthest and nearest track pins, the capture branch, an idle track's gates,
+scan shift, hold at fast across the levels and the balance at each
+partition's root through the plan and release 1.3's databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - One margin table per level could not hold release 1.3's rows and a
+       1.00 ns top placement margin: with C8b's 1.775 ns in it the table
+       fails, and one margin line per level name would rebuild release 1.2's
+       top with the new margin.
+     - serious
+     - Margins, drift rows and RC fits are kept by release
+       (``flow/release_1_4/stage_drift.txt`` beside ``flow/stage_drift.txt``),
+       each release judged against the full runs built with it.
+     - ``make r14-margin-table``; release 1.2's and the ECO's databases
+       compared by checksum with the release 1.3 make
+   * - J2
+     - A goal that misses cannot be both listed and signed off, since
+       ``--release`` allows nothing open.
+     - serious
+     - The job's comparative targets are project checks under keys without a
+       colon, power bounded at 242.902 mW.
+     - each target's check and its bad-input test (``make r14-checks``)
+   * - J3
+     - At 52% the patched sources give the track one more row (1,072,220 um2
+       against 1,067,420) and the top grows past its outline.
+     - serious
+     - Release 1.4 holds release 1.3's outlines (``core_height_held``) and
+       reports the start utilization.
+     - ``channel-width`` and the added-cell check on release 1.4
+   * - K1
+     - The spine's nets were marked dont_touch and saved so. Global route
+       joins a guard diode to every track input pin, clk included, and a
+       connection to a dont_touch net stops with ODB-0373.
+     - serious
+     - Only the trunk is held, and only while the tree stage builds it; every
+       clock plan net is released at the end of that stage.
+     - global route of the release 1.4 top
+   * - K2
+     - With an ideal clock OpenSTA already takes a view's internal clock
+       delay off its arcs. The planned latency of minus 2.25 ns on each track
+       pin put the tracks' registers 2.25 ns before the top's: setup at slow
+       on release 1.3's placed top fell from +0.920 to -0.114 ns and the
+       placement drift rose from 1.261 to 1.553 ns.
+     - serious
+     - The planned latency was removed; placement times the balanced plan
+       with ideal clocks.
+     - drift of the release 1.4 runs in ``make r14-margin-table``
+   * - K3
+     - A track's clk pin loads 0.12 pF at slow (the track's own 628 um to its
+       first buffer), not the 0.03 pF of the plan. Two pins on one branch
+       buffer got 0.19 ns of slew at slow against the views' 0.12 ns.
+     - serious
+     - A ``sg13g2_buf_8`` tap beside each pin (0.116 ns at slow in the trial
+       tree).
+     - ``make r14-track-clock-slew``
+   * - K4
+     - Balancing the capture SRAMs' clocks to the top's mean within 0.15 ns
+       would move them about 0.3 ns later at fast against the registers that
+       drive their inputs, whose hold at fast was +0.083 ns in release 1.3,
+       for about 140 to 300 more hold buffers.
+     - serious
+     - An SRAM clock gets buffers only if it is more than 0.25 ns before the
+       top's mean.
+     - hold buffer count in ``make r14-checks``
+   * - K5
+     - The top tree's own spread was not budgeted. Release 1.3's top
+       registers spanned 1.19 ns at slow, the capture branch alone 0.61 ns.
+     - serious
+     - Tree trial before the first run: with 400 um between the tree's
+       buffers the top's registers and SRAMs spanned 3.381 to 3.730 ns at
+       slow on placement parasitics.
+     - ``make r14-clock-report`` and its targets
+   * - K6
+     - The balance compared derated top arrivals with the view's mean
+       without derate, ran before the capture branch's balance, and
+       estimates the spine at the clock wire's resistance, so it would leave
+       the tracks about 0.11 ns later in the flat report.
+     - minor
+     - The view's mean is taken times 1.05, and the branch and SRAM balances
+       run first. The spine's estimate is left as it is.
+     - ``make r14-clock-report``
+   * - K7
+     - The plan described the track's root gate at its pin. It sits behind
+       ``clkbuf_0_clk`` near the middle of the track, and 18 delay buffers
+       lead the always-on branch.
+     - minor
+     - Text corrected.
+     - none needed
+   * - K8
+     - The targets had no checks yet, and the top's register row of
+       ``clock_level.tcl`` counts the four track pins.
+     - minor
+     - The release target checks were written; the flat report's row of the
+       top's registers, which the target reads, holds registers and SRAMs
+       only.
+     - ``make r14-checks``
+
+The cases that pass: the four track pins are equal by construction; an idle
+track's gates and its balance are unchanged from release 1.3; scan shift uses
+the same tree with the gates open; hold at fast between a track's port flops
+and the top's interface registers stays within release 1.3's range, because
+the chain and the track trees are made of the same buffers (fast to slow
+ratio 0.45 and 0.44).

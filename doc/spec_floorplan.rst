@@ -346,19 +346,155 @@ chip's grid will meet it.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-``clk`` enters the cluster on the west edge at the middle of the channel
-between tracks 1 and 2, which is also the middle of the track column
-(y = 1719.90 um). Its root buffer (``clock_trunk_root``, ``sg13g2_buf_16``)
-sits in the west strip at x = 7.20 um. From there the trunk runs east on
-Metal5 through the channel to the spine buffer (``clock_trunk_spine``, the
-same cell) just inside the east column at x = 1317.60 um, 1310.40 um of wire
-with repeaters. The top's tree is routed on Metal4 and Metal5.
+Release 1.4 distributes ``clk`` by plan. The registers of both levels are
+clocked together, the track pins get one arrival and one slew, and the
+insertion delay that the chip sees is about 3.5 ns at slow instead of the
+4.2 to 5.8 ns of release 1.3.
 
-Below the spine the tree builder takes over. Each track's ``clk`` pin is at
-the middle of its east edge, so tracks 1 and 2 lie 430.92 um and tracks 0
-and 3 lie 1292.76 um north and south of the spine. The track pins are
-balanced with their own insertion delay from the track's Liberty view, so
-the tree aims at the track's registers rather than its pin.
+``clk`` stays on the west edge at the middle of the channel between tracks
+1 and 2 (y = 1719.90 um), which is also the middle of the track column. The
+pin does not move, because the chip brings the front end's sample clock in
+from the west beside the samples, and from this point the four tracks lie at
+equal distances north and south. The distribution has four parts:
+
+* Root and trunk. ``clock_trunk_root`` (``sg13g2_buf_16``) sits in the west
+  strip beside the pin and drives the trunk east through the channel on
+  Metal5, about 1,310 um, to the west edge of the east column. The trunk
+  carries no repeater. Its wire has about 576 ohm and 0.15 pF at the slow
+  corner, so its own delay is about 0.06 ns and the slew at its end about
+  0.17 ns, well below the 0.5 ns that a repeater would be wanted for.
+* Track spine. At the trunk's end ``clock_spine_centre`` drives two branches
+  north and south on TopMetal1 in the east column, each about 864 um to a
+  branch buffer in the middle of the channel between tracks 0 and 1
+  (``clock_spine_north``) or tracks 2 and 3 (``clock_spine_south``). Each
+  branch buffer drives two taps (``clock_tap_u_track0`` and so on,
+  ``sg13g2_buf_8``), 431 um away on either side, each beside its track's clk
+  pin at the middle of the track's east edge. Every track pin thus sees the
+  same five buffers and about 1,295 um of TopMetal1, whose resistance (about
+  0.011 ohm/um) makes the wire's own delay negligible, so the spine needs no
+  repeaters. The spine's buffers are ``sg13g2_buf_16``, because their load is
+  wire. A track's clk pin is not a light load: its view gives 0.12 pF at slow,
+  most of it the track's own 628 um of wire from the pin to its first buffer
+  (``clkbuf_0_clk``, near the middle of the track). A tap of ``sg13g2_buf_8``
+  drives that at 0.12 ns of slew at slow, the slew that the track views carry.
+* Track tree. Inside the track the pin feeds ``clkbuf_0_clk`` and
+  ``clkbuf_1_0__f_clk``, then the root clock gate (``u_root_gate``,
+  ``sg13g2_slgcp_1``) for the datapath beside the always-on branch for
+  ``track_regs`` and the register bus slave. Below them the track's stock tree
+  balances the gated and always-on branches with delay buffers (18 of them
+  lead the always-on branch). Its view gives a mean latency of 2.25 ns at slow
+  from the pin.
+* The top's own tree. ``clock_top_root`` sits beside the spine centre on the
+  trunk's end. Below it the tree builder makes the top's tree for every
+  register, clock gate and capture SRAM of the top: the east column (the
+  interface registers of each track, the four ``output_stream`` units, the
+  correlator and the byte stream port registers), the north band (``reg_bus``,
+  ``global_regs``, the clk half of the APB bridge, the capture engine and its
+  SRAMs, and the northern flag port registers) and the southern flag port
+  registers. The top's sinks span 3.8 mm, so its buffers stand up to 400 um
+  apart instead of release 1.3's 100 um. At 100 um the tree builder strung up
+  to six repeaters on one H-tree segment and the top's registers arrived
+  4.4 ns after their root. A ``sg13g2_buf_16`` drives 400 um of the estimate's
+  clock wire (0.06 pF) with under 0.01 ns of wire delay.
+* Balance. After the stock tree, buffers go ahead of the capture engine's gate
+  until its registers arrive within 0.10 ns of the top's other registers,
+  and ahead of each capture SRAM's clock pin if it arrives more than 0.25 ns
+  before the top's mean (a later SRAM clock costs hold buffers on its inputs).
+  Last, a chain of ``sg13g2_buf_16`` goes ahead of the later side's root,
+  ``clock_top_root`` or ``clock_spine_centre``, until the top's mean late
+  arrival at slow lies within 0.05 ns of the tracks' (each track pin's
+  arrival plus 1.05 times its view's mean latency, since the view's figure
+  carries no derate). Each chain buffer adds about 0.095 ns at slow and
+  0.048 ns at fast.
+
+The budget below is derived from the kit's Liberty tables (``sg13g2_buf_16``
+and the ``sg13g2_buf_2`` that drives every input port), the RC estimate of
+the top (Metal5 1.04e-4 pF/um and 0.44 ohm/um, TopMetal1 2.0e-4 pF/um and
+0.011 ohm/um) with sign-off's capacitance factors of 1.12 at slow and 0.88 at
+fast, and the track view's clk pin capacitance of 0.12 pF at slow.
+
+.. list-table:: Planned clock budget, ``clk`` rising, without derate
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Segment
+     - Load (pF, slow)
+     - Slow (ns)
+     - Fast (ns)
+     - Slew at its end, slow / fast (ns)
+   * - port driver to ``clock_trunk_root``
+     - 0.02
+     - 0.14
+     - 0.07
+     - 0.08 / 0.04
+   * - ``clock_trunk_root`` and the trunk
+     - 0.19
+     - 0.23
+     - 0.12
+     - 0.17 / 0.13
+   * - ``clock_spine_centre`` and two spine branches
+     - 0.42
+     - 0.29
+     - 0.12
+     - 0.18 / 0.07
+   * - ``clock_spine_north`` or ``_south`` and two spine stubs
+     - 0.23
+     - 0.24
+     - 0.09
+     - 0.11 / 0.05
+   * - tap ``sg13g2_buf_8`` to the track pin
+     - 0.12
+     - 0.16
+     - 0.07
+     - 0.12 / 0.05
+   * - arrival at each track's clk pin
+     -
+     - 1.06
+     - 0.48
+     -
+   * - track's own tree, pin to registers (release 1.3's tree)
+     -
+     - 2.2 to 2.5
+     - 0.95 to 1.1
+     -
+   * - registers of both levels
+     -
+     - 3.3 to 3.6
+     - 1.4 to 1.6
+     -
+
+The top's registers are aimed at the tracks' mean, so the spread over every
+register is set by the track's own tree (0.29 ns at slow in release 1.3) and
+the top tree's spread around the mean, and the latest arrival lies about
+1 ns inside the 4.50 ns target. The chain and the track trees are made of
+the same buffers, so their delays move alike from corner to corner and the
+balance made at slow holds roughly at fast. The track views carry the slew
+that the taps deliver: 0.12 ns at slow, 0.09 ns at typical and 0.07 ns at
+fast, and ``make track-clock-slew`` holds each built track pin within
+0.03 ns of it at slow and fast.
+
+Placement times the plan with ideal clocks. With an ideal clock OpenSTA
+takes a block view's internal clock delay off its arcs (the "macro clock
+tree delay" of the view), so the tracks' registers are timed at the same
+instant as the top's ideal registers, which is the balance that the tree
+stage builds. What placement cannot see is the top tree's own spread around
+that instant, and the margin table measures it as drift.
+
+The tree stage (``flow/scripts/cts.tcl`` with
+``flow/release_1_4/rdc_cluster/clock_trunk.tcl``) builds the trunk and the
+top's root before the stock tree, and holds the track pins off the clock net
+while the tree builder runs, so that it neither buffers the spine nor
+balances the tracks' view latency. Afterwards it splits clock nets over the
+fanout limit, adds the spine and its taps, and makes the three balances. The
+trunk is kept from repair while it is built and released afterwards, since
+global route joins a guard diode to each track pin's net. Release 1.3's
+repeaters on clock nets over 300 um are not used, because the 400 um spacing
+of the tree builder already bounds every net.
+
+Release 1.3 (kept buildable) clocks the top differently: its trunk ends at a
+spine buffer in the east column, below which the stock tree balances the
+track pins, by their view latency, together with the top's registers. Its
+registers of both levels arrive between 4.236 and 5.764 ns at slow.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -383,7 +519,7 @@ beside the root gate, so a disabled track can still be programmed. The tree
 builder balances the gated and always-on branches to the same number of
 levels.
 
-Three steps follow the stock tree at the top. Clock nets longer than 300 um
+In release 1.3 three steps follow the stock tree at the top. Clock nets longer than 300 um
 get repeaters. Clock nets over the kit's fanout limit of 8 are split. In run
 C9 the root of ``pclk`` (16 loads) went over two buffers. The capture
 engine's gate opens a branch that the tree builder balances only against its

@@ -50,6 +50,13 @@ set strip_width [expr {$delay_width + $sram_gap + $snapshot_width}]
 set core_width [snap_up [expr {$strip_width + $east_band}] $site_width]
 set blocked_area [expr {($strip_width + $sram_gap / 2) * ($sram_height + $sram_keepout)}]
 set core_height [snap_up [expr {($cell_area / $core_utilization + $blocked_area) / $core_width}] $row_height]
+# A release that keeps an earlier outline holds its core height, and the
+# start utilization follows from the netlist.
+if {[info exists core_height_held]} {
+    set core_height $core_height_held
+    puts [format "core height held at %.2f um, start utilization %.1f%%" $core_height \
+        [expr {100.0 * $cell_area / ($core_width * $core_height - $blocked_area)}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "cell area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

@@ -22,7 +22,6 @@ foreach corner {slow fast} {
     }
 }
 read_db $build_dir/$::env(STAGE_INPUT)
-source $platform_dir/setRC.tcl
 source flow/scripts/corner_rc.tcl
 apply_corner_rc {slow fast}
 set_dont_use [read_list build/tech/dont_use_repair.txt]

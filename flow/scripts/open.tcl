@@ -29,7 +29,6 @@ set mode func
 if {[info exists ::env(MODE)]} {
     set mode $::env(MODE)
 }
-source $platform_dir/setRC.tcl
 source flow/scripts/corner_rc.tcl
 apply_corner_rc $corners
 

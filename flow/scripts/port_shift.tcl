@@ -118,3 +118,22 @@ proc read_flow_sdc {path} {
     puts "port budgets: input setup and output hold tightened by $::flow_port_shift ns"
     read_sdc $path
 }
+
+# Mean clock latency in ns of a hardened block's registers at a corner, from
+# the arrival file written with its views
+proc block_mean_latency {master corner} {
+    lassign [dict get $::flat_port_blocks $master] view_dir clock_pin
+    set path $view_dir/${master}_${corner}_arrival.txt
+    set channel [open $path r]
+    set rows [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach row $rows {
+        if {[string match "#*" $row]} {
+            continue
+        }
+        if {[llength $row] == 3 && [lindex $row 0] eq $clock_pin && [string is double -strict [lindex $row 2]]} {
+            return [lindex $row 2]
+        }
+    }
+    error "$path: no line for clock $clock_pin"
+}

@@ -66,6 +66,64 @@ foreach pin $macro_pins {
     }
 }
 
+# Registers and SRAM clock pins together
+set sram_pins {}
+foreach pin $macro_pins {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sram_pins $pin
+    }
+}
+lappend lines [arrival_header]
+dict for {clock corners} $arrivals {
+    if {![dict exists $corners $corner]} {
+        continue
+    }
+    set pairs [dict get $corners $corner]
+    foreach pin $sram_pins {
+        set sram_arrivals [clock_pin_arrivals $pin]
+        if {[dict exists $sram_arrivals $clock $corner]} {
+            lappend pairs [get_full_name $pin] [dict get $sram_arrivals $clock $corner]
+        }
+    }
+    lappend lines [arrival_row "$clock registers and macros" $pairs]
+}
+
+# Slew at the clock pins, the worse edge of each
+proc slew_row {label pins} {
+    set slews {}
+    foreach pin $pins {
+        lappend slews [get_property $pin slew_max]
+    }
+    return [format "%-34s %6d %8.3f %8.3f" "slew $label" [llength $slews] \
+        [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews]]
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set register_pins [get_full_name $pin] $pin
+}
+lappend lines [format "%-34s %6s %8s %8s" "clock pin slew" pins "min ns" "max ns"]
+dict for {clock corners} $arrivals {
+    if {![dict exists $corners $corner]} {
+        continue
+    }
+    set groups [dict create all {}]
+    foreach {name time} [dict get $corners $corner] {
+        dict lappend groups all [dict get $register_pins $name]
+        dict lappend groups [level_of $name] [dict get $register_pins $name]
+    }
+    foreach group [lsort [dict keys $groups]] {
+        lappend lines [slew_row "$clock $group registers" [dict get $groups $group]]
+    }
+}
+foreach pin $macro_pins {
+    dict for {clock corners} [clock_pin_arrivals $pin] {
+        if {[dict exists $corners $corner]} {
+            lappend lines [slew_row "$clock [get_full_name $pin]" [list $pin]]
+        }
+    }
+}
+
 set channel [open $report_dir/flat_${mode}_${corner}.rpt w]
 foreach line $lines {
     puts $line

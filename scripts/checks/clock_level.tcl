@@ -63,6 +63,21 @@ foreach pin $macro_pins {
         }
     }
 }
+
+# Slew at the macro clock pins, the worse edge
+# get_property gives a pin's slew over every corner at once, so each corner's
+# slew is read from the vertex for that corner's scene alone.
+foreach pin $macro_pins {
+    set vertex [lindex [$pin vertices] 0]
+    dict for {clock corners} [clock_pin_arrivals $pin] {
+        foreach corner [dict keys $corners] {
+            set scene [list [sta::find_scene $corner]]
+            set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 6],
+                [$vertex slew_scenes_string fall $scene max 0 6])}]
+            lappend lines [format "%-34s %6d %8.3f %8.3f" "slew $clock $corner [get_full_name $pin]" 1 $slew $slew]
+        }
+    }
+}
 foreach line $lines {
     puts $line
     puts $channel $line

@@ -6,9 +6,14 @@ set rc_dir build/checks_timing/rc
 set_propagated_clock [all_clocks]
 
 # Both sides at the slow corner, the estimate with the fit's values and the
-# extraction with sign-off's capacitance factor (corner_rc.tcl). The flow
-# keeps the platform's values, so only this check reads the fit.
+# extraction with sign-off's capacitance factor (corner_rc.tcl). Release
+# 1.3's flow keeps the platform's values, so there the check reads the
+# committed fit of the same layout; release 1.4's flow estimates on its own
+# input fit (rc_estimate), which the check then takes.
 set rc_file scripts/checks/rc_fit_$design.tcl
+if {[info exists rc_estimate]} {
+    set rc_file $rc_estimate
+}
 if {[info exists ::env(RC_FILE)]} {
     set rc_file $::env(RC_FILE)
 }

@@ -1,0 +1,1 @@
+../../rdc_cluster/pdn.tcl

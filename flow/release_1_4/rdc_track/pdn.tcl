@@ -1,0 +1,1 @@
+../../rdc_track/pdn.tcl
