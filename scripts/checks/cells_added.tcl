@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Cells that the flow adds after synthesis over all levels: placed less logic cells
+# Cells added after synthesis over all levels, placed less logic cells
 
 set check cells_added
 source scripts/checks/release_targets.tcl

@@ -31,20 +31,23 @@ foreach corner {slow fast} {
     lassign [clock_row $arrivals "clk top registers" $path] pins low high spread
     judge "clock_top_spread $corner" $spread " ns" $top_spread_bound $top_spread_reference($corner) \
         ", $low to $high ns over the top's $pins registers"
+}
 
+# Slew at the registers' clock pins by level, and at each track's clk pin as
+# the top's own database times it
+set pin_report $report_dir/rdc_cluster.rpt
+set pin_source [clock_source $pin_report]
+lassign [clock_rows $pin_report] arrivals pin_slews
+foreach corner {slow fast} {
+    set path $report_dir/flat_func_$corner.rpt
+    lassign [clock_rows $path] arrivals slews
     foreach group {all top u_track0 u_track1 u_track2 u_track3} {
         lassign [clock_row $slews "clk $group registers" $path] pins low high
         judge "clock_slew $corner $group registers" "$low to $high" " ns" "" "" " over $pins pins"
     }
-}
-
-# Slew at each track's clk pin, from the top's own database
-set path $report_dir/rdc_cluster.rpt
-lassign [clock_rows $path] arrivals slews
-foreach corner {slow fast} {
     foreach instance {u_track0 u_track1 u_track2 u_track3} {
-        set slew [lindex [clock_row $slews "clk $corner $instance/clk" $path] 2]
-        judge "clock_slew $corner $instance/clk" $slew " ns" "" ""
+        set slew [lindex [clock_row $pin_slews "clk $corner $instance/clk" $pin_report] 2]
+        judge "clock_slew $corner $instance/clk" $slew " ns" "" "" " at the pin, $pin_source"
     }
 }
 
@@ -53,9 +56,9 @@ set report [signoff_figures [setting TOP_SIGNOFF] rdc_cluster]
 lassign [numbers R13_SIGNOFF_CLOCK_ARRIVAL 2] arrival_reference(slow) arrival_reference(fast)
 foreach corner {slow fast} name {clock_arrival_clk_func_slow_1p08V_125C_ns clock_arrival_clk_func_fast_1p32V_m40C_ns} {
     judge "signoff_clock_arrival $corner" [format %.3f [figure $report $name]] " ns" "" $arrival_reference($corner) \
-        " ($name of [lindex $report 0])"
+        ", $name of [lindex $report 0]"
 }
 judge signoff_clock_skew [format %.3f [figure $report clock_skew_ns]] " ns" "" [numbers R13_SIGNOFF_CLOCK_SKEW 1] \
-    " (clock_skew_ns of [lindex $report 0])"
+    ", clock_skew_ns of [lindex $report 0]"
 
 exit $failed

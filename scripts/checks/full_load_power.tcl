@@ -10,10 +10,11 @@ set track [signoff_figures [setting TRACK_SIGNOFF] rdc_track]
 set top [signoff_figures [setting TOP_SIGNOFF] rdc_cluster]
 
 set power [figure $top power_mw]
-judge full_load_power [format %.3f $power] " mW" $bound $bound " ([lindex $top 0])"
+judge full_load_power [format %.3f $power] " mW" $bound $bound " of [lindex $top 0]"
 
-# The top's power holds each track as a macro, at the track's own figure.
-# Less than four tracks' power there means the figure above leaves them out.
+# The top's power holds each track as a macro at the track's own figure, so
+# its macros must reach four tracks' power, within 1%. Less means that the
+# figure above leaves tracks out.
 set macros [figure $top macro_power_mw]
 set track_power [figure $track power_mw]
 set rest [expr {$macros - 4 * $track_power}]

@@ -4,9 +4,9 @@
 set check hold_buffers
 source scripts/checks/release_targets.tcl
 
-# Hold repair names each buffer it inserts holdN. The count is taken from
-# the database because the repair's own log line falls short of it at the
-# top (release 1.3: 861 reported over three stages, 1197 in final.def).
+# Hold repair names each buffer it inserts holdN. They are counted in the
+# database, because the repair's own log lines fall short of them at the top
+# (release 1.3's top logged 861 over three stages and holds 1197).
 proc hold_buffers {path} {
     if {![file isfile $path]} {
         stop "$path is missing"

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Standard-cell power with every track idle, as a share of full load, from the idle-power check's sessions
+# Idle power as a share of full load, from the sessions of idle-power
 
 set check idle_share
 source scripts/checks/release_targets.tcl

@@ -75,6 +75,14 @@ proc clock_rows {path} {
     return [list $arrivals $slews]
 }
 
+# Database and parasitics that a level's clock report was timed on
+proc clock_source {path} {
+    if {![regexp {^\S+ from (\S+) \(([^)]+)\)} [read_file $path] -> database parasitics]} {
+        stop "$path does not name its database"
+    }
+    return "$database with $parasitics"
+}
+
 proc clock_row {rows label path} {
     if {![dict exists $rows $label]} {
         stop "$path has no row '$label'"

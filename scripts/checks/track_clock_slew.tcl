@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Slew at each track's clk pin, as the top's tree delivers it, against the track views' slew
+# Each track's clk slew as the top's tree delivers it, against the views' slew
 
 set check track_clock_slew
 source scripts/checks/release_targets.tcl
@@ -30,13 +30,14 @@ foreach corner {slow fast} {
 
 # Delivered slew, from the top's clock report
 set path [setting CLOCK_REPORT_DIR]/rdc_cluster.rpt
+set source [clock_source $path]
 lassign [clock_rows $path] arrivals slews
 foreach corner {slow fast} {
     foreach instance {u_track0 u_track1 u_track2 u_track3} {
         set slew [lindex [clock_row $slews "clk $corner $instance/clk" $path] 2]
         set offset [format %+.3f [expr {$slew - $committed($corner)}]]
         verdict "track_clock_slew $instance $corner" [expr {abs($offset) <= $tolerance}] \
-            "$slew ns at the pin, views $committed($corner) ns, $offset ns off (within $tolerance ns)"
+            "$slew ns at the pin ($source), views $committed($corner) ns, $offset ns off (within $tolerance ns)"
     }
 }
 
