@@ -63,7 +63,8 @@ define run_stage
 	! grep -E '\[WARNING STA-0[0-9]{3}\]' $(dir $@)logs/$(basename $(notdir $(3))).log
 endef
 
-COMMON_STAGE_INPUTS := flow/scripts/open.tcl flow/scripts/port_shift.tcl flow/scripts/corner_rc.tcl flow/scripts/buffer_chains.tcl $(TECH_FILES)
+COMMON_STAGE_INPUTS := flow/scripts/open.tcl flow/scripts/port_shift.tcl flow/scripts/corner_rc.tcl flow/scripts/buffer_chains.tcl \
+	flow/scripts/hold_repair.tcl $(TECH_FILES)
 
 # Placement picture from the DEF, macros' abstracts given by $(2)
 define picture

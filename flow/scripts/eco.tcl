@@ -25,6 +25,7 @@ read_db $build_dir/$::env(STAGE_INPUT)
 source flow/scripts/corner_rc.tcl
 apply_corner_rc {slow fast}
 set_dont_use [read_list build/tech/dont_use_repair.txt]
+source flow/scripts/hold_repair.tcl
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -100,7 +101,7 @@ if {$setup_misses} {
     }
 }
 if {$hold_misses} {
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0 -max_buffer_percent 2
+    repair_hold -hold_margin $eco_hold_margin -setup_margin 0.0 -max_buffer_percent 2
 }
 detailed_placement -max_displacement {3000 200}
 

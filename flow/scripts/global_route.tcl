@@ -69,7 +69,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length
 repair_timing -setup -setup_margin $::setup_margin(grt) -skip_last_gasp
 source flow/scripts/buffer_chains.tcl
 remove_buffer_chains $::setup_margin(grt)
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 \
+repair_hold -hold_margin $hold_margin -setup_margin 0.0 \
     -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement -max_displacement {3000 200}

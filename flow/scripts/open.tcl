@@ -50,6 +50,7 @@ if {[info exists max_transition]} {
 }
 
 set_dont_use [read_list build/tech/dont_use_repair.txt]
+source flow/scripts/hold_repair.tcl
 # The netlist from synthesis has no tracks yet.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
     if {[info exists clock_layers]} {

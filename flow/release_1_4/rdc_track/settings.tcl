@@ -76,6 +76,9 @@ set slew_margin 10
 set cap_margin 10
 
 # hold repair, at every corner, on top of the constraints' 0.05 ns uncertainty
+# with the kit's delay cells, which the set-up allows in hold repair only:
+# one delay cell gives about as much delay as four buffers
+set hold_delay_cells 1
 set hold_margin 0.08
 # routed-database ECO, hold margin on extracted parasitics
 set eco_hold_margin 0.03
