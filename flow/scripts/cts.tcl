@@ -48,7 +48,10 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length
 repair_timing -setup -setup_margin $::setup_margin(cts) -skip_last_gasp
 source flow/scripts/buffer_chains.tcl
 remove_buffer_chains $::setup_margin(cts)
-repair_hold -hold_margin $hold_margin -setup_margin 0.0 \
+# Hold repair with delay cells keeps the stage's setup margin, since one
+# delay cell can take more setup slack than a buffer.
+set hold_setup_margin [expr {[info exists hold_delay_cells] ? $::setup_margin(cts) : 0.0}]
+repair_hold -hold_margin $hold_margin -setup_margin $hold_setup_margin \
     -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement {3000 200}
 optimize_mirroring

@@ -101,7 +101,8 @@ if {$setup_misses} {
     }
 }
 if {$hold_misses} {
-    repair_hold -hold_margin $eco_hold_margin -setup_margin 0.0 -max_buffer_percent 2
+    set hold_setup_margin [expr {[info exists hold_delay_cells] ? $eco_setup_margin : 0.0}]
+    repair_hold -hold_margin $eco_hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 2
 }
 detailed_placement -max_displacement {3000 200}
 
