@@ -321,10 +321,12 @@ handoff-setup: r14-handoff-ready
 	rm -rf $(HANDOFF)/setup
 	mkdir -p $(HANDOFF)/setup
 	cp $(R14_BUILD)/tech/*.txt $(R14_BUILD)/tech/margins.tcl $(HANDOFF)/setup/
-	cp flow/release_1_4/rdc_track/rc_estimate.tcl $(HANDOFF)/setup/rc_estimate_rdc_track.tcl
-	cp flow/release_1_4/rdc_cluster/rc_estimate.tcl $(HANDOFF)/setup/rc_estimate_rdc_cluster.tcl
+	for level in $(RC_LEVELS); do \
+		input=$$(sed -n 's|^set rc_estimate flow/|flow/release_1_4/|p' flow/release_1_4/$$level/settings.tcl); \
+		cp $$input $(HANDOFF)/setup/rc_estimate_$$level.tcl || exit 1; \
+		cp $(R14_RC)/correlation_$${level}_$$(basename $$input .tcl).rpt $(HANDOFF)/setup/ || exit 1; \
+	done
 	cp $(foreach level,$(RC_LEVELS),$(R14_RC)/rc_fit_$(level).tcl) $(HANDOFF)/setup/
-	cp $(foreach level,$(RC_LEVELS),$(R14_RC)/correlation_$(level)_rc_estimate.rpt) $(HANDOFF)/setup/
 	grep "^rc_correlation" $(R14_RC)/correlation.log > $(HANDOFF)/setup/rc_correlation.txt
 	cp $(R14_MARGIN)/stage_drift.txt $(R14_MARGIN)/margin_table.rst $(HANDOFF)/setup/
 	grep "^margin_table" $(R14_MARGIN)/margin_table.log > $(HANDOFF)/setup/margin_table.txt

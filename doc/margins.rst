@@ -14,6 +14,14 @@ drift to extracted sign-off on every full run. ``flow/stage_drift.txt``
 therefore keeps one row of drift for every full run at each level, and the
 margins cover the worst row.
 
+Each release keeps its own table. Release 1.3 (release 1.2's layout and the
+ECO on it) builds with ``flow/stage_drift.txt``, whose rows are the runs up to
+C9. Release 1.4 estimates on the RC fit and builds another clock, so its
+drift is not release 1.3's: it builds with ``flow/release_1_4/stage_drift.txt``,
+which holds only the full runs of release 1.4, and the margin table in its
+work folder (``make -C build/r14 margin-table``) judges its margins against
+those runs alone. A margin written for one release never rebuilds the other.
+
 How drift is measured
 ---------------------
 

@@ -12,6 +12,32 @@ the estimate on those values with the extraction, both at the slow corner
 (1.12 times the capacitance, as sign-off times it). The hand-off collects the
 fits and the report.
 
+Release 1.4 estimates on the fit. Every stage of its flow, at every corner
+that the stage loads, takes the per-layer and via values and the signal and
+clock wire values of its level's input fit, ``flow/release_1_4/LEVEL/rc_estimate.tcl``,
+with capacitance scaled by sign-off's corner factors as before
+(``flow/scripts/corner_rc.tcl``), and nothing of the platform's. The input
+is a fit that ``make rc-fit`` wrote from an earlier routed layout, and its
+header names that run. The fit covers every layer that carries estimated
+wire, TopMetal1 included at the top, and a session stops if the level routes
+a signal or clock layer that the fit lacks. Metal1 carries no estimated wire
+at either level, since the global router starts at Metal2, so it has no value in the
+fit and none is used.
+
+The fit measured on release 1.4's own routed databases (``make -C build/r14
+rc-fit``) is kept apart, as ``flow/release_1_4/LEVEL/rc_fit.tcl``, and
+sign-off compares it with the copy just built. ``make -C build/r14
+rc-fit-input`` compares the input with the measured fit, value by value, and
+fails above a difference of 5%. The tolerance is half the correlation bar's
+10%: an input that far off would move the estimate of a typical net by less
+than half the bar, while a larger difference means the layout was estimated
+on values that its own routes no longer give. Where the check fails, the
+measured fit becomes the next input and both levels are laid out again. The
+input of a finished layout is never overwritten, so each run names the input
+it was built with. ``make -C build/r14 rc-correlation`` measures the
+correlation of release 1.4 on the input fit, which is the estimate its flow
+used.
+
 Results
 -------
 
@@ -81,7 +107,6 @@ density term of attempt 3 estimates it from global-route usage and gains about
 six points, but OpenROAD's estimator takes per-layer values only, so the term
 lives in the check and not in the flow.
 
-The flow keeps the platform's values, scaled to sign-off's corner RC, and
-reads none of the fits. Moving the flow to the per-layer fit means rebuilding
-and closing both levels again, which this release does not do. The miss stands
-in ``signoff/pending``.
+Release 1.3's flow keeps the platform's values, scaled to sign-off's corner
+RC, and reads none of the fits. Release 1.4's flow estimates on the fit. The
+miss stands in ``signoff/pending``.

@@ -56,7 +56,6 @@ TARGET_TRACK_SETTINGS ?= flow/rdc_track/settings.tcl
 TARGET_IDLE ?= build/checks_physical/idle
 TARGET_TRACK_DEF ?= build/rdc_track/final.def
 TARGET_TOP_DEF ?= build/rdc_cluster/final.def
-RC_FIT_INPUT ?= flow/LEVEL/rc_estimate.tcl
 RC_FIT_MEASURED ?= build/checks_timing/rc/rc_fit_LEVEL.tcl
 
 # Clock arrivals and slew, flat over both levels
@@ -205,8 +204,8 @@ hold-buffers-bad:
 rc-fit-input:
 	status=0; \
 	for level in rdc_track rdc_cluster; do \
-		input=$(RC_FIT_INPUT); measured=$(RC_FIT_MEASURED); \
-		RC_FIT_INPUT_FILE=$${input//LEVEL/$$level} RC_FIT_MEASURED_FILE=$${measured//LEVEL/$$level} \
+		input=$$(sed -n 's/^set rc_estimate //p' flow/$$level/settings.tcl); measured=$(RC_FIT_MEASURED); \
+		RC_FIT_INPUT_FILE=$$input RC_FIT_MEASURED_FILE=$${measured//LEVEL/$$level} \
 			RC_FIT_TOLERANCE_PCT=$(RC_FIT_TOLERANCE_PCT) tclsh scripts/checks/rc_fit_input.tcl $$level || status=1; \
 	done; \
 	exit $$status
@@ -214,7 +213,7 @@ rc-fit-input:
 # The check must pass the track's input against itself, and fail on a copy
 # with Metal3's capacitance 1% past the tolerance and on a copy without
 # Metal5.
-RC_FIT_TRACK_INPUT = $(subst LEVEL,rdc_track,$(RC_FIT_INPUT))
+RC_FIT_TRACK_INPUT = $(shell sed -n 's/^set rc_estimate //p' flow/rdc_track/settings.tcl)
 
 rc-fit-input-bad:
 	mkdir -p $(RELEASE_CHECKS)

@@ -188,20 +188,61 @@ if {[llength $cap_targets] < 10 * [llength $active]} {
     exit 1
 }
 
-# Wire values by net type, as the length-weighted mean of the layers
-proc wire_mean {scales type} {
-    global active shares extracted probe
-    set weighted 0.0
-    set total 0.0
-    foreach layer $active scale $scales {
-        dict for {net figures} [dict get $shares $layer] {
-            if {[lindex [dict get $extracted $net] 0] eq $type} {
-                set weighted [expr {$weighted + $scale * [lindex $figures 1]}]
-                set total [expr {$total + [lindex $figures 1]}]
-            }
+# Wire values for placement estimates
+# The placement estimate takes each net's Steiner tree at one value per um,
+# with no layer and no via, so these values are fitted on their own:
+# capacitance and resistance per um of Steiner length against the extracted
+# net, which carries the routes' detours and vias. A mean of the layers'
+# values, as release 1.3's fits gave, left placement 0.83 ns (track) and
+# 1.72 ns (top) optimistic against sign-off.
+clear_layers
+set_wire_rc -signal -resistance $probe -capacitance $probe
+set_wire_rc -clock -resistance $probe -capacitance $probe
+set steiner_spef ${session}_steiner.spef
+estimate_parasitics -placement -spef_file $steiner_spef
+set steiner [record_nets [file rootname $steiner_spef]_slow.spef]
+
+# One value for each net type and quantity, on relative error over the nets
+# above 10 fF, reweighted towards the least absolute error as the layers are.
+# Short nets would pull the resistance up: their vias outweigh their wire.
+proc fit_wire {type column} {
+    global extracted steiner probe
+    set rows {}
+    set targets {}
+    dict for {net figures} $extracted {
+        if {[lindex $figures 0] ne $type || ![dict exists $steiner $net] || [lindex $figures 1] <= 10e-15} {
+            continue
+        }
+        set target [lindex $figures $column]
+        set estimate [lindex [dict get $steiner $net] $column]
+        if {$target > 0.0 && $estimate > 0.0} {
+            lappend rows [list $estimate]
+            lappend targets $target
         }
     }
-    return [expr {$total > 0.0 ? $probe * $weighted / $total : 0.0}]
+    if {[llength $targets] < 10} {
+        puts "rc_fit: FAIL only [llength $targets] $type nets to fit wire [lindex {- capacitance resistance} $column]"
+        exit 1
+    }
+    set weights {}
+    foreach target $targets {
+        lappend weights [expr {1.0 / $target}]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set scale [lindex [least_squares $rows $targets $weights] 0]
+        set weights {}
+        foreach row $rows target $targets {
+            set error [expr {abs([lindex $row 0] * $scale - $target) / $target}]
+            lappend weights [expr {1.0 / $target / sqrt(max($error, 0.01))}]
+        }
+    }
+    puts [format "wire %s %s fitted on %d nets" $type [lindex {- capacitance resistance} $column] [llength $targets]]
+    return [expr {$scale * $probe}]
+}
+
+set wire_values {}
+foreach type {signal clock} {
+    dict set wire_values $type [list [fit_wire $type 2] [fit_wire $type 1]]
 }
 
 # Generated file
@@ -237,7 +278,8 @@ if {[llength $density_scale]} {
 }
 puts $channel "set rc_wire {"
 foreach type {signal clock} {
-    puts $channel [format "    %s {%.5E %.5E}" $type [wire_mean $res_scale $type] [wire_mean $cap_scale $type]]
+    lassign [dict get $wire_values $type] resistance capacitance
+    puts $channel [format "    %s {%.5E %.5E}" $type $resistance $capacitance]
 }
 puts $channel "}"
 set unfitted {}

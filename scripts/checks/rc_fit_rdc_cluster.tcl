@@ -16,7 +16,7 @@ set rc_vias {
     TopVia1 4.00000E-03
 }
 set rc_wire {
-    signal {4.20980E-04 1.60151E-04}
-    clock {4.36683E-04 1.57895E-04}
+    signal {1.12811E-03 1.82011E-04}
+    clock {1.48092E-03 1.42138E-04}
 }
 # No estimated wire on Metal1, TopMetal2 in rdc_cluster: those keep the platform's values.

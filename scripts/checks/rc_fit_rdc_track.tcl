@@ -14,7 +14,7 @@ set rc_vias {
     Via4 2.00000E-02
 }
 set rc_wire {
-    signal {4.36268E-04 1.31232E-04}
-    clock {4.36051E-04 1.29375E-04}
+    signal {1.90460E-03 1.60063E-04}
+    clock {2.74166E-03 1.53734E-04}
 }
 # No estimated wire on Metal1, TopMetal1, TopMetal2 in rdc_track: those keep the platform's values.

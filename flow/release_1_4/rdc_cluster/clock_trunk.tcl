@@ -92,21 +92,21 @@ proc build_track_spine {} {
     foreach side {north south} first {0 2} {
         set pair [lrange $track_pins $first [expr {$first + 1}]]
         set y [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
-        set branch [clock_buffer clock_spine_$side $spine_x $y]
+        set branch [clock_buffer clock_branch_$side $spine_x $y]
         set branch_net [clock_net clock_spine_$side]
         [$branch findITerm A] connect $spine_net
         [$branch findITerm X] connect $branch_net
         lappend designed clock_spine_$side
-        lappend held clock_spine_$side
+        lappend held clock_branch_$side
         foreach entry $pair {
             lassign $entry pin_y inst pin
             set name [$inst getName]
             set tap [clock_buffer clock_tap_$name $spine_x [expr {$pin_y - round(1.89 * [$::block getDbUnitsPerMicron])}] $tap_master]
-            set tap_net [clock_net clock_tap_$name]
+            set tap_net [clock_net clock_pin_$name]
             [$tap findITerm A] connect $branch_net
             [$tap findITerm X] connect $tap_net
             [$inst findITerm $pin] connect $tap_net
-            lappend designed clock_tap_$name
+            lappend designed clock_pin_$name
             lappend held clock_tap_$name
         }
     }
@@ -200,6 +200,47 @@ proc balance_macro_clock_pins {master pin tolerance max_buffers} {
         puts [format "macro clock: %s at %.3f ns against the top's mean %.3f ns, %d buffers added" $name $arrival $top $added]
     }
 }
+
+# Clock gates at their sinks
+# Placement puts a gate where its enable logic pulls it. The capture engine's
+# gate stood about 600 um from its registers in the first run of release 1.4,
+# and its drive-1 output reached the subtree's first buffer at 0.67 ns of
+# slew, which put that branch 0.4 ns off its balance once extracted. Each
+# gate goes to the centre of its sinks, where the tree builder starts its
+# subtree.
+set gate_masters [read_list build/tech/clock_gates.txt]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $gate_masters} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            set location [[$iterm getInst] getLocation]
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
+            incr count
+        }
+    }
+    if {!$count} {
+        continue
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > round(30.0 * $block_dbu)} {
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "clock gates moved to their sinks: $moved"
 
 detailed_placement -max_displacement {3000 200}
 foreach inst [list $root $top_root] {

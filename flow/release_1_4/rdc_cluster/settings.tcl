@@ -31,8 +31,10 @@ set core_margin_y 7.56
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
-# parasitic estimates on the project's own fit, from the routed top of release 1.2
-set rc_estimate flow/rdc_cluster/rc_estimate.tcl
+# parasitic estimates on the project's own fit, from run C10 (release 1.4's first
+# layout); run C10 was built on the fit of release 1.2's layout
+# (rc_estimate_C9.tcl), whose placement wire values were the layers' mean
+set rc_estimate flow/rdc_cluster/rc_estimate_C10.tcl
 
 # routing
 set signal_layers Metal2-TopMetal1

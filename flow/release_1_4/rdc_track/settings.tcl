@@ -36,8 +36,10 @@ set clock_pin clk
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
-# parasitic estimates on the project's own fit, from the routed track of release 1.2
-set rc_estimate flow/rdc_track/rc_estimate.tcl
+# parasitic estimates on the project's own fit, from run S11 (release 1.4's first
+# layout); run S11 was built on the fit of release 1.2's layout
+# (rc_estimate_S10.tcl), whose placement wire values were the layers' mean
+set rc_estimate flow/rdc_track/rc_estimate_S11.tcl
 
 # routing
 set signal_layers Metal2-Metal5
