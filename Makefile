@@ -96,7 +96,7 @@ $(2)/7_route.odb: $(2)/route.stamp
 	$$(call run_stage,$(1),6_grt.odb,flow/scripts/detail_route.tcl)
 
 $(2)/eco.stamp: $(2)/7_route.odb FORCE
-	@$$(STAMP) $$@ $$< flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $(3)
+	@$$(STAMP) $$@ $$< flow/scripts/eco_extract.tcl flow/scripts/eco.tcl $$(wildcard flow/$(1)/eco_settings.tcl) $(3)
 
 $(2)/7_eco.odb: $(2)/eco.stamp
 	$$(call run_stage,$(1),7_route.odb,flow/scripts/eco_extract.tcl)
@@ -434,9 +434,14 @@ PROJECT_CHECKS ?= check-floorplan check-floorplan-bad scan-flush scan-flush-bad 
 
 # Flat timing reads the parasitics that the sign-off runs extracted, at their
 # corner RC.
+# The hand-off follows once everything else has run, since it ships only a
+# release 1.4 that signed off.
 signoff:
+	status=0; \
 	$(MAKE) --no-print-directory -k FLAT_SOURCE=signoff signoff-rdc_track signoff-rdc_cluster $(PROJECT_CHECKS) \
-		eco-signoff eco-checks signoff-14 r14-checks handoff
+		eco-signoff eco-checks signoff-14 r14-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 # Each run compares the committed copies of generated files with the ones
 # just built ([[rebuilt]] in signoff/), so those are built first.

@@ -367,8 +367,8 @@ equal distances north and south. The distribution has four parts:
   north and south on TopMetal1 in the east column, each about 864 um to a
   branch buffer in the middle of the channel between tracks 0 and 1
   (``clock_spine_north``) or tracks 2 and 3 (``clock_spine_south``). Each
-  branch buffer drives two taps (``clock_tap_u_track0`` and so on,
-  ``sg13g2_buf_8``), 431 um away on either side, each beside its track's clk
+  branch buffer (``clock_branch_north`` and ``_south``) drives two taps
+  (``clock_tap_u_track0`` and so on, ``sg13g2_buf_8``), 431 um away on either side, each beside its track's clk
   pin at the middle of the track's east edge. Every track pin thus sees the
   same five buffers and about 1,295 um of TopMetal1, whose resistance (about
   0.011 ohm/um) makes the wire's own delay negligible, so the spine needs no
@@ -396,6 +396,14 @@ equal distances north and south. The distribution has four parts:
   to six repeaters on one H-tree segment and the top's registers arrived
   4.4 ns after their root. A ``sg13g2_buf_16`` drives 400 um of the estimate's
   clock wire (0.06 pF) with under 0.01 ns of wire delay.
+* Clock gates. Placement puts each of the top's ten clock gates where its
+  enable logic pulls it, and a gate has a drive of 1. Before the tree is
+  built, each gate is moved to the centre of its sinks, where the tree
+  builder starts its subtree, so the gate drives a short net to the
+  subtree's first buffer. In the first layout the capture engine's gate stood
+  about 600 um from its registers, its output reached 0.67 ns of slew at
+  slow, and that branch ended 0.4 ns early once extracted
+  (``runs/release_1_4_first_layout.rst``).
 * Balance. After the stock tree, buffers go ahead of the capture engine's gate
   until its registers arrive within 0.10 ns of the top's other registers,
   and ahead of each capture SRAM's clock pin if it arrives more than 0.25 ns
@@ -481,8 +489,8 @@ stage builds. What placement cannot see is the top tree's own spread around
 that instant, and the margin table measures it as drift.
 
 The tree stage (``flow/scripts/cts.tcl`` with
-``flow/release_1_4/rdc_cluster/clock_trunk.tcl``) builds the trunk and the
-top's root before the stock tree, and holds the track pins off the clock net
+``flow/release_1_4/rdc_cluster/clock_trunk.tcl``) moves the gates, builds the
+trunk and the top's root before the stock tree, and holds the track pins off the clock net
 while the tree builder runs, so that it neither buffers the spine nor
 balances the tracks' view latency. Afterwards it splits clock nets over the
 fanout limit, adds the spine and its taps, and makes the three balances. The

@@ -49,6 +49,11 @@ set hold_misses [expr {[sta::worst_slack -scene fast -min] < $eco_hold_margin ||
 # flow's slack equalled sign-off's on the routed track of run S3 (-0.244 ns),
 # so a small margin covers the rerouted nets.
 set eco_setup_margin 0.10
+# A level may keep the settings of this stage in a file of their own, so that
+# changing them redoes this stage alone.
+if {[file exists flow/$design/eco_settings.tcl]} {
+    source flow/$design/eco_settings.tcl
+}
 set setup_misses [expr {[sta::worst_slack -scene slow -max] < $eco_setup_margin}]
 if {!$hold_misses && !$setup_misses} {
     puts "ECO: nothing to repair"
