@@ -55,7 +55,10 @@ if {[file exists flow/$design/eco_settings.tcl]} {
     source flow/$design/eco_settings.tcl
 }
 set setup_misses [expr {[sta::worst_slack -scene slow -max] < $eco_setup_margin}]
-if {!$hold_misses && !$setup_misses} {
+# With eco_repair_design set, slew and capacitance are repaired on the
+# extracted parasitics too.
+set repair_drv [expr {[info exists eco_repair_design] && $eco_repair_design}]
+if {!$hold_misses && !$setup_misses && !$repair_drv} {
     puts "ECO: nothing to repair"
     write_db $build_dir/7_eco.odb
     return
@@ -103,6 +106,26 @@ if {$setup_misses} {
                 -skip_gate_cloning} message]} {
             puts "ECO: buffering stopped: $message"
         }
+    }
+}
+if {$repair_drv} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    # repair_design judges a net on its own estimate and left an SRAM output
+    # over its limit in run S12, so a driver still over its capacitance
+    # limit on the extracted net gets a buffer beside it.
+    with_output_to_variable report {report_check_types -max_capacitance -violators}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell $eco_drv_buffer -net [get_nets -of_objects $pin] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_drv -net_name eco_drv
+        puts "ECO: buffer after $name"
     }
 }
 if {$hold_misses} {
