@@ -61,18 +61,18 @@ rdc_track_14,bench_idle_to_ns,61144
 rdc_track_14,bench_power_from_ns,30991
 rdc_track_14,bench_power_to_ns,251858
 rdc_track_14,bench_track_mbps,120.326
-rdc_track_14,cell_area_um2,522703
+rdc_track_14,cell_area_um2,522718
 rdc_track_14,core_area_um2,1.03948e+06
 rdc_track_14,die_area_um2,1.06741e+06
 rdc_track_14,excepted_endpoints,0
 rdc_track_14,exceptions,4
 rdc_track_14,hold_slack_ns,0.068824
 rdc_track_14,period_ns,7.5
-rdc_track_14,power_mw,57.1421
-rdc_track_14,setup_slack_ns,0.069106
+rdc_track_14,power_mw,57.1424
+rdc_track_14,setup_slack_ns,0.072458
 rdc_track_14,synth_cells,37329
 rdc_track_14,timed_endpoints,16775
-rdc_track_14,wire_length_um,1.425e+06
+rdc_track_14,wire_length_um,1.42502e+06
 rdc_track_eco,bench_cycles,33581
 rdc_track_eco,bench_idle_from_ns,962
 rdc_track_eco,bench_idle_to_ns,61144

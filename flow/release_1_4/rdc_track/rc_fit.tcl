@@ -2,10 +2,10 @@
 # Nominal values in the units of the platform's setRC.tcl: kohm and pF per um, kohm per via.
 # Capacitance fitted on 6850 of 6850 nets above 10 fF, topology agreement all.
 set rc_layers {
-    Metal2 {4.32300E-04 1.06422E-04}
-    Metal3 {4.40001E-04 1.53233E-04}
-    Metal4 {4.35267E-04 1.24633E-04}
-    Metal5 {4.40000E-04 1.56937E-04}
+    Metal2 {4.32273E-04 1.06373E-04}
+    Metal3 {4.40001E-04 1.53270E-04}
+    Metal4 {4.35281E-04 1.24616E-04}
+    Metal5 {4.40000E-04 1.57008E-04}
 }
 set rc_vias {
     Via1 2.00000E-02
@@ -14,7 +14,7 @@ set rc_vias {
     Via4 2.00000E-02
 }
 set rc_wire {
-    signal {1.85550E-03 1.59951E-04}
-    clock {2.68609E-03 1.54130E-04}
+    signal {1.85591E-03 1.59934E-04}
+    clock {2.68609E-03 1.54131E-04}
 }
 # No estimated wire on Metal1, TopMetal1, TopMetal2 in rdc_track: those keep the platform's values.
