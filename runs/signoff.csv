@@ -18,6 +18,25 @@ rdc_cluster,setup_slack_ns,0.744635
 rdc_cluster,synth_cells,5195
 rdc_cluster,timed_endpoints,6825
 rdc_cluster,wire_length_um,1.36808e+06
+rdc_cluster_14,bench_cycles,33581
+rdc_cluster_14,bench_idle_from_ns,962
+rdc_cluster_14,bench_idle_to_ns,61144
+rdc_cluster_14,bench_power_from_ns,30991
+rdc_cluster_14,bench_power_to_ns,251858
+rdc_cluster_14,bench_track_mbps,120.326
+rdc_cluster_14,cell_area_um2,257788
+rdc_cluster_14,core_area_um2,5.74722e+06
+rdc_cluster_14,die_area_um2,5.81049e+06
+rdc_cluster_14,excepted_endpoints,350
+rdc_cluster_14,exceptions,16
+rdc_cluster_14,hold_slack_ns,0.095288
+rdc_cluster_14,max_delays_ns,17.5
+rdc_cluster_14,period_ns,7.5
+rdc_cluster_14,power_mw,241.934
+rdc_cluster_14,setup_slack_ns,0.476039
+rdc_cluster_14,synth_cells,5195
+rdc_cluster_14,timed_endpoints,6825
+rdc_cluster_14,wire_length_um,1.37073e+06
 rdc_cluster_eco,bench_cycles,33581
 rdc_cluster_eco,bench_idle_from_ns,962
 rdc_cluster_eco,bench_idle_to_ns,61144
