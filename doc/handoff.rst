@@ -3,13 +3,18 @@ Hand-off
 
 Chip integration gets each level as a hardened block, together with the
 technology set-up that built it. ``make handoff`` collects them in
-``build/handoff/`` from the build in ``build/``. ``make signoff`` runs it after
-both levels are built, so the hand-off always comes from the databases that
-were signed off. From release 1.3 the hand-off carries the ECO's layout,
-which is the one that ships: it reuses what the ECO's views targets
-(``eco-views-track``, ``eco-views-cluster``, in ``build/eco/build/``) wrote,
-and adds only the netlist with supply pins. The set-up folder still comes
-from release 1.2's build, whose flow the ECO reuses unchanged.
+``build/handoff/``. It ships release 1.4, from its work folder
+``build/r14/build``, and only once both of its sign-off runs
+(``build/r14/build/signoff/LEVEL.log``) end in SIGNOFF PASS; ``make signoff``
+runs it after every other part, so the hand-off always comes from the
+databases that were signed off. The set-up folder holds release 1.4's cell
+lists and margins, the RC input that each level's flow estimated on
+(``rc_estimate_LEVEL.tcl``), the fit measured on each routed level and the
+correlation report of the input, and release 1.4's margin table. Release 1.3
+(the ECO's layout) was the last hand-off before it, made by the release make
+of commit ``81249b5``; release 1.3 still builds, but ``make handoff`` no
+longer collects it. Release 1.4 has not been released yet
+(``doc/release_1_4.rst``), so no hand-off of it has been made.
 
 Views of each level
 -------------------
@@ -57,19 +62,19 @@ Technology set-up
 -----------------
 
 ``build/handoff/setup/`` holds the cell lists and margins of
-``scripts/tech_setup.tcl`` (``dont_use_synth.txt``, ``dont_use_repair.txt``,
-``cts_buffers.txt``, ``hold_cells.txt``, ``fill_cells.txt``,
-``clock_gates.txt``, ``margins.tcl``), the RC fit of each level of this
-build (``rc_fit_rdc_track.tcl``, ``rc_fit_rdc_cluster.tcl``) with its
-correlation report (``correlation_rdc_track_rc_fit_rdc_track.rpt``,
-``correlation_rdc_cluster_rc_fit_rdc_cluster.rpt`` and the verdicts of both
-in ``rc_correlation.txt``), and the margin table of this build
-(``stage_drift.txt``, ``margin_table.rst`` and the verdicts in
-``margin_table.txt``). A report is handed off whether its check passes or
-not. The committed copies of the fits and the table are compared with these
-by sign-off, and ``doc/margins.rst`` explains the table.
+``scripts/tech_setup.tcl`` as release 1.4's work folder wrote them
+(``dont_use_synth.txt``, ``dont_use_repair.txt``, ``cts_buffers.txt``,
+``hold_cells.txt``, ``fill_cells.txt``, ``clock_gates.txt``,
+``margins.tcl``), the RC input that each level's flow estimated on
+(``rc_estimate_rdc_track.tcl``, ``rc_estimate_rdc_cluster.tcl``) with its
+correlation report (``correlation_LEVEL_rc_estimate_RUN.rpt`` and the
+verdicts of both in ``rc_correlation.txt``), the fit measured on each routed
+level (``rc_fit_rdc_track.tcl``, ``rc_fit_rdc_cluster.tcl``), and the margin
+table of this build (``stage_drift.txt``, ``margin_table.rst`` and the
+verdicts in ``margin_table.txt``). A report is handed off whether its check
+passes or not. The committed copies of the measured fits and the table are
+compared with these by sign-off, and ``doc/margins.rst`` explains the table.
 
-The fits are not used by the flow. Both levels were built and closed on the
-platform's per-layer values scaled to sign-off's corner RC
-(``flow/scripts/corner_rc.tcl``). The fits miss the correlation targets
-(``signoff/pending``).
+Release 1.4's flow estimates every stage on the RC input, scaled to
+sign-off's corner RC (``flow/scripts/corner_rc.tcl``). The correlation
+targets are still missed (``signoff/pending``).

@@ -219,3 +219,70 @@ critical. Two effects then set their drift:
 The track has no such spread and no long buses, so its drift stays within
 0.3 ns. Modelling the top's clock arrivals at placement would shrink its
 placement margin and has not been tried.
+
+Release 1.4
+-----------
+
+Release 1.4 estimates on the RC fit and builds a planned clock, so its drift
+starts a table of its own (``flow/release_1_4/stage_drift.txt``). Its top
+may carry at most 1.00 ns of placement margin, and at most release 1.3's
+1.20 and 0.60 ns at the clock tree and global route. The track's margins
+follow its own drift.
+
+.. list-table:: Drift of release 1.4's full runs (ns), slow corner, ``func``
+   :header-rows: 1
+
+   * - Run
+     - Built by
+     - Level
+     - Margins built with
+     - Placement
+     - Clock tree
+     - Global route
+   * - S11
+     - ``make r14-views-cluster`` at commit ``10f9a7f``
+     - ``rdc_track``
+     - 0.35, 0.30, 0.15
+     - +0.834
+     - +0.715
+     - +0.105
+   * - C10
+     - as S11, on S11
+     - ``rdc_cluster``
+     - 1.00, 0.80, 0.40
+     - +1.720
+     - +0.901
+     - +0.075
+   * - S13
+     - ``make r14-views-cluster`` at commit ``9e6f6b9``
+     - ``rdc_track``
+     - 0.35, 0.30, 0.15
+     - +0.499
+     - +0.319
+     - +0.057
+   * - C11
+     - as S13, on S13
+     - ``rdc_cluster``
+     - 1.00, 0.80, 0.40
+     - +1.350
+     - +0.604
+     - +0.020
+
+S11 and C10 estimated placement with the mean of the fit's layer values,
+0.44 ohm/um for a signal wire, which leaves out the vias and detours that a
+Steiner estimate cannot see. The fit now gives the placement estimate values
+fitted on it (1.86 ohm/um on the track), and the inputs of S13 and C11 came
+from S11 and C10. The table holds S13 and C11 only, because S11 and C10 were
+built on an estimate that the flow no longer makes
+(``runs/release_1_4_first_layout.rst``). Fitting the placement values took
+the track's placement drift from 0.834 to 0.499 ns and the top's from 1.720
+to 1.350 ns.
+
+``make -C build/r14 margin-table`` fails on S13 and C11: the track needs
+0.50 ns at placement and 0.35 ns at the clock tree (margins 0.35 and 0.30),
+and the top 1.35 ns at placement (margin 1.00, which is also the most the top
+may carry). The miss is listed in ``signoff/pending``. The top's worst
+endpoints at sign-off have about 1 ns of slack, and their drift lies in the
+register bus and the capture engine, half before and half after the tree,
+and in the capture gate's enable, which the tree stage moves after placement
+(``runs/release_1_4_second_layout.rst``).

@@ -49,6 +49,16 @@ Results
      - Nets within 10%
      - Paths within 5%
      - Net error, 5th to 95th percentile
+   * - release 1.4's input fit (from C10), the flow's own estimate
+     - top, C11
+     - 39.0% (2,242 of 5,744)
+     - 798 (-10.99% to +18.77%)
+     - -31.0% to +48.8%
+   * - release 1.4's input fit (from S11), the flow's own estimate
+     - track, S13
+     - 47.5% (3,256 of 6,851)
+     - 951 (-3.93% to +8.28%)
+     - -25.3% to +28.7%
    * - per-layer fit (release 1.2)
      - top, C9
      - 39.1% (2,308 of 5,899)
@@ -90,7 +100,13 @@ Results
      - 941
      - -28.8% to +32.3%
 
-The release rows come from ``make rc-correlation`` in each release run. The
+The release rows come from ``make rc-correlation`` in each release run, and
+release 1.4's from ``make -C build/r14 rc-correlation`` on S13 and C11. The
+fit measured on S13 lies within 2.71% of its input (``make -C build/r14
+rc-fit-input``), and the one measured on C11 differs from its input by
++7.53% in Metal5 capacitance and -5.27% in clock wire resistance, so by the
+rule above the top takes a new input and a new layout, which has not been
+made yet. The
 others are the recorded attempts on the databases of S5 and C4
 (``runs/rc_attempt2.rst`` and ``runs/rc_attempt3.rst``).
 

@@ -499,6 +499,31 @@ global route joins a guard diode to each track pin's net. Release 1.3's
 repeaters on clock nets over 300 um are not used, because the 400 um spacing
 of the tree builder already bounds every net.
 
+.. list-table:: Clock as built, late with the 5% derate (``make -C build/r14 clock-report``, C11 on S13, commit ``9e6f6b9``)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow (ns)
+     - Fast (ns)
+   * - every register and SRAM clock pin, flat
+     - 2.716 to 3.607
+     - 1.241 to 1.613
+   * - the top's registers and SRAMs
+     - 2.716 to 3.428
+     - 1.241 to 1.566
+   * - a track's registers, in the track alone
+     - 2.430 to 2.928
+     - 1.034 to 1.254
+   * - slew at the track pins
+     - 0.114 to 0.118
+     - 0.051 to 0.057
+
+The latest arrival is 0.9 ns inside its target, but the spread is not: the
+track's own tree spans 0.498 ns at slow (0.258 ns in the first layout, on
+other clock wire values), and the capture engine's registers lie at both
+ends of the top's window. Both are open (``signoff/pending``,
+``runs/release_1_4_second_layout.rst``).
+
 Release 1.3 (kept buildable) clocks the top differently: its trunk ends at a
 spine buffer in the east column, below which the stock tree balances the
 track pins, by their view latency, together with the top's registers. Its

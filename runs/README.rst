@@ -390,6 +390,56 @@ the commit named is the one whose flow built the run.
      - not run
      - not run
      - ``mutants_fourth.rst``
+   * - S11a, release 1.4's first track, commit ``cd176ca``
+     - rdc_track
+     - views, not signed off; estimates on release 1.2's fit, hold repair with buffers
+     - +0.130 (flow, final)
+     - 0
+     - +0.079 (flow)
+     - 0
+     - not run
+     - not read
+     - ``release_1_4_first_layout.rst``
+   * - S11 and C10, release 1.4's first layout, commit ``10f9a7f``
+     - both
+     - views, not signed off; hold repair with delay cells; drift 0.834, 0.715, 0.105 (track) and 1.720, 0.901, 0.075 ns (top); flat clk 2.984 to 3.644 ns at slow
+     - +0.076 and +0.125 (flow, final)
+     - 0
+     - +0.094 and +0.054 (flow)
+     - 0
+     - not run
+     - not read
+     - ``release_1_4_first_layout.rst``
+   * - S12, commit ``9d53572``
+     - rdc_track
+     - views on estimates fitted to S11; routed ECO left -0.031 ns
+     - -0.031 (flow, final)
+     - -0.075
+     - +0.069 (flow)
+     - 0
+     - not run
+     - not read
+     - ``release_1_4_second_layout.rst``
+   * - S13 (S12 with the routed ECO of ``9e6f6b9``)
+     - rdc_track
+     - ``signoff run signoff/rdc_track_14.toml --record``: SIGNOFF PASS, 30 checks
+     - +0.072
+     - 0
+     - +0.069
+     - 0
+     - clean
+     - 522,718
+     - ``release_1_4_second_layout.rst``
+   * - C11 on S13, commit ``9e6f6b9``
+     - rdc_cluster
+     - ``signoff run signoff/rdc_cluster_14.toml --record``: SIGNOFF PASS, 31 checks; flat clk 2.716 to 3.607 ns at slow; margin table and clock spread missed
+     - +0.476
+     - 0
+     - +0.095
+     - 0
+     - clean
+     - 257,788
+     - ``release_1_4_second_layout.rst``
 
 Function runs of the sign-off command are recorded in ``mutants_first.rst``,
 ``mutants_second.rst``, ``mutants_third.rst`` and ``mutants_fourth.rst``.

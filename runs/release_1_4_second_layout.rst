@@ -1,0 +1,145 @@
+Second layout of release 1.4 (S12, S13, C11)
+============================================
+
+The second layout estimated on the fits of the first (``rc_estimate_S11.tcl``
+and ``rc_estimate_C10.tcl``, whose wire values are fitted on the placement
+estimate), moved the top's clock gates to their sinks before the tree, and
+named the spine's buffers apart from their nets
+(``runs/release_1_4_first_layout.rst``). Both levels were made with
+``make r14-views-cluster`` into build/r14 and signed off with
+``signoff run signoff/rdc_track_14.toml --record`` and
+``signoff run signoff/rdc_cluster_14.toml --record``.
+
+Track: S12 and S13
+------------------
+
+S12 (commit ``9d53572``) ended its routed ECO at -0.031 ns of setup at slow on
+the equalizer's step to tap paths. The ECO had repaired to its 0.10 ns on the
+extracted parasitics with the touched nets estimated, and the rerouted nets
+lost the rest::
+
+   before ECO, setup at slow: worst slack -0.009 ns, total negative slack -0.009 ns
+   ECO: 10 nets rerouted
+   final, setup at slow: worst slack -0.031 ns, total negative slack -0.075 ns
+
+The routed ECO's settings now stand in a file of the level's own
+(``flow/release_1_4/rdc_track/eco_settings.tcl``), which only the ECO stage
+reads, and the track repairs to 0.25 ns there. That gave +0.069 ns, and
+sign-off then failed one check::
+
+   FAIL  electrical   17 of 19 items passed, 237 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_snap_ram.u_macro/A_DOUT[37] 68.15 fF (at most 64)
+
+``repair_design`` judges a net on its own estimate, on which this SRAM output
+stayed under its limit, so the ECO stage of release 1.4's track now also
+buffers a driver that the extracted parasitics put over its limit (one
+``sg13g2_buf_4``). S13 is S12's layout with that ECO (commit ``9e6f6b9``):
+SIGNOFF PASS, 30 checks, setup +0.072 ns at slow, hold +0.069 ns at fast,
+57.142 mW.
+
+Top: C11
+--------
+
+C11 on S13's views (commit ``9e6f6b9``): SIGNOFF PASS, 31 checks, setup
++0.476 ns at slow, hold +0.095 ns at fast, 241.934 mW. The tree stage moved 9
+of the 10 clock gates and put no buffer into the spine balance (top 3.609 ns,
+tracks 3.589 ns at slow on placement parasitics).
+
+Release 1.4's checks
+--------------------
+
+``make -C build/r14 -k FLAT_SOURCE=signoff`` with every project check and
+every release target check, on S13 and C11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.4 (S13, C11)
+     - Release 1.3 (E1, C9)
+     - Verdict
+   * - flat clk spread at slow
+     - 0.891 ns (2.716 to 3.607)
+     - 1.527 ns (4.236 to 5.764)
+     - FAIL, bar 0.50
+   * - latest clk arrival at slow
+     - 3.607 ns
+     - 5.764 ns
+     - PASS, bar 4.50
+   * - the top's own spread at slow
+     - 0.712 ns (2.716 to 3.428)
+     - 1.527 ns
+     - FAIL, bar 0.50
+   * - the same three at fast
+     - 0.372, 1.613, 0.325 ns
+     - 0.707, 2.601, 0.707 ns
+     - no bound
+   * - sign-off's own clock figures (top's registers, no derate)
+     - mean 3.052 ns slow, 1.381 ns fast, skew 0.678 ns
+     - 4.792, 2.158, 1.131 ns
+     - no bound
+   * - track pin slew against the views (0.12 and 0.07 ns)
+     - 0.114 to 0.118 ns slow, 0.051 to 0.057 ns fast
+     - 
+     - PASS, within 0.03 ns
+   * - stage margins, top
+     - 1.00, 0.80, 0.40 ns
+     - 2.00, 1.20, 0.60 ns
+     - PASS
+   * - margin table (drift against margin)
+     - track 0.499 / 0.35, 0.319 / 0.30, 0.057 / 0.15; top 1.350 / 1.00, 0.604 / 0.80, 0.020 / 0.40
+     - all covered
+     - FAIL
+   * - cells added after synthesis
+     - 27,987 = 4 x (34,528 - 29,509) + (12,793 - 4,882)
+     - 30,398
+     - PASS
+   * - full-load power
+     - 241.934 mW
+     - 242.902 mW
+     - PASS
+   * - clock network power
+     - 87.330 mW = 7.485 + 4 x 19.961, 36.10%
+     - 90.260 mW, 37.16%
+     - no bound
+   * - hold buffers
+     - 1,600 = 4 x 292 + 432 (delay cells)
+     - 4,449 = 4 x 813 + 1,197
+     - PASS
+   * - RC input against the measured fit
+     - track within 2.71%; top Metal5 capacitance +7.53%, clock resistance -5.27%
+     -
+     - FAIL, tolerance 5%
+   * - RC correlation, nets within 10% and paths within 5%
+     - track 47.5%, 951; top 39.0%, 798
+     - track 46.4%, 928; top 39.1%, 876
+     - FAIL, as listed
+   * - flat timing, ``func``
+     - setup +0.072 ns slow, hold +0.281 ns slow and +0.080 ns fast, crossings +0.981, +0.496, +0.108 ns
+     - +0.206, +0.176, +0.038 ns
+     - PASS
+   * - scan-flush, reset-x-check, loop-latency, channel-width
+     - 8 track chains of 403 to 405 flops and 36 top chains; no unknown output at 1,022 edges; ACS 1 cycle, timing loop 6; channels 22.68 um, start utilization 52.5%
+     - the same, 52.1%
+     - PASS
+
+The start utilization that ``channel-width`` reads from the placed rows is
+52.5%; the floorplan script reports 52.2% over the rows it plans.
+
+What limits the clock figures
+-----------------------------
+
+Two things widen the window. The track's own tree spread 0.258 ns at slow in
+S11 and 0.498 ns in S13 (``make clock-report``, track alone), though its tree
+settings did not change; the clock wire values that the tree builder
+characterizes with went from 0.44 to 2.76 ohm/um with the new fit. And the
+capture engine's registers lie at both ends of the top's window (its
+``data_q`` registers earliest, its trigger and track selects latest), so its
+branch, though balanced in the mean, is wide in itself.
+
+The top's placement drift of 1.350 ns is in the register bus's write data and
+address and the capture engine's stamp and data paths, all with about 1 ns of
+slack at sign-off, and in the capture gate's enable (2.50 ns), which the tree
+stage moved to its sinks after placement had timed it beside its logic. The
+next layout should move the gates before placement, take the top's input fit
+from C11, and raise the margins that the drift asks for.
