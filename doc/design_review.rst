@@ -404,7 +404,8 @@ partition's root through the plan and release 1.3's databases.
      - serious
      - Only the trunk is held, and only while the tree stage builds it; every
        clock plan net is released at the end of that stage.
-     - global route of the release 1.4 top
+     - global route of C10 and C11 placed their guard diodes with the
+       spine released (C11: SIGNOFF PASS)
    * - K2
      - With an ideal clock OpenSTA already takes a view's internal clock
        delay off its arcs. The planned latency of minus 2.25 ns on each track
@@ -422,7 +423,8 @@ partition's root through the plan and release 1.3's databases.
      - serious
      - A ``sg13g2_buf_8`` tap beside each pin (0.116 ns at slow in the trial
        tree).
-     - ``make r14-track-clock-slew``
+     - ``make r14-track-clock-slew``: 0.114 to 0.118 ns at slow, 0.051 to
+       0.057 ns at fast on C11
    * - K4
      - Balancing the capture SRAMs' clocks to the top's mean within 0.15 ns
        would move them about 0.3 ns later at fast against the registers that
@@ -431,7 +433,8 @@ partition's root through the plan and release 1.3's databases.
      - serious
      - An SRAM clock gets buffers only if it is more than 0.25 ns before the
        top's mean.
-     - hold buffer count in ``make r14-checks``
+     - ``make r14-hold-buffers``: 1,600 over all levels on S13 and C11
+       (release 1.3: 4,449)
    * - K5
      - The top tree's own spread was not budgeted. Release 1.3's top
        registers spanned 1.19 ns at slow, the capture branch alone 0.61 ns.
@@ -439,7 +442,8 @@ partition's root through the plan and release 1.3's databases.
      - Tree trial before the first run: with 400 um between the tree's
        buffers the top's registers and SRAMs spanned 3.381 to 3.730 ns at
        slow on placement parasitics.
-     - ``make r14-clock-report`` and its targets
+     - ``make r14-clock-targets``: the top's own spread read 0.712 ns at
+       slow on C11 once extracted, still open (``signoff/pending``)
    * - K6
      - The balance compared derated top arrivals with the view's mean
        without derate, ran before the capture branch's balance, and

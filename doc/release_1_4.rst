@@ -98,6 +98,11 @@ Targets of release 1.4 on S13 and C11
      - 1,600
      - 4,449
      - met
+   * - idle share of full-load power
+     - 10.23%
+     - 8.77% (21.050 of 239.890 mW, typical corner)
+     - 10.23%
+     - met
    * - track clock slew against the views
      - 0.03 ns
      - at most 0.019 ns off

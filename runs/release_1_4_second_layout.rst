@@ -118,6 +118,14 @@ every release target check, on S13 and C11:
      - setup +0.072 ns slow, hold +0.281 ns slow and +0.080 ns fast, crossings +0.981, +0.496, +0.108 ns
      - +0.206, +0.176, +0.038 ns
      - PASS
+   * - ir-split
+     - VDD 0.117% + 0.195% = 0.312%, VSS 0.183% + 0.218% = 0.401%
+     - 0.337%, 0.437%
+     - PASS
+   * - idle-power and idle share, idle-clocks
+     - 21.050 mW idle, 8.77% of 239.890 mW; 58 gated clock nets of disabled tracks, 0 toggle
+     - 10.23%; 88 nets, 0 toggle
+     - PASS
    * - scan-flush, reset-x-check, loop-latency, channel-width
      - 8 track chains of 403 to 405 flops and 36 top chains; no unknown output at 1,022 edges; ACS 1 cycle, timing loop 6; channels 22.68 um, start utilization 52.5%
      - the same, 52.1%

@@ -14,8 +14,8 @@ Release 1.3 is the ECO's track E1 under release 1.2's top C9, from the release m
 |---|---|---|---|---|
 | Core clock | 7.5 ns, setup and hold | track +0.206 / +0.034 ns, top +0.745 / +0.081 ns, flat +0.206 / +0.038 ns | track +0.072 / +0.069 ns, top +0.476 / +0.095 ns, flat +0.072 / +0.080 ns | met |
 | DRC, LVS, antennas | clean | clean at both levels | clean at both levels | met |
-| Static IR drop | 3% per rail, 1.5% a level | VDD 0.337%, VSS 0.437% (`ir-split`) | not yet measured | met on 1.3 |
-| Idle power | at most 15% of full load | 10.23% (`idle-power`), 0 of 88 gated clocks toggle | not yet measured | met on 1.3 |
+| Static IR drop | 3% per rail, 1.5% a level | VDD 0.337%, VSS 0.437% (`ir-split`) | VDD 0.312%, VSS 0.401% | met |
+| Idle power | at most 15% of full load | 10.23% (`idle-power`), 0 of 88 gated clocks toggle | 8.77%, 0 of 58 toggle | met |
 | Workload | 120 Mb/s per track | 120.33 Mb/s (bench) | 120.33 Mb/s | met in simulation |
 | ACS recursion, timing loop | 1 cycle, at most 8 | 1 and 6 cycles (`loop-latency`) | 1 and 6 | met |
 | Partitions | 52% start, channels at most 25 um | 52.1%, 22.68 um | 52.5%, 22.68 um (`channel-width`) | met |
