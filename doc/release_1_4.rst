@@ -24,7 +24,10 @@ signs them off, ``make r14-checks`` runs every project check and release
 other target there. ``make signoff`` builds and signs off release 1.3 and
 then release 1.4, and ``make handoff`` ships release 1.4 once both of its
 levels have SIGNOFF PASS. Release 1.3's files are unchanged except where a
-shared script gained a branch that only release 1.4's settings take.
+shared script gained a branch that only release 1.4's settings take, and
+release 1.2's and the ECO's databases built again with those scripts equal
+the release 1.3 make's by checksum, the top's clock tree database aside
+(``runs/release_1_4_second_layout.rst``).
 
 The outlines and pin edges are release 1.3's (track 1272.00 x 839.16 um, top
 1512.96 x 3840.48 um), held by ``core_height_held``. A fresh synthesis of the
@@ -130,6 +133,9 @@ Still open
   (1.350 ns) is over the 1.00 ns it may carry.
 * The top's RC input (``rc_fit_input``): the fit of C11 differs from its input
   by more than 5%, so the next layout takes the fit of C11.
+* A trial of the third layout, with the margins that S13 and C11 need and
+  the top's input from C11, stopped at the top's global route on congestion
+  along the tracks' east edges.
 * The release make from a fresh clone has not been run for release 1.4.
 * The RC correlation stays missed as in release 1.3 (track 47.5% and 951 of
   1,000 paths, top 39.0% and 798, on the flow's own estimate).

@@ -151,3 +151,36 @@ slack at sign-off, and in the capture gate's enable (2.50 ns), which the tree
 stage moved to its sinks after placement had timed it beside its logic. The
 next layout should move the gates before placement, take the top's input fit
 from C11, and raise the margins that the drift asks for.
+
+Trial of a third layout
+-----------------------
+
+A trial in a scratch copy of the work folder took the margins that S13 and
+C11 need (track 0.50 and 0.35 ns at placement and clock tree, top 1.35 ns at
+placement) and the top's input fit from C11, and changed nothing else. It
+was not committed as the flow. Its top stopped at global route::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The first global route had no overflow. After repair had added 402 buffers
+on long wires and the incremental route had run, gcells along the tracks'
+east edges (x = 1303 to 1360 um, y = 1560 to 2720 um) were one track over
+their vertical capacity, among them nets of the top's clock tree
+(``clock_top``) and of the capture stages. That edge is where release 1.3's
+vertical buses already crowded (``doc/margins.rst``). The third layout is
+open, with this congestion to resolve first.
+
+Release 1.3 rebuilt
+-------------------
+
+The shared scripts changed for release 1.4 (``corner_rc.tcl``, ``open.tcl``,
+``eco.tcl``, ``cts.tcl``, ``global_route.tcl``, ``hold_repair.tcl``,
+``floorplan.tcl`` of the track), each with a branch that only release 1.4's
+settings take. Release 1.2's levels and the ECO were built again with them
+(``make views-track views-cluster eco`` at commit ``e6c5306``, whose flow files
+equal ``9e6f6b9``'s) and compared by checksum with the release 1.3 make of
+``81249b5``: the placed, global-route, routed, ECO and final databases of
+both levels and the ECO track's ECO and final databases and GDS are
+identical. Only the top's ``5_cts.odb`` differs, as between any two makes
+(the clock tree stage's ``optimize_mirroring``), and the routed top built on
+it is identical again.
