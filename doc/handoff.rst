@@ -14,7 +14,9 @@ correlation report of the input, and release 1.4's margin table. Release 1.3
 (the ECO's layout) was the last hand-off before it, made by the release make
 of commit ``81249b5``; release 1.3 still builds, but ``make handoff`` no
 longer collects it. Release 1.4 has not been released yet
-(``doc/release_1_4.rst``), so no hand-off of it has been made.
+(``doc/release_1_4.rst``). ``make handoff`` on the build of S13 and C11
+ran through and wrote every file listed below, but that is no release
+hand-off.
 
 Views of each level
 -------------------

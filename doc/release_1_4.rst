@@ -21,7 +21,9 @@ make rules run there in a work folder whose ``flow/`` is
 (``release_1_4.mk``). ``make r14`` builds both levels, ``make signoff-14``
 signs them off, ``make r14-checks`` runs every project check and release
 1.4's target checks in the work folder, and ``make r14-TARGET`` runs any
-other target there. ``make signoff`` builds and signs off release 1.3 and
+other target there. Each level's ``settings.tcl`` in ``flow/release_1_4`` is
+a copy of release 1.3's with release 1.4's changes, so that release 1.3's
+stay frozen; the files that do not change are links to release 1.3's. ``make signoff`` builds and signs off release 1.3 and
 then release 1.4, and ``make handoff`` ships release 1.4 once both of its
 levels have SIGNOFF PASS. Release 1.3's files are unchanged except where a
 shared script gained a branch that only release 1.4's settings take, and
