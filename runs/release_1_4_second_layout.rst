@@ -145,6 +145,15 @@ capture engine's registers lie at both ends of the top's window (its
 ``data_q`` registers earliest, its trigger and track selects latest), so its
 branch, though balanced in the mean, is wide in itself.
 
+Inside S13's track (final SPEF, slow, no derate) the registers span 2.495 to
+2.963 ns, with the 5th and 95th percentiles at 2.627 and 2.951 ns. The latest
+are ``track_regs``' registers on the always-on branch, behind 19 delay
+buffers (``delaybuf_25_clk`` onward) that the tree builder's latency balance
+put ahead of that branch, while a datapath register behind the root gate and
+a unit gate arrives at 2.445 ns. The balance overshoots the always-on branch
+by about 0.3 ns, so trimming that chain to the datapath's mean is the first
+fix for the clock spread.
+
 The top's placement drift of 1.350 ns is in the register bus's write data and
 address and the capture engine's stamp and data paths, all with about 1 ns of
 slack at sign-off, and in the capture gate's enable (2.50 ns), which the tree
