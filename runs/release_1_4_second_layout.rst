@@ -134,6 +134,15 @@ every release target check, on S13 and C11:
 The start utilization that ``channel-width`` reads from the placed rows is
 52.5%; the floorplan script reports 52.2% over the rows it plans.
 
+Lines of the clock report on sign-off's parasitics::
+
+   clock_report flat func slow: PASS clk insertion 2.716 to 3.607 ns, skew 0.891 ns; pclk insertion 0.538 to 0.559 ns, skew 0.021 ns
+   clock_report flat func fast: PASS clk insertion 1.241 to 1.613 ns, skew 0.372 ns; pclk insertion 0.223 to 0.245 ns, skew 0.022 ns
+   clock_report rdc_track: PASS 3240 of 3240 registers clocked, clk slow insertion 2.430 to 2.928 ns, skew 0.498 ns; clk fast insertion 1.034 to 1.254 ns, skew 0.220 ns (final.odb, final.spef)
+   clock_spread slow: FAIL 0.891 ns, 2.716 to 3.607 ns over 14148 register and SRAM clock pins (at most 0.50 ns; release 1.3 1.527 ns)
+   clock_latest slow: PASS 3.607 ns (at most 4.50 ns; release 1.3 5.764 ns)
+   clock_top_spread slow: FAIL 0.712 ns, 2.716 to 3.428 ns over the top's 1178 registers (at most 0.50 ns; release 1.3 1.527 ns)
+
 What limits the clock figures
 -----------------------------
 
