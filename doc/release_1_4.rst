@@ -127,8 +127,8 @@ Still open
 ----------
 
 * The clock spread (``clock_spread`` in ``signoff/pending``), second of three
-  attempts. The track's own tree widened from 0.258 to 0.498 ns with the
-  fitted clock wire values, and the capture engine's branch spans the top's
+  attempts. The track's own tree widened from 0.258 to 0.498 ns, most of it
+  after the clock tree stage, and the capture engine's branch spans the top's
   window.
 * The margin table of release 1.4 (``margin_table``): the track's placement
   and clock tree margins are below their drift, and the top's placement drift

@@ -159,9 +159,13 @@ Inside S13's track (final SPEF, slow, no derate) the registers span 2.495 to
 are ``track_regs``' registers on the always-on branch, behind 19 delay
 buffers (``delaybuf_25_clk`` onward) that the tree builder's latency balance
 put ahead of that branch, while a datapath register behind the root gate and
-a unit gate arrives at 2.445 ns. The balance overshoots the always-on branch
-by about 0.3 ns, so trimming that chain to the datapath's mean is the first
-fix for the clock spread.
+a unit gate arrives at 2.445 ns. At the tree stage, on placement parasitics,
+the same registers spanned only 2.763 to 3.030 ns, so most of the width comes
+after the tree (repair, routing, extraction). A probe that removed the first
+three buffers of that chain from the tree stage's database, one at a time,
+moved the 5th percentile and not the latest register, so the chain alone does
+not explain it; the next layout has to read the tree's growth from the clock
+tree stage to the final database first.
 
 The top's placement drift of 1.350 ns is in the register bus's write data and
 address and the capture engine's stamp and data paths, all with about 1 ns of
