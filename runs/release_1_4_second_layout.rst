@@ -164,8 +164,33 @@ the same registers spanned only 2.763 to 3.030 ns, so most of the width comes
 after the tree (repair, routing, extraction). A probe that removed the first
 three buffers of that chain from the tree stage's database, one at a time,
 moved the 5th percentile and not the latest register, so the chain alone does
-not explain it; the next layout has to read the tree's growth from the clock
-tree stage to the final database first.
+not explain it. The same registers on each stage's own parasitics (slow, no
+derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - All registers: min, median, max (ns)
+     - ``track_regs`` (184, always-on branch), mean (ns)
+   * - ``5_cts.odb``, placement estimate
+     - 2.763, 2.908, 3.030
+     - 3.013
+   * - ``6_grt.odb``, global-route estimate
+     - 2.633, 2.779, 3.059
+     - 3.053
+   * - ``final.odb``, extracted
+     - 2.495, 2.646, 2.963
+     - 2.953
+
+The tree stage balances the branches on the placement estimate, where the
+wired datapath tree reads about 0.26 ns slower than it routes, while the
+always-on branch is mostly a chain of buffers on short wires and reads the
+same on every estimate. So the branches part once routed. The clock wire
+values of the fit (2.76 ohm/um on S11) are fitted on every clock net against
+its Steiner length, leaves included, which overstates the tree's long
+segments; balancing on the global-route estimate, or clock wire values fitted
+on the tree's own segments, is the fix to try first.
 
 The top's placement drift of 1.350 ns is in the register bus's write data and
 address and the capture engine's stamp and data paths, all with about 1 ns of
