@@ -20,7 +20,7 @@ CLUSTER := build/rdc_cluster
 	views-track synth-cluster cts-track global-route-track route-track eco-track final-track gds-track \
 	cts-cluster global-route-cluster route-cluster eco-cluster final-cluster gds-cluster views-cluster floorplan-cluster pdn-cluster place-cluster \
 	ci-flow ci-check-track check-floorplan check-floorplan-bad clean FORCE ci-steps \
-	signoff signoff-rdc_track signoff-rdc_cluster handoff handoff-rdc_track handoff-rdc_cluster handoff-setup ci ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-early-track ci-early-cluster
+	signoff signoff-rdc_track signoff-rdc_cluster handoff handoff-rdc_track handoff-rdc_cluster handoff-setup ci ci-lock
 
 all: gds-track views-track gds-cluster views-cluster
 
@@ -357,44 +357,28 @@ check-floorplan-bad: $(TRACK)/4_1_global.odb
 	fi
 	$(ci_passed)
 
-# Continuous integration: the sign-off command on the sources of both levels,
-# the track through global placement, and the early constraint check of
-# each level. The function runs and the flow go side by side.
-
+# Continuous integration: the sign-off command's function checks on the
+# sources of both levels, the track through global placement, and the early
+# constraint check of each level, all on release 1.4's configurations. The
+# function runs and the flow go side by side.
 SIGNOFF_CORES ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_ECO_CHECKS ?= lock,design,bench
 
 # Each step leaves a mark when it passes, and .ci/run counts the marks
 # against the list.
-CI_STEPS := ci-lock ci-function-rdc_track ci-function-rdc_cluster ci-function-rdc_track_eco \
-	ci-function-rdc_cluster_eco ci-check-track check-floorplan check-floorplan-bad ci-early-track ci-early-cluster \
-	ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-flow-14 ci-early-track-14 ci-early-cluster-14
+CI_STEPS := ci-lock ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-flow-14 ci-early-track-14 \
+	ci-early-cluster-14
 ci_passed = @mkdir -p build/ci && touch build/ci/$@.passed
 
 ci-steps:
 	@echo $(CI_STEPS)
 
 ci: ci-lock
-	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track ci-function-rdc_cluster ci-function-rdc_track_eco \
-		ci-function-rdc_cluster_eco ci-early-track ci-early-cluster ci-function-rdc_track_14 \
-		ci-function-rdc_cluster_14 ci-early-track-14 ci-early-cluster-14
+	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-early-track-14 \
+		ci-early-cluster-14
 
 ci-lock:
 	signoff lock
-	$(ci_passed)
-
-ci-function-rdc_track ci-function-rdc_cluster: ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_$*_function
-	$(ci_passed)
-
-# The ECO's bench on the patched copy of the sources
-ci-function-rdc_track_eco ci-function-rdc_cluster_eco: ci-function-%: $(ECO_SRC)/applied
-	signoff run signoff/$*.toml --only $(CI_ECO_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_$*_function
-	$(ci_passed)
-
-ci-early-track: ci-flow
-	signoff run signoff/rdc_track.toml --early $(TRACK)/4_1_global.odb -j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_track_early
 	$(ci_passed)
 
 # The cluster's early check in CI runs on a netlist synthesized against the
@@ -418,11 +402,6 @@ $(CI_CLUSTER)/1_synth.v: $(PLACED_VIEWS)/rdc_track.lef $(CLUSTER_RTL) flow/rdc_c
 		synth 2>&1 | tee $(CI_CLUSTER)/logs/1_synth.log > /dev/null
 	cp $(CI_CLUSTER)/orfs/results/ihp-sg13g2/rdc_cluster/base/1_2_yosys.v $@
 
-ci-early-cluster: $(CI_CLUSTER)/1_synth.v
-	signoff run signoff/rdc_cluster.toml --early $(CI_CLUSTER)/1_synth.v -D track_views=$(PLACED_VIEWS) \
-		-j $(SIGNOFF_CORES) --out build/signoff/ci_rdc_cluster_early
-	$(ci_passed)
-
 # Sign-off of both levels, from the sources to GDS, the project's checks and
 # the hand-off. Each part names the builds it reads, so that it runs under -j
 # too. Every part runs even when another fails, except those that read a
@@ -438,8 +417,7 @@ PROJECT_CHECKS ?= check-floorplan check-floorplan-bad scan-flush scan-flush-bad 
 # release 1.4 that signed off.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k FLAT_SOURCE=signoff signoff-rdc_track signoff-rdc_cluster $(PROJECT_CHECKS) \
-		eco-signoff eco-checks signoff-14 r14-checks || status=1; \
+	$(MAKE) --no-print-directory -k signoff-14 r14-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -1,13 +1,11 @@
 # Release 1.4
 #
-# Release 1.3's function (rtl/ and tb/ with the ECO's patches, the copy in
-# build/eco/src) laid out again at both levels, with the flow's estimates on
-# the project's RC fit and a planned clock distribution. Its rules are the
-# project's own, run in a work folder, build/r14, whose flow/ is
+# The function of rtl/ and tb/ laid out at both levels, with the flow's
+# estimates on the project's RC fit and a planned clock distribution. Its
+# rules are the project's own, run in a work folder, build/r14, whose flow/ is
 # flow/release_1_4 (its settings, RC inputs, clock plan and stage margins,
-# with the shared stage scripts and constraints) and whose rtl/ and tb/ are
-# the patched copy. Its databases, set-up and checks all lie under
-# build/r14/build, and release 1.3's rules and files stay as they were.
+# with the shared stage scripts and constraints). Its databases, set-up and
+# checks all lie under build/r14/build.
 #
 # make r14-TARGET runs TARGET of the Makefile in the work folder, for
 # example make r14-place-cluster or make r14-clock-report.
@@ -17,18 +15,16 @@ R14_BUILD := $(R14)/build
 R14_TRACK := $(R14_BUILD)/rdc_track
 R14_CLUSTER := $(R14_BUILD)/rdc_cluster
 R14_SIGNOFF := $(R14_BUILD)/signoff
-R14_LINKS := scripts tests mk eco designs signoff Makefile design.json release_1_4.mk
+R14_LINKS := rtl tb scripts tests mk eco designs signoff Makefile design.json release_1_4.mk
 R14_MAKE = $(MAKE) --no-print-directory -C $(R14)
 
 .PHONY: r14-root r14 signoff-14 signoff-rdc_track_14 signoff-rdc_cluster_14 r14-checks r14-handoff-ready \
 	ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-flow-14 ci-early-track-14 ci-early-cluster-14
 
-r14-root: $(ECO_SRC)/applied
+r14-root:
 	mkdir -p $(R14_BUILD)
 	for link in $(R14_LINKS); do ln -sfn $(CURDIR)/$$link $(R14)/$$link; done
 	ln -sfn $(CURDIR)/flow/release_1_4 $(R14)/flow
-	ln -sfn $(CURDIR)/$(ECO_SRC)/rtl $(R14)/rtl
-	ln -sfn $(CURDIR)/$(ECO_SRC)/tb $(R14)/tb
 
 r14-%: r14-root
 	$(R14_MAKE) $*
@@ -71,8 +67,8 @@ r14-handoff-ready:
 # CI: the function checks of both levels, the track through global
 # placement with the flow's checks and the floorplan check, and the early
 # constraint check of each level
-ci-function-rdc_track_14 ci-function-rdc_cluster_14: ci-function-%: $(ECO_SRC)/applied
-	signoff run signoff/$*.toml --only $(CI_ECO_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_$*_function
+ci-function-rdc_track_14 ci-function-rdc_cluster_14: ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci_$*_function
 	$(ci_passed)
 
 ci-flow-14: r14-root

@@ -1,9 +1,9 @@
 {
   "top": "rdc_cluster",
   "files": [
-    "build/eco/src/rtl/common/*.sv",
-    "build/eco/src/rtl/track/*.sv",
-    "build/eco/src/rtl/top/*.sv"
+    "rtl/common/*.sv",
+    "rtl/track/*.sv",
+    "rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,8 +33,8 @@
   "bench": {
     "top": "rdc_cluster_tb",
     "files": [
-      "build/eco/src/tb/model/*.sv",
-      "build/eco/src/tb/*.sv"
+      "tb/model/*.sv",
+      "tb/*.sv"
     ],
     "inc": [],
     "data": [],
@@ -56,7 +56,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/model",
+  "model": "tb/model",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

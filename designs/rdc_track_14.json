@@ -1,8 +1,8 @@
 {
   "top": "rdc_track",
   "files": [
-    "build/eco/src/rtl/common/*.sv",
-    "build/eco/src/rtl/track/*.sv"
+    "rtl/common/*.sv",
+    "rtl/track/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -20,9 +20,9 @@
   "bench": {
     "top": "rdc_cluster_tb",
     "files": [
-      "build/eco/src/rtl/top/*.sv",
-      "build/eco/src/tb/model/*.sv",
-      "build/eco/src/tb/*.sv"
+      "rtl/top/*.sv",
+      "tb/model/*.sv",
+      "tb/*.sv"
     ],
     "inc": [],
     "data": [],
@@ -45,7 +45,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/tb/model",
+  "model": "tb/model",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"

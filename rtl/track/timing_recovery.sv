@@ -57,10 +57,36 @@ module timing_recovery (
   logic [3:0]         tone_run;
   logic               tone_bit;
 
-  assign term_now = (previous_decision == 2'sd0) ? 11'sd0 :
-                    (previous_decision == 2'sd1) ? 11'(sample) : -11'(sample);
-  assign term_previous = (decision_now == 2'sd0) ? 11'sd0 :
-                         (decision_now == 2'sd1) ? 11'(previous_sample) : -11'(previous_sample);
+  // Phase detector decisions. During acquisition on a long tone the detector
+  // takes the sign of each sample instead of the slicer's three levels. The
+  // three-level slicer gives the tone a second stable phase half a bit off,
+  // where every other sample is near 0 and decided as 0, and the sign leaves
+  // that phase no restoring force. Once the tone is held, where the slicer
+  // gives none, also when a sample at the 40 edge flickers between 0 and 1,
+  // the rule stays on while the signs keep alternating. It ends for good after
+  // 127 tone bits in a row with no zero decision, because data such as 1000
+  // repeated reads like the tone half a bit off. A run of zero decisions keeps
+  // the slicer's decisions, so that noise without a signal does not move the
+  // loop.
+  logic              tone_phase;
+  logic              tone_held;
+  logic              older_sign;
+  logic              acquiring;
+  logic [6:0]        lock_run;
+  logic signed [1:0] detector_now;
+  logic signed [1:0] detector_previous;
+
+  assign tone_phase = acquiring && (tone_held || (tone_run == 4'hF)) &&
+                      ((decision_now != 2'sd0) || (previous_decision != 2'sd0));
+  assign detector_now = !tone_phase ? decision_now :
+                        sample[9] ? -2'sd1 : 2'sd1;
+  assign detector_previous = !tone_phase ? previous_decision :
+                             previous_sample[9] ? -2'sd1 : 2'sd1;
+
+  assign term_now = (detector_previous == 2'sd0) ? 11'sd0 :
+                    (detector_previous == 2'sd1) ? 11'(sample) : -11'(sample);
+  assign term_previous = (detector_now == 2'sd0) ? 11'sd0 :
+                         (detector_now == 2'sd1) ? 11'(previous_sample) : -11'(previous_sample);
 
   // Tone run. A preamble tone repeats every four bits, so each decision is
   // the negative of the one two bits before. We flag the error of a long run
@@ -83,6 +109,10 @@ module timing_recovery (
       error_late <= 1'b0;
       older_decision <= '0;
       tone_run <= '0;
+      tone_held <= 1'b0;
+      older_sign <= 1'b0;
+      acquiring <= 1'b1;
+      lock_run <= '0;
       error_tone <= 1'b0;
     end else begin
       phase_valid <= sample_valid;
@@ -98,6 +128,18 @@ module timing_recovery (
         error_hold <= sample_hold;
         error_late <= sample_late;
         older_decision <= previous_decision;
+        older_sign <= previous_sample[9];
+        if (lock_run == 7'd127) begin
+          acquiring <= 1'b0;
+        end
+        if ((decision_now != 2'sd0) && tone_bit) begin
+          if (lock_run != 7'd127) begin
+            lock_run <= lock_run + 7'd1;
+          end
+        end else begin
+          lock_run <= '0;
+        end
+        tone_held <= (tone_held || (tone_run == 4'hF)) && (tone_bit || (sample[9] != older_sign));
         error_tone <= (tone_run == 4'hF);
         if (!tone_bit) begin
           tone_run <= '0;
