@@ -24,7 +24,7 @@ listed in the README's table of misses.
      - serious
      - Window edges are kept as sample indices in a FIFO, the opening is moved
        earlier by the lead L, overlapping windows are merged, and D must be at
-       least L.
+       least L + 3, or L + N + 2 for a dropout.
      - ``test=defects``: dropout and asperity at D = L and D = 1,024, two
        defects inside one delay span
    * - R2
@@ -121,7 +121,8 @@ listed in the README's table of misses.
      - A word is written on cycle 4k+4 and read on 4k+6, so D below 7 reads
        stale data.
      - minor
-     - D runs from 7 to 1,024 and must be at least L.
+     - D runs from 7 to 1,024 and must be at least L + 3, or L + N + 2 for a
+       dropout.
      - ``test=defects`` at the minimum D
    * - R14
      - A snapshot write and a reseed read both want the single port at a

@@ -419,8 +419,9 @@ holds.
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - [0] window open, [1] delay filled, [8:2] valid snapshots, [31:16]
-       reseed count
+     - [0] window bit of the sample at the delay output (while the delay
+       fills, 1 only in a window that starts before index 0), [1] delay filled,
+       [8:2] valid snapshots, [31:16] reseed count
    * - 12
      - ``DEFECTS``
      - RO
@@ -627,9 +628,10 @@ running. Matches are ignored while aligned.
 
 When an erased bit makes the erasure run longer than ``RESYNC_LENGTH`` (not 0),
 the stream searches again. It keeps sending bytes at the old alignment, each
-with ``out_erasure_N`` = 1, until a match. The partial byte at the match is
-dropped. For example, with ``RESYNC_LENGTH`` = 12 a run of 12 erased bits keeps
-the alignment and a run of 13 starts the search.
+with ``out_erasure_N`` = 1, until a match. The byte at the match is dropped,
+also when the match's last bit completes it. For example, with
+``RESYNC_LENGTH`` = 12 a run of 12 erased bits keeps the alignment and a run of
+13 starts the search.
 
 A bit is erased when a sample within ``EQ_TAPS``/2 + 1 samples of its own (5
 with 8 taps) lies in a defect window, and among the 36 bits that leave the
@@ -737,6 +739,7 @@ Colliding requests
        is compared.
    * - Window FIFO full (8 entries)
      - A new window is merged into the newest entry whether or not they touch,
-       so the gap between them is treated as defective.
+       also in a cycle in which the head is popped, so the gap between them is
+       treated as defective.
    * - Two APB masters, or APB while an access is in flight
      - Not possible at the port. The slave serves one transfer at a time.

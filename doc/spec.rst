@@ -109,8 +109,11 @@ Defect detection and windows
 
 L must cover the dropout count and detector latency (up to 70 samples), the
 ``xtrack_hold`` round trip (12 cycles), the freeze pipeline and the target's
-4-bit memory, so the default L is 96 and ``D >= L`` is required. The default
-trail T is 16.
+4-bit memory, so the default L is 96. A window keeps its whole lead only if
+``D >= L + 3``, or ``D >= L + N + 2`` for a dropout, whose window opens N - 1
+samples before the sample that completes the count. With a smaller D a window
+starts one sample late for each step below that bound. The default trail T is
+16.
 
 Look-ahead delay
 ~~~~~~~~~~~~~~~~

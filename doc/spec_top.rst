@@ -225,10 +225,10 @@ was erased.
 The stream counts consecutive erased bits. When a bit makes the run longer
 than ``RESYNC_LENGTH`` (and ``RESYNC_LENGTH`` is not 0), the stream searches
 again. It keeps sending bytes at the old alignment, each with
-``out_erasure_N`` = 1, until a match. The partial byte at the match is
-dropped, and the bit after the match is bit 7 of the next byte. For example,
-with ``RESYNC_LENGTH`` = 12, a run of 12 erased bits keeps the alignment and a
-run of 13 starts the search.
+``out_erasure_N`` = 1, until a match. The byte at the match is dropped, also
+when the match's last bit completes it, and the bit after the match is bit 7
+of the next byte. For example, with ``RESYNC_LENGTH`` = 12, a run of 12 erased
+bits keeps the alignment and a run of 13 starts the search.
 
 Disabling a track clears the stream's output flops in the next cycle. The
 stream's clock runs one more cycle after the disable, so its state is cleared
@@ -247,8 +247,9 @@ While running, each ``cap_valid`` of the chosen track (masked with its enable)
 writes one 64-bit word at the next address and moves the address on by one,
 from 511 back to 0. Bits 31:0 hold ``cap_data`` and bits 63:32 the stamp,
 which counts ``clk`` cycles from the start, so stamps of two words differ by
-the cycles between their ``cap_valid``. Word w is in ``u_capture_ram0`` at w for
-w below 256 and in ``u_capture_ram1`` at w - 256 otherwise.
+the cycles between their ``cap_valid``. The word of the first running cycle
+has stamp 1. Word w is in ``u_capture_ram0`` at w for w below 256 and in
+``u_capture_ram1`` at w - 256 otherwise.
 
 .. list-table:: Trigger (``CAP_CTRL`` [3:2])
    :header-rows: 1

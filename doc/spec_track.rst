@@ -55,7 +55,8 @@ All values are two's complement unless marked unsigned. An LSB is one step of
    * - NCO value, nominal step, frequency integrator
      - 24
      - samples, Q2.22
-     - nominal step 0x471C72 (10/9); NCO reset 1.0, frequency reset 0
+     - nominal step 0x471C72 (10/9), NCO reset 1.0, frequency reset 0, NCO
+       value and frequency wrap
    * - slicer error
      - 11
      - 1/2 LSB
@@ -262,10 +263,10 @@ slicer decisions apply in every other strobe:
 * The track is acquiring. Acquiring is set by reset and by every enable, and
   cleared for good once 127 bits in a row have followed the tone rule with no
   zero decision, which only a tone held at the correct phase gives.
-* The tone is running. It starts when the 15 bits before the strobe all
+* The tone is running. It is on at strobe k when the 15 bits before k all
   followed the tone rule (the same run that holds the taps, see Equalizer),
-  and it stays on, from strobe to strobe, while either the slicer decision or
-  the sample sign is the negative of the one two bits before.
+  or when it was on at strobe k - 1 and the slicer decision or the sample
+  sign of bit k - 1 is the negative of that of bit k - 3.
 * At least one of ``d_k`` and ``d_(k-1)`` is not 0.
 
 The slicer error, the gain and baseline loops and the taps keep the slicer
@@ -350,12 +351,16 @@ long run of zeros in one interleave of PR4 keeps two paths apart for more than
 
 A bit is erased when the interpolated sample that it was decided from carried
 the window bit, and otherwise only among the 36 bits that leave the survivors
-first after reset or enable. The window bit of an interpolated sample is the
-OR over its four inputs, each of which carries the OR over the equalizer's
-taps, so it reaches ``EQ_TAPS/2 + 1`` samples to each side of the bit's own
-sample s (the last sample taken at or before the bit instant). With 8 taps a
-bit is erased exactly when one of the samples s - 5 to s + 5 lies in a window,
-so an erasure run covers its window and 5 samples on each side.
+first after reset or enable. The registers from the delay output to the
+interpolator reset with the window bit clear, so the 6 bits that follow those
+36 (bits 37 to 42), which are decided from that reset state, are not erased.
+The count is 6 for every ``EQ_TAPS`` from 8 to 14. The window bit of an
+interpolated sample is the OR over its four inputs, each of which carries the
+OR over the equalizer's taps, so it reaches ``EQ_TAPS/2 + 1`` samples to each
+side of the bit's own sample s (the last sample taken at or before the bit
+instant). With 8 taps a bit is erased exactly when one of the samples s - 5 to
+s + 5 lies in a window, so an erasure run covers its window and 5 samples on
+each side.
 
 Verification should allow one more sample for the phase error of the timing
 loop. A bit may be erased only if its sample lies within 6 samples before a
@@ -382,7 +387,8 @@ that began at f it is ``[f - L, i + T]``. The window bit is decided at the
 delay output for the sample index ``i - D - 2``, where i is the index in the
 input register, and the FIFO head is removed in the cycle that the output
 reaches its end. ``DEFECTS`` counts the first sample of each asperity run and
-each completed dropout, saturating at 0xFFFF.
+each completed dropout, saturating at 0xFFFF. A defect is counted at edge
+e + 3 for a sample taken at edge e, one edge before ``defect_flag`` shows it.
 
 Look-ahead delay
 ~~~~~~~~~~~~~~~~
@@ -455,13 +461,13 @@ loop state of its own cycle.
 A freeze is the first cycle in which the delay output carries the window bit,
 and the loops are released ``EQ_TAPS`` + 20 cycles after the delay output
 leaves the window, which covers the longest path from the delay output to a
-loop register. Between freeze and release no strobe is counted towards S and
-no snapshot is written, so every snapshot that survives a freeze was taken
-before it. At the release the newest valid snapshot, if any, is read in four
-cycles and loaded into the loops together two cycles after the last read:
-gain and baseline accumulators get the stored value with four zero fraction
-bits, the taps get the stored 14 bits with two zero bits, the main tap keeps
-1.0, and the frequency integrator gets all 24 bits.
+loop register. Between freeze and release no strobe is counted towards S. A
+snapshot started just before a freeze is written in its first cycles and is the
+first that the freeze drops, unless K is 0. At the release the newest valid
+snapshot, if any, is read in four cycles and loaded into the loops together two
+cycles after the last read: gain and baseline accumulators get the stored value
+with four zero fraction bits, the taps get the stored 14 bits with two zero
+bits, the main tap keeps 1.0, and the frequency integrator gets all 24 bits.
 
 Capture words
 ~~~~~~~~~~~~~
