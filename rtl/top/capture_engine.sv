@@ -105,15 +105,16 @@ module capture_engine (
   end
 
   // input stage
-  // valid_q may be left at 1 when the gate closes after a stop. Writes also
-  // need running, so a stale valid_q is never written at the next start.
+  // A start clears valid_q and trigger_q, because in its cycle both are
+  // still taken with the old track and trigger. valid_q may be left at 1 when
+  // the gate closes after a stop, but writes also need running.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q   <= 1'b0;
       trigger_q <= 1'b0;
     end else begin
-      valid_q   <= running & source_valid;
-      trigger_q <= running & source_trigger;
+      valid_q   <= running & ~cap_start & source_valid;
+      trigger_q <= running & ~cap_start & source_trigger;
     end
   end
 
@@ -122,9 +123,11 @@ module capture_engine (
   end
 
   // ring write and stop
+  // No word is written in the cycle of a start or stop, since neither
+  // branch below moves the address on for it.
   assign trigger_now = triggered | trigger_q;
   assign post_empty  = trigger_now & (post_left == 10'd0);
-  assign write_now   = running & valid_q & ~post_empty;
+  assign write_now   = running & valid_q & ~post_empty & ~cap_start & ~cap_stop;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
