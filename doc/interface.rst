@@ -265,9 +265,11 @@ budgets are the top's share of the cycle at the track pins.
      - ``cap_data`` is new this cycle
 
 ``det_valid``, ``cap_valid`` and ``defect_flag`` are flops on the always-on
-branch and are 0 from the second edge after ``track_enable`` falls. The top
-masks them with ``TRACK_ENABLE`` as well, so at the cluster pins a disable acts
-one edge earlier.
+branch. ``det_valid`` and ``defect_flag`` are 0 from the second edge after
+``track_enable`` falls, and ``cap_valid`` from the first, because the disable
+clears ``cap_data`` with the datapath. The top masks them with
+``TRACK_ENABLE`` as well, so at the cluster pins a disable acts one edge
+earlier for ``det_valid`` and ``defect_flag``.
 
 Register map
 ------------
@@ -594,8 +596,12 @@ track registers it. Track registers stay on the always-on branch.
    * - ``nbr_*_out`` [N]
      - 0 from the first edge after ``TRACK_ENABLE`` [N] falls, and 0 while
        disabled
-   * - ``det_valid``, ``cap_valid``, ``defect_flag``
+   * - ``det_valid``, ``defect_flag``
      - 0 from the second edge after ``track_enable`` falls at the track pin
+   * - ``cap_valid``
+     - 0 from the first edge after ``track_enable`` falls at the track pin.
+       After an enable it is first 1 with the word of sample 0, four edges
+       after the track registers the enable (``CAP_SOURCE`` 0 and 1).
    * - ``det_bit``, ``det_erasure``, ``cap_data``
      - not cleared, qualified by their strobes
 

@@ -376,8 +376,10 @@ Defects and windows
 ``|x|`` of -128 is 128. The dropout envelope of sample i is the largest
 ``|x|`` of samples i - 3 to i. Every sample of an asperity, every sample of a
 dropout from the one that completes the count, and every cycle with
-``xtrack_hold`` registered gives a window. For an asperity or a held cycle with
-index i it is ``[i - L, i + T]``. For the sample that completes a dropout run
+``xtrack_hold`` registered gives a window. The detectors start with sample 0,
+and the envelopes of samples 0 to 2 take only the samples taken, so after an
+enable the first dropout completes at sample N - 1. For an asperity or a held
+cycle with index i it is ``[i - L, i + T]``. For the sample that completes a dropout run
 that began at f it is ``[f - L, i + T]``. The window bit is decided at the
 delay output for the sample index ``i - D - 2``, where i is the index in the
 input register, and the FIFO head is removed in the cycle that the output
@@ -474,10 +476,10 @@ Capture words
      - ``cap_valid``
    * - 0
      - [31:16] sample index, [7:0] sample, both of the input register
-     - every cycle
+     - every cycle from sample 0 on
    * - 1
      - [16] window bit, [9:0] equalizer output
-     - every cycle
+     - every cycle from sample 0 on
    * - 2
      - [31:16] erasure marks, [15:0] detected bits, the oldest in bit 15
      - every 16 detected bits

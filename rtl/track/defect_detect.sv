@@ -6,6 +6,7 @@ module defect_detect (
   input  logic              rst_n,
   input  logic signed [7:0] sample,
   input  logic [15:0]       sample_index,
+  input  logic              sample_valid,
   input  logic              hold_request,
   input  logic [7:0]        asp_threshold,
   input  logic [7:0]        drop_threshold,
@@ -22,17 +23,22 @@ module defect_detect (
 );
 
   // Magnitude
+  // The first edge out of reset still sees the input register's reset value,
+  // so valid_1 keeps that cycle and magnitude's own reset out of the detectors.
   logic [7:0]  magnitude;
+  logic        valid_1;
   logic [15:0] index_1;
   logic        hold_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
+      valid_1 <= 1'b0;
       index_1 <= '0;
       hold_1 <= 1'b0;
     end else begin
       magnitude <= sample[7] ? 8'(-9'(sample)) : 8'(sample);
+      valid_1 <= sample_valid;
       index_1 <= sample_index;
       hold_1 <= hold_request;
     end
@@ -63,8 +69,8 @@ module defect_detect (
       history[0] <= magnitude;
       history[1] <= history[0];
       history[2] <= history[1];
-      asperity <= magnitude >= asp_threshold;
-      below <= (envelope_low < drop_threshold) && (envelope_high < drop_threshold);
+      asperity <= valid_1 && (magnitude >= asp_threshold);
+      below <= valid_1 && (envelope_low < drop_threshold) && (envelope_high < drop_threshold);
       index_2 <= index_1;
       hold_2 <= hold_1;
     end

@@ -145,16 +145,19 @@ module rdc_track #(
   // Input register and sample index
   logic signed [7:0] sample;
   logic [15:0]       sample_index;
+  logic              sample_valid;
   logic              hold_request;
 
   always_ff @(posedge datapath_clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       sample <= '0;
       sample_index <= '1;
+      sample_valid <= 1'b0;
       hold_request <= 1'b0;
     end else begin
       sample <= sample_in;
       sample_index <= sample_index + 16'd1;
+      sample_valid <= 1'b1;
       hold_request <= xtrack_hold;
     end
   end
@@ -171,6 +174,7 @@ module rdc_track #(
     .rst_n          (datapath_rst_n),
     .sample         (sample),
     .sample_index   (sample_index),
+    .sample_valid   (sample_valid),
     .hold_request   (hold_request),
     .asp_threshold  (asp_threshold),
     .drop_threshold (drop_threshold),
@@ -428,11 +432,11 @@ module rdc_track #(
     case (cap_source)
       2'd0: begin
         capture_word = {sample_index, 8'd0, sample};
-        capture_strobe = 1'b1;
+        capture_strobe = sample_valid;
       end
       2'd1: begin
         capture_word = {15'd0, equalized_hold, 6'd0, equalized};
-        capture_strobe = 1'b1;
+        capture_strobe = sample_valid;
       end
       2'd2: begin
         capture_word = {packed_erasures, detected_erasure, packed_bits, detected_bit};
@@ -454,6 +458,8 @@ module rdc_track #(
   end
 
   // Port flops on the always-on branch, cleared while disabled
+  // cap_valid also takes track_enable itself, because the disable clears
+  // cap_data through the datapath reset right after the edge that registers it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       det_bit <= 1'b0;
@@ -466,7 +472,7 @@ module rdc_track #(
       det_valid <= enable && detected_valid;
       det_erasure <= detected_erasure;
       defect_flag <= enable ? flags : 2'b00;
-      cap_valid <= enable && capture_strobe;
+      cap_valid <= enable && track_enable && capture_strobe;
     end
   end
 
