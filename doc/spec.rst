@@ -59,8 +59,12 @@ bit strobe from timing recovery and skips about one cycle in ten.
 
 Every sample gets a 16-bit sample index when it enters the track, counted from
 0 after reset or enable and wrapping. Index comparisons are modulo 2^16 (the
-sign of the 16-bit difference), which is safe because no window, delay or lead
-spans more than 2,048 samples.
+sign of the 16-bit difference). The delay, the lead, the trail and a dropout's
+count keep both sides of every such compare within about 4,200 samples, but a
+merged window can last any number of samples. Its start is therefore compared
+only until the delay output has entered the window, and only until it lies
+16,384 samples behind a merged push in the window FIFO. A flag records each of
+these, and the start is not compared again while it is set.
 
 .. list-table::
    :header-rows: 1

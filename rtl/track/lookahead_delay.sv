@@ -96,14 +96,26 @@ module lookahead_delay (
   assign filled_now = filled || (out_index == 16'd0);
 
   // Window compare
+  // The signed start compare is only right within 32,767 samples of the
+  // start, and a merged window can run on for longer. head_entered remembers
+  // that the output has reached the head's start until the head is removed.
   logic        before_start;
+  logic        head_entered;
   logic [15:0] to_end;
   logic        in_window;
 
   assign before_start = 1'(16'(out_index - head_start) >> 15);
   assign to_end = head_end - out_index;
-  assign in_window = head_valid && !before_start && !to_end[15];
+  assign in_window = head_valid && (head_entered || !before_start) && !to_end[15];
   assign head_pop = head_valid && (to_end[15] || (to_end == 16'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_entered <= 1'b0;
+    end else begin
+      head_entered <= in_window && !head_pop;
+    end
+  end
 
   // Output register
   logic [2:0]  select;

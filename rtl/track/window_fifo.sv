@@ -46,7 +46,16 @@ module window_fifo (
   assign merge = merge_test && !pop_newest;
   assign append = push && !merge;
   assign later_end = 1'(16'(newest_end - push_end) >> 15);
-  assign earlier_start = 1'(16'(push_start - newest_start) >> 15);
+
+  // A push can start at most L + 62 samples before its own index, so once
+  // the newest start lies 16,384 or more behind a merged push it can never
+  // move again. newest_far records that, because the signed difference turns
+  // over when a merged window grows past 32,767 samples.
+  logic [15:0] start_difference;
+  logic        newest_far;
+
+  assign start_difference = push_start - newest_start;
+  assign earlier_start = start_difference[15] && !newest_far;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,6 +69,7 @@ module window_fifo (
       newest <= 3'd7;
       newest_start <= '0;
       newest_end <= '0;
+      newest_far <= 1'b0;
     end else begin
       // The entries are written without waiting for pop, which comes late
       // from the head compare. A push below eight entries always writes the
@@ -84,12 +94,16 @@ module window_fifo (
         newest <= write_pointer;
         newest_start <= push_start;
         newest_end <= push_end;
+        newest_far <= 1'b0;
       end else if (merge) begin
         if (earlier_start) begin
           newest_start <= push_start;
         end
         if (later_end) begin
           newest_end <= push_end;
+        end
+        if (start_difference[15:14] == 2'b01) begin
+          newest_far <= 1'b1;
         end
       end
       if (pop) begin
