@@ -366,19 +366,22 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Each step leaves a mark when it passes, and .ci/run counts the marks
 # against the list.
-CI_STEPS := ci-lock ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-flow-14 ci-early-track-14 \
-	ci-early-cluster-14
+CI_STEPS := ci-lock ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-track-bench ci-flow-14 \
+	ci-early-track-14 ci-early-cluster-14
 ci_passed = @mkdir -p build/ci && touch build/ci/$@.passed
 
 ci-steps:
 	@echo $(CI_STEPS)
 
 ci: ci-lock
-	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-early-track-14 \
-		ci-early-cluster-14
+	$(MAKE) --no-print-directory -j 4 ci-function-rdc_track_14 ci-function-rdc_cluster_14 ci-track-bench \
+		ci-early-track-14 ci-early-cluster-14
 
 ci-lock:
 	signoff lock
+	$(ci_passed)
+
+ci-track-bench: track-bench
 	$(ci_passed)
 
 # The cluster's early check in CI runs on a netlist synthesized against the

@@ -4,7 +4,7 @@ TRACK_BENCH := build/track_bench
 TRACK_BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 TRACK_BENCH_RUNS := enable dropout_start long_window,seed=1 long_window,seed=2
 
-.PHONY: track-bench
+.PHONY: track-bench ci-track-bench
 
 $(TRACK_BENCH)/obj/bench: tests/rdc_track_tb.sv $(sort $(wildcard rtl/common/*.sv rtl/track/*.sv)) scripts/checks/idle_clock_gates.v
 	mkdir -p $(TRACK_BENCH)
