@@ -41,7 +41,7 @@
       "+test=capture +seed=6",
       "+test=workload +seed=4",
       "+test=resets +seed=11",
-      "+test=acquisition +seed=3 +pclk_phase=3.9 +read_level=0.8"
+      "+test=acquisition +seed=57 +offset=0.0012 +read_level=0.75 +dc_offset=-6 +read_level_3=1.025 +dc_offset_3=6"
     ]
   },
   "spec": "doc/spec.rst",

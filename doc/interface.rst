@@ -609,8 +609,12 @@ it half a bit off, then start its data with a burst of detection errors and,
 in a few runs, align on a false sync. The change adds nothing to the register
 map, changes no field or reset value, and has no setting that turns it off.
 ``GAIN`` read near the end of a tone gives the amplitude that data will be
-read with, where release 1.2 could show about 0.71 of it. The sync search is
-unchanged.
+read with, where release 1.2 could show about 0.71 of it. While a track is
+acquiring, its baseline loop follows the mean of the samples rather than the
+slicer error, so a DC offset is removed at any sampling phase and
+``BASELINE`` read near the end of a tone gives the input's offset. The read
+levels and offsets over which acquisition holds are given in the track
+specification. The sync search is unchanged.
 
 Output streams
 --------------

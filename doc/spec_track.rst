@@ -268,8 +268,17 @@ slicer decisions apply in every other strobe:
   the sample sign is the negative of the one two bits before.
 * At least one of ``d_k`` and ``d_(k-1)`` is not 0.
 
-The slicer error, the gain and baseline loops and the taps keep the slicer
-decisions.
+The slicer error, the gain loop and the taps keep the slicer decisions. The
+baseline loop takes the interpolated sample itself as its error while the
+track is acquiring, and the slicer error once acquiring is cleared. On a tone
+held off its correct phase the samples near 0 are decided as 0, so their
+slicer error reads as an offset. A baseline driven by it moves away from the
+input's offset, and the signs on which the rule works are then biased enough
+to hold that phase. A PR4 signal has no DC, so the mean of its samples is
+the offset alone at any sampling phase, on the tone (where any four samples
+in a row sum to 0) and on data. The gain loop needs no such change, because
+at the correct phase an offset adds equal and opposite amounts to its
+updates on the positive and negative samples.
 
 With sign decisions the error on the tone is ``A (cos(theta) - sin(theta))``
 for every k while theta lies between 0 and pi/2, and the pattern repeats for

@@ -7,6 +7,7 @@ module gain_baseline (
   input  logic               sample_hold,
   input  logic signed [10:0] error,
   input  logic signed [1:0]  decision,
+  input  logic signed [10:0] baseline_error,
   input  logic               error_valid,
   input  logic               error_hold,
   input  logic [3:0]         gain_shift,
@@ -75,6 +76,7 @@ module gain_baseline (
 
   // Update steps, registered
   logic [10:0] error_magnitude;
+  logic [10:0] baseline_magnitude;
   logic [10:0] gain_step;
   logic [10:0] base_step;
   logic        gain_update;
@@ -83,6 +85,7 @@ module gain_baseline (
   logic        base_decrease;
 
   assign error_magnitude = error[10] ? 11'(-error) : 11'(error);
+  assign baseline_magnitude = baseline_error[10] ? 11'(-baseline_error) : 11'(baseline_error);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,11 +97,11 @@ module gain_baseline (
       base_decrease <= 1'b0;
     end else begin
       gain_step <= error_magnitude >> gain_shift;
-      base_step <= error_magnitude >> base_shift;
+      base_step <= baseline_magnitude >> base_shift;
       gain_update <= error_valid && !error_hold && (decision != 2'sd0);
       gain_decrease <= (error[10] == decision[1]);
       base_update <= error_valid && !error_hold;
-      base_decrease <= error[10];
+      base_decrease <= baseline_error[10];
     end
   end
 

@@ -232,6 +232,7 @@ module rdc_track #(
   logic               error_hold;
   logic               error_late;
   logic               error_tone;
+  logic signed [10:0] baseline_error;
 
   // Reseed
   logic                  reseed_load;
@@ -251,6 +252,7 @@ module rdc_track #(
     .sample_hold     (delayed_hold),
     .error           (error),
     .decision        (decision),
+    .baseline_error  (baseline_error),
     .error_valid     (error_valid),
     .error_hold      (error_hold),
     .gain_shift      (gain_shift),
@@ -333,6 +335,7 @@ module rdc_track #(
     .error_hold       (error_hold),
     .error_late       (error_late),
     .error_tone       (error_tone),
+    .baseline_error   (baseline_error),
     .frequency        (frequency),
     .phase_update     (phase_update)
   );

@@ -21,6 +21,7 @@ module timing_recovery (
   output logic               error_hold,
   output logic               error_late,
   output logic               error_tone,
+  output logic signed [10:0] baseline_error,
   output logic signed [23:0] frequency,
   output logic               phase_update
 );
@@ -103,6 +104,7 @@ module timing_recovery (
       phase_valid <= 1'b0;
       phase_hold <= 1'b0;
       error <= '0;
+      baseline_error <= '0;
       decision <= '0;
       error_valid <= 1'b0;
       error_hold <= 1'b0;
@@ -124,6 +126,11 @@ module timing_recovery (
         phase_error <= 12'(term_now) - 12'(term_previous);
         phase_hold <= sample_hold || previous_hold;
         error <= 11'(sample) - LEVEL * 11'(decision_now);
+        // While acquiring, the baseline loop takes the sample itself, because
+        // a tone sample held off the correct phase is decided as 0 and its
+        // slicer error then reads as an offset. A PR4 signal has no DC, so
+        // the mean of its samples is the offset at any phase.
+        baseline_error <= acquiring ? 11'(sample) : 11'(sample) - LEVEL * 11'(decision_now);
         decision <= decision_now;
         error_hold <= sample_hold;
         error_late <= sample_late;
