@@ -134,7 +134,8 @@ and the phase is never reseeded.
 * ``gain_baseline``: ``y = ((x - baseline) * gain)``, gain unsigned Q2.10 (reset
   1.0), baseline signed 12 bits in 1/16 LSB (reset 0). Decision-directed updates
   from the detector's slicer error, with step sizes ``2^-GAIN_SHIFT`` and
-  ``2^-BASE_SHIFT``.
+  ``2^-BASE_SHIFT``. While the track acquires on the preamble, the baseline
+  takes the interpolated sample itself in place of the slicer error.
 * ``fir_equalizer``: ``EQ_TAPS`` taps (8 in this cluster), 16-bit tap
   accumulators, tap value the 12 most significant bits. The main tap is fixed at
   1.0 and the others adapt by sign-data LMS with step ``2^-LMS_SHIFT``, because

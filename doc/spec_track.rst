@@ -316,10 +316,21 @@ takes longer, because the frequency integrator must reach it first. The
 figures measured on the reference model over tone phases and offsets are in
 runs/eco_acquisition.rst.
 
+With the reset settings and 1 LSB rms of noise, acquisition holds at read
+levels (the PR4 levels of +-1) from 25 to 60 LSB with DC offsets of up to
++-6 LSB, at speeds of -0.12% to +1.0%. The tone is held at the correct
+phase, ``BASELINE`` lies within 1 LSB of the offset near the tone's end, the
+taps do not move on the tone, and the data that follows is detected without
+error. Offsets of +-8 LSB were run at 30 and 41 LSB and +0.12% only, with
+the same result. The gain loop is the slowest to settle. Near the tone's end ``GAIN``
+reads 0.84 to 0.87 of its value on data at 25 LSB with an offset of 6 LSB, and
+0.89 to 1.05 of it from 30 to 60 LSB.
+
 The rule adds ten registers to the timing loop (acquiring, the 7-bit count,
-the tone flag and the sign of the sample two bits back) and no cycle: the
-phase error register still follows the interpolator output register by one
-cycle, and the timing loop keeps its 6 cycles. There is no new setting.
+the tone flag and the sign of the sample two bits back), and the baseline
+error adds eleven. Neither adds a cycle: the phase error and baseline error
+registers follow the interpolator output register by one cycle, and the
+timing loop keeps its 6 cycles. There is no new setting.
 
 Detector
 ~~~~~~~~
