@@ -1,5 +1,6 @@
 // Baseline subtraction and gain, with decision-directed updates from the
-// slicer error. The gain product is split into two registered halves.
+// slicer error, except that the baseline follows the sample itself while the
+// track acquires. The gain product is split into two registered halves.
 module gain_baseline (
   input  logic               clk,
   input  logic               rst_n,
