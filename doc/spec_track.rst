@@ -269,8 +269,17 @@ slicer decisions apply in every other strobe:
   sign of bit k - 1 is the negative of that of bit k - 3.
 * At least one of ``d_k`` and ``d_(k-1)`` is not 0.
 
-The slicer error, the gain and baseline loops and the taps keep the slicer
-decisions.
+The slicer error, the gain loop and the taps keep the slicer decisions. The
+baseline loop takes the interpolated sample itself as its error while the
+track is acquiring, and the slicer error once acquiring is cleared. On a tone
+held off its correct phase the samples near 0 are decided as 0, so their
+slicer error reads as an offset. A baseline driven by it moves away from the
+input's offset, and the signs on which the rule works are then biased enough
+to hold that phase. A PR4 signal has no DC, so the mean of its samples is
+the offset alone at any sampling phase, on the tone (where any four samples
+in a row sum to 0) and on data. The gain loop needs no such change, because
+at the correct phase an offset adds equal and opposite amounts to its
+updates on the positive and negative samples.
 
 With sign decisions the error on the tone is ``A (cos(theta) - sin(theta))``
 for every k while theta lies between 0 and pi/2, and the pattern repeats for
@@ -308,10 +317,21 @@ takes longer, because the frequency integrator must reach it first. The
 figures measured on the reference model over tone phases and offsets are in
 runs/eco_acquisition.rst.
 
+With the reset settings and 1 LSB rms of noise, acquisition holds at read
+levels (the PR4 levels of +-1) from 25 to 60 LSB with DC offsets of up to
++-6 LSB, at speeds of -0.12% to +1.0%. The tone is held at the correct
+phase, ``BASELINE`` lies within 1 LSB of the offset near the tone's end, the
+taps do not move on the tone, and the data that follows is detected without
+error. Offsets of +-8 LSB were run at 30 and 41 LSB and +0.12% only, with
+the same result. The gain loop is the slowest to settle. Near the tone's end ``GAIN``
+reads 0.84 to 0.87 of its value on data at 25 LSB with an offset of 6 LSB, and
+0.89 to 1.05 of it from 30 to 60 LSB.
+
 The rule adds ten registers to the timing loop (acquiring, the 7-bit count,
-the tone flag and the sign of the sample two bits back) and no cycle: the
-phase error register still follows the interpolator output register by one
-cycle, and the timing loop keeps its 6 cycles. There is no new setting.
+the tone flag and the sign of the sample two bits back), and the baseline
+error adds eleven. Neither adds a cycle: the phase error and baseline error
+registers follow the interpolator output register by one cycle, and the
+timing loop keeps its 6 cycles. There is no new setting.
 
 Detector
 ~~~~~~~~
