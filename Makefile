@@ -78,7 +78,7 @@ SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 # $(1) level, $(2) build folder, $(3) set-up files, $(4) macro LEFs, $(5) macro GDS
 define backend
 $(2)/cts.stamp: $(2)/4_place.odb FORCE
-	@$$(STAMP) $$@ $$< flow/scripts/cts.tcl $(3)
+	@$$(STAMP) $$@ $$< flow/scripts/cts.tcl flow/scripts/clock_repair.tcl $(3)
 
 $(2)/5_cts.odb: $(2)/cts.stamp
 	$$(call run_stage,$(1),4_place.odb,flow/scripts/cts.tcl)

@@ -25,6 +25,8 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
 set ::clock_tree_built 1
+source flow/scripts/clock_repair.tcl
+split_clock_fanout 8
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {3000 200}

@@ -249,17 +249,21 @@ foreach inst [list $root $top_root] {
 puts [format "clock trunk at y %.2f um, root %s, top's root %s" [expr {$trunk_y / double($block_dbu)}] \
     [$root getLocation] [$top_root getLocation]]
 
-# After the stock tree: fanout, the track spine, the capture branch and the
-# capture SRAMs, and last the balance of the top's registers against the
-# tracks'. All of it runs inside the tree step, wrapped here, so that the
-# stage's repair sees the finished tree. The trunk and spine are held from
-# repair while they are built, and released afterwards, since the guard
-# diodes of global route join the track pins' nets.
+# After the stock tree: far registers, fanout, the track spine, the capture
+# branch and the capture SRAMs, and last the balance of the top's registers
+# against the tracks'. A leaf can still reach a register that placement drew
+# away from its cluster, so registers more than twice the builder's buffer
+# spacing from their driver get repeaters. All of it runs inside the tree
+# step, wrapped here, so that the stage's repair sees the finished tree. The
+# trunk and spine are held from repair while they are built, and released
+# afterwards, since the guard diodes of global route join the track pins'
+# nets.
 source flow/rdc_cluster/clock_balance.tcl
 rename clock_tree_synthesis stock_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
-    global capture_ram_master sram_early_tolerance
+    global capture_ram_master sram_early_tolerance cts_buffer_distance
     stock_clock_tree_synthesis {*}$args
+    repeat_long_clock_nets [expr {2.0 * $cts_buffer_distance}]
     split_clock_fanout 8
     set designed [build_track_spine]
     balance_capture_branch
