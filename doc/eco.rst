@@ -61,10 +61,12 @@ top's netlist. The probe's whole sweep on the patched design checks this
 Sources
 -------
 
-rtl/ and tb/ stay as released, so that make still rebuilds release 1.2 and
-signs it off. eco/acquisition.patch holds the RTL, model and testbench
-changes. make applies it (``patch -p1``) to a copy in build/eco/src, which
-the ECO's synthesis, its sign-off configurations and its checks read.
+eco/acquisition.patch holds the RTL, model and testbench changes. make
+applied it (``patch -p1``) to a copy in build/eco/src, which the ECO's
+synthesis, its sign-off configurations and its checks read. rtl/ and tb/ now
+hold the patch and release 1.4's mends, so the ECO's rules (``eco/eco.mk``,
+``eco/scripts``) and release 1.2's layout build and sign off at commit
+``96c0335``, where ``make signoff`` runs them.
 
 ECO stages
 ----------
@@ -156,5 +158,4 @@ released databases as make rebuilds them.
 ``equiv`` compares each final netlist with its synthesis (the patched one for
 the track, the released one for the top, whose RTL is unchanged), and ``rtl``
 with the patched copy. The project's checks run on the ECO's layout as well
-(``make eco-checks``). ``make signoff`` builds and signs off release 1.2 and
-then the ECO, and ``make handoff`` hands off the ECO's layout.
+(``make eco-checks`` at commit ``96c0335``).
