@@ -390,6 +390,14 @@ the commit named is the one whose flow built the run.
      - not run
      - not run
      - ``mutants_fourth.rst``
+   * - Mutant round 5, commit ``3d8e4fb``
+     - rdc_cluster
+     - ``signoff run --only design,bench,coverage,mutants -j 4``, all four pass: 27 of 30 and 20 of 20 mutants caught, control mutant 99 caught by the edge tone of the capture run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``mutants_fifth.rst``
    * - S11a, release 1.4's first track, commit ``cd176ca``
      - rdc_track
      - views, not signed off; estimates on release 1.2's fit, hold repair with buffers
@@ -442,7 +450,8 @@ the commit named is the one whose flow built the run.
      - ``release_1_4_second_layout.rst``
 
 Function runs of the sign-off command are recorded in ``mutants_first.rst``,
-``mutants_second.rst``, ``mutants_third.rst`` and ``mutants_fourth.rst``.
+``mutants_second.rst``, ``mutants_third.rst``, ``mutants_fourth.rst`` and
+``mutants_fifth.rst``.
 
 The RC check's attempts on the routed databases of runs S5 and C4 are
 recorded in ``rc_attempt2.rst`` and ``rc_attempt3.rst``, the first attempt in
