@@ -349,9 +349,11 @@ The mutants of the ECO's sign-off runs found two survivors in the new logic
 of the track (the tone flag and the older sign never updated). The ECO bench's
 acquisition run was moved to a read level of 0.8, where both fail and the
 patch passes; at the top's draw the older sign of ``u_track0`` still
-survived. The acquisition run is now seed 3 with track 0 at +1%, and in the
-release make of commit ``81249b5`` the sign-off's mutant runs caught all
-three (``runs/release_1_3.rst``).
+survived. With the acquisition run at seed 3 and track 0 at +1%, the
+sign-off's mutant runs of the release make of commit ``81249b5`` caught all
+three (``runs/release_1_3.rst``). In release 1.4 the acquisition run checks
+DC offsets at seed 57, and the capture run's tone at the slicer's edge
+catches the older sign (``runs/mutants_fifth.rst``).
 
 Release 1.4
 -----------

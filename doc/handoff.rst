@@ -11,12 +11,8 @@ databases that were signed off. The set-up folder holds release 1.4's cell
 lists and margins, the RC input that each level's flow estimated on
 (``rc_estimate_LEVEL.tcl``), the fit measured on each routed level and the
 correlation report of the input, and release 1.4's margin table. Release 1.3
-(the ECO's layout) was the last hand-off before it, made by the release make
-of commit ``81249b5``; release 1.3 still builds, but ``make handoff`` no
-longer collects it. Release 1.4 has not been released yet
-(``doc/release_1_4.rst``). ``make handoff`` on the build of S13 and C11
-ran through and wrote every file listed below, but that is no release
-hand-off.
+(the ECO's layout) was the hand-off before it, made by the release make of
+commit ``81249b5``; it builds only at commit ``96c0335``. HANDOFF
 
 Views of each level
 -------------------

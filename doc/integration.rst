@@ -58,9 +58,9 @@ README's table gives a new figure.
 Release 1.4
 -----------
 
-Release 1.4 (not released yet, ``doc/release_1_4.rst``) keeps release 1.3's
-function, outlines, pins and pin edges, and changes the clock that the chip
-sees. Figures are from C11 on S13 (commit ``9e6f6b9``).
+Release 1.4 (``doc/release_1_4.rst``) keeps release 1.3's outlines, pins and
+pin edges, mends six function defects, and changes the clock that the chip
+sees. Figures are from C12 on S14 (commit ``e3dae03``).
 
 .. list-table::
    :header-rows: 1
@@ -71,26 +71,33 @@ sees. Figures are from C11 on S13 (commit ``9e6f6b9``).
      - not moved: west edge, Metal3, y = 1719.90 um, at the middle of the
        channel between tracks 1 and 2
    * - Insertion delay of ``clk``, the top's views (rise, no derate)
-     - 2.504 to 3.364 ns at slow, 1.636 to 2.172 ns at typical, 1.151 to
-       1.523 ns at fast (release 1.3: 3.949 to 5.403, 2.540 to 3.474 and
+     - 2.686 to 3.300 ns at slow, 1.768 to 2.151 ns at typical, 1.246 to
+       1.518 ns at fast (release 1.3: 3.949 to 5.403, 2.540 to 3.474 and
        1.772 to 2.445 ns)
    * - Flat ``clk`` arrivals, late with 5% derate (``make clock-report``)
-     - 2.716 to 3.607 ns at slow and 1.241 to 1.613 ns at fast (release 1.3:
+     - 2.908 to 3.552 ns at slow and 1.340 to 1.626 ns at fast (release 1.3:
        4.236 to 5.764 and 1.894 to 2.601 ns)
    * - Track views
      - one clock slew at each corner for all four instances: 0.12 ns at slow,
        0.09 ns at typical, 0.07 ns at fast, the slew of the top's taps. The
-       built pins read 0.114 to 0.118 ns at slow and 0.051 to 0.057 ns at
+       built pins read 0.116 to 0.125 ns at slow and 0.054 to 0.061 ns at
        fast; ``make r14-track-clock-slew`` holds each within 0.03 ns of the
        view's figure.
-   * - Ports, registers, software
+   * - Ports and registers
      - unchanged
+   * - Software-visible behaviour
+     - a capture stop writes no word, and a capture restarted while running
+       holds only words of its new track, the first with stamp 1, and waits
+       for its new trigger; a capture of samples across an enable starts with
+       sample 0; the dropout detector counts from the first sample after an
+       enable; windows of any length keep their erasures; a DC offset of up
+       to 6 LSB is removed during the preamble tone (``runs/release_1_4_mends.rst``)
    * - Views to take again
      - every view of both levels, since both are laid out again
 
 The lower and narrower insertion delay is what the chip's own tree balances
 eight clusters against: at the slow corner each cluster now asks for about
-2.5 to 3.4 ns behind its pin instead of 3.9 to 5.4 ns.
+2.7 to 3.3 ns behind its pin instead of 3.9 to 5.4 ns.
 
 Views
 -----

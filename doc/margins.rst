@@ -267,18 +267,32 @@ follow its own drift.
      - +1.350
      - +0.604
      - +0.020
+   * - S14
+     - ``make r14`` at commit ``e3dae03``, the mended function
+     - ``rdc_track``
+     - 0.35, 0.30, 0.15
+     - +0.476
+     - +0.300
+     - +0.062
+   * - C12
+     - as S14, on S14
+     - ``rdc_cluster``
+     - 1.00, 0.80, 0.40
+     - +0.924
+     - +0.294
+     - +0.019
 
 S11 and C10 estimated placement with the mean of the fit's layer values,
 0.44 ohm/um for a signal wire, which leaves out the vias and detours that a
 Steiner estimate cannot see. The fit now gives the placement estimate values
 fitted on it (1.86 ohm/um on the track), and the inputs of S13 and C11 came
-from S11 and C10. The table holds S13 and C11 only, because S11 and C10 were
+from S11 and C10. The table holds S13, C11, S14 and C12, because S11 and C10 were
 built on an estimate that the flow no longer makes
 (``runs/release_1_4_first_layout.rst``). Fitting the placement values took
 the track's placement drift from 0.834 to 0.499 ns and the top's from 1.720
 to 1.350 ns.
 
-``make -C build/r14 margin-table`` fails on S13 and C11: the track needs
+``make -C build/r14 margin-table`` fails over S13, C11, S14 and C12: the track needs
 0.50 ns at placement and 0.35 ns at the clock tree (margins 0.35 and 0.30),
 and the top 1.35 ns at placement (margin 1.00, which is also the most the top
 may carry). The miss is listed in ``signoff/pending``. The top's worst

@@ -50,6 +50,16 @@ Results
      - Paths within 5%
      - Net error, 5th to 95th percentile
    * - release 1.4's input fit (from C10), the flow's own estimate
+     - top, C12
+     - 39.2% (2,252 of 5,750)
+     - 857 (-10.60% to +20.38%)
+     - -31.9% to +47.0%
+   * - release 1.4's input fit (from S11), the flow's own estimate
+     - track, S14
+     - 47.1% (3,230 of 6,851)
+     - 896 (-4.58% to +8.07%)
+     - -26.0% to +30.4%
+   * - release 1.4's input fit (from C10), the flow's own estimate
      - top, C11
      - 39.0% (2,242 of 5,744)
      - 798 (-10.99% to +18.77%)
@@ -101,12 +111,13 @@ Results
      - -28.8% to +32.3%
 
 The release rows come from ``make rc-correlation`` in each release run, and
-release 1.4's from ``make -C build/r14 rc-correlation`` on S13 and C11. The
-fit measured on S13 lies within 2.71% of its input (``make -C build/r14
-rc-fit-input``), and the one measured on C11 differs from its input by
-+7.53% in Metal5 capacitance and -5.27% in clock wire resistance, so by the
-rule above the top takes a new input and a new layout, which has not been
-made yet. The
+release 1.4's from ``make -C build/r14 rc-correlation`` on S13 and C11 and on
+S14 and C12. The fit measured on S14 differs from its input by -8.55% in
+clock wire resistance, and the one measured on C12 by +6.76% in Metal5
+capacitance, +5.21% in TopMetal1 capacitance and -13.76% in clock wire
+resistance (``make -C build/r14 rc-fit-input``; on S13 and C11, 2.71% and
+7.53%), so by the rule above both levels take new inputs and a new layout,
+which has not been made yet. The
 others are the recorded attempts on the databases of S5 and C4
 (``runs/rc_attempt2.rst`` and ``runs/rc_attempt3.rst``).
 

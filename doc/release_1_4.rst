@@ -1,40 +1,40 @@
-Release 1.4 (in progress)
-=========================
+Release 1.4
+===========
 
-Release 1.4 lays out release 1.3's function again at both levels: the sources
-are ``rtl/`` and ``tb/`` with ``eco/acquisition.patch`` applied, as the ECO's
-copy is made. Its flow estimates every stage's parasitics on the project's own
-RC fit instead of the platform's values, and the top's clock is distributed
-by plan (``doc/spec_floorplan.rst``, clock structure) so that the registers of
-both levels are clocked together. It is not released yet: its second layout
-signs off at both levels, but three of its own targets are still missed.
+Release 1.4 is release 1.3's function with six mends, laid out again at both
+levels. The mends stop the capture engine from writing a word at a stop or
+keeping the old track's word and trigger at a restart, start ``cap_valid`` and
+the dropout detector at the first sample after an enable, keep the window bit
+on windows of any length, and let the baseline loop follow the sample itself
+while the preamble tone is acquired, so that a DC offset can no longer hold
+the tone off its phase (``runs/release_1_4_mends.rst``). The flow estimates
+every stage's parasitics on the project's own RC fit, and the top's clock is
+distributed by plan (``doc/spec_floorplan.rst``, clock structure) so that the
+registers of both levels are clocked together.
 
 Building it
 -----------
 
-Release 1.4 has its own design names and configurations (``rdc_track_14`` and
-``rdc_cluster_14`` in ``signoff/`` and ``designs/``), its own settings, RC
-inputs, clock plan, routed ECO settings and margin table in
-``flow/release_1_4``, and its own build folder, ``build/r14``. The project's
-make rules run there in a work folder whose ``flow/`` is
-``flow/release_1_4`` and whose sources are the patched copy
-(``release_1_4.mk``). ``make r14`` builds both levels, ``make signoff-14``
-signs them off, ``make r14-checks`` runs every project check and release
-1.4's target checks in the work folder, and ``make r14-TARGET`` runs any
-other target there. Each level's ``settings.tcl`` in ``flow/release_1_4`` is
-a copy of release 1.3's with release 1.4's changes, so that release 1.3's
-stay frozen; the files that do not change are links to release 1.3's. ``make signoff`` builds and signs off release 1.3 and
-then release 1.4, and ``make handoff`` ships release 1.4 once both of its
-levels have SIGNOFF PASS. Release 1.3's files are unchanged except where a
-shared script gained a branch that only release 1.4's settings take, and
-release 1.2's and the ECO's databases built again with those scripts equal
-the release 1.3 make's by checksum, the top's clock tree database aside
-(``runs/release_1_4_second_layout.rst``).
+``rtl/`` and ``tb/`` hold the function (release 1.3's ECO patch is applied
+there), and release 1.4 has its own configurations (``rdc_track_14`` and
+``rdc_cluster_14`` in ``signoff/`` and ``designs/``), settings, RC inputs,
+clock plan, routed ECO settings and margin table in ``flow/release_1_4``, and
+its own build folder, ``build/r14``. The project's make rules run there in a
+work folder whose ``flow/`` is ``flow/release_1_4`` (``release_1_4.mk``).
+``make signoff`` builds both levels, signs them off, runs every project check
+and release 1.4's target checks, and writes the hand-off. ``make r14``,
+``make signoff-14`` and ``make r14-checks`` run those parts alone, and
+``make r14-TARGET`` runs any other target in the work folder. Each level's
+``settings.tcl`` in ``flow/release_1_4`` is a copy of release 1.3's with
+release 1.4's changes; the files that do not change are links to release
+1.3's. Release 1.2's layout and release 1.3's routed ECO (``eco/eco.mk``,
+``eco/scripts``, ``eco/acquisition.patch``) are no longer part of the build
+and run at commit ``96c0335``.
 
 The outlines and pin edges are release 1.3's (track 1272.00 x 839.16 um, top
-1512.96 x 3840.48 um), held by ``core_height_held``. A fresh synthesis of the
-patched sources has more cells, so the track starts at 52.5% (52.2% over the
-rows that the floorplan plans), within the 1% of ``channel-width``.
+1512.96 x 3840.48 um), held by ``core_height_held``. The track starts at
+52.5% (52.2% over the rows that the floorplan plans), within the 1% of
+``channel-width``.
 
 Layouts
 -------
@@ -54,10 +54,48 @@ Layouts
    * - S13 and C11, commit ``9e6f6b9``
      - wire values fitted on the placement estimate, inputs from S11 and C10,
        clock gates at their sinks, routed ECO settings of the track
-     - SIGNOFF PASS at both levels (30 and 31 checks); clock spread and
-       margin table missed (``runs/release_1_4_second_layout.rst``)
+     - SIGNOFF PASS at both levels (30 and 31 checks) on release 1.3's
+       function; clock spread and margin table missed
+       (``runs/release_1_4_second_layout.rst``)
+   * - S14 and C12, commit ``e3dae03``
+     - the mended function; S13's and C11's settings, with clock nets over
+       the fanout limit split at both levels and repeaters to registers more
+       than 800 um from their clock driver at the top
+     - SIGNOFF PASS at both levels (30 and 31 checks)
+       (``runs/release_1_4_mends.rst``)
 
-Targets of release 1.4 on S13 and C11
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+     - Power (mW)
+   * - ``rdc_track_14`` (S14)
+     - SIGNOFF PASS, 30 checks
+     - +0.206
+     - +0.068
+     - 57.333
+   * - ``rdc_cluster_14`` (C12 on S14)
+     - SIGNOFF PASS, 31 checks
+     - +0.663
+     - +0.091
+     - 242.955
+
+These are ``signoff run --record`` runs on the work folder's build at commit
+``e3dae03``. FRESHCLONE
+
+Function checks of the sign-off command on the mended sources (``make ci``
+runs them): the track's configuration reaches 100% of lines and 98.87% of
+branches, the top's 99.76% and 99.01%. Mutants: track 27 of 30 and 19 of 20
+control caught, top 27 of 30 and 19 of 20. The survivors and why no test at
+the ports reaches them are listed below.
+
+Targets of release 1.4 on S14 and C12
 -------------------------------------
 
 .. list-table::
@@ -70,74 +108,99 @@ Targets of release 1.4 on S13 and C11
      - Status
    * - flat clk spread at slow
      - 0.50 ns
-     - 0.891 ns
+     - 0.644 ns (2.908 to 3.552 ns)
      - 1.527 ns
      - missed
    * - latest clk arrival at slow
      - 4.50 ns
-     - 3.607 ns
+     - 3.552 ns
      - 5.764 ns
      - met
    * - the top's own spread at slow
      - 0.50 ns
-     - 0.712 ns
+     - 0.644 ns
      - 1.527 ns
      - missed
    * - top's stage margins
      - 1.00, 1.20, 0.60 ns
-     - 1.00, 0.80, 0.40 ns, but placement drifted 1.350 ns
+     - 1.00, 0.80, 0.40 ns
      - 2.00, 1.20, 0.60 ns
-     - margins met; the margin table misses
+     - met; the margin table over release 1.4's runs misses
    * - cells added after synthesis
      - 30,398
-     - 27,987
+     - 28,319
      - 30,398
      - met
    * - full-load power
      - 242.902 mW
-     - 241.934 mW
+     - 242.955 mW
      - 242.902 mW
-     - met
+     - missed by 0.053 mW
    * - hold buffers
      - 4,449
-     - 1,600
+     - 1,531
      - 4,449
      - met
    * - idle share of full-load power
      - 10.23%
-     - 8.77% (21.050 of 239.890 mW, typical corner)
+     - 9.80% (23.635 of 241.142 mW, typical corner)
      - 10.23%
      - met
    * - track clock slew against the views
      - 0.03 ns
-     - at most 0.019 ns off
-     - 
+     - at most 0.016 ns off (0.116 to 0.125 ns at slow, 0.054 to 0.061 ns
+       at fast)
+     -
      - met
    * - RC input against the measured fit
      - 5%
-     - track 2.71%, top 7.53%
-     - 
-     - missed at the top
+     - track 8.55%, top 13.76% (clock wire resistance)
+     -
+     - missed
 
-The clock network takes 87.330 mW of full load (36.10%) against release
-1.3's 90.260 mW (37.16%): the top's own clock power fell from 11.091 to
-7.485 mW.
+At fast the flat clk arrivals span 1.340 to 1.626 ns. The track's own tree
+spans 2.424 to 2.700 ns at slow (0.276 ns, S13 0.498 ns). The margin table
+of S14 and C12 alone is covered at every stage but the track's placement,
+which drifted 0.476 ns against its 0.35 ns; over S13 and C11 as well the
+table needs 0.50, 0.35 and 1.35 ns. Other project checks on S14 and C12:
+flat timing passes (func setup +0.206 ns, hold +0.079 ns at fast, crossings
++0.790 and +0.103 ns), ir-split gives VDD 0.309% and VSS 0.331%, and
+scan-flush, reset-x-check, loop-latency (1 and 6 cycles), channel-width
+(22.68 um, 52.5%) and idle-clocks pass. The RC correlation is missed as in
+every release: track 47.1% and 896 of 1,000 paths, top 39.2% and 857.
 
 Still open
 ----------
 
 * The clock spread (``clock_spread`` in ``signoff/pending``), second of three
-  attempts. The track's own tree widened from 0.258 to 0.498 ns, most of it
-  after the clock tree stage, and the capture engine's branch spans the top's
-  window.
-* The margin table of release 1.4 (``margin_table``): the track's placement
-  and clock tree margins are below their drift, and the top's placement drift
-  (1.350 ns) is over the 1.00 ns it may carry.
-* The top's RC input (``rc_fit_input``): the fit of C11 differs from its input
-  by more than 5%, so the next layout takes the fit of C11.
-* A trial of the third layout, with the margins that S13 and C11 need and
-  the top's input from C11, stopped at the top's global route on congestion
-  along the tracks' east edges.
-* The release make from a fresh clone has not been run for release 1.4.
-* The RC correlation stays missed as in release 1.3 (track 47.5% and 951 of
-  1,000 paths, top 39.0% and 798, on the flow's own estimate).
+  attempts: the track's tree and the capture engine's branch, which spans
+  the top's window.
+* The margin table over release 1.4's runs (``margin_table``).
+* The RC inputs against the fits of S14 and C12 (``rc_fit_input``). The next
+  layout takes them as its inputs.
+* Full-load power (``full_load_power``), 0.053 mW over release 1.3's, from the
+  mends' registers and clock buffers.
+* Mutants that no legal input at the ports shows, each with its reason
+  (``runs/mutants_fifth.rst`` and the function run records): track 14 (the
+  root gate's test enable, open only while the track's datapath is held in
+  reset), 20 (bit 0 of the main tap's product, always 0 since that tap is
+  fixed at 1,024), 25 (``request`` loaded with 0 by the clock edges inside
+  core reset), 98 (``bit_erasure`` outside ``bit_valid``, which no reader
+  uses); top 7 (``hold_2`` loaded from a reset register by the edges inside
+  the datapath reset), 18 (a stream's gate open only while its state is
+  cleared and held) and 23 (the request synchronizer, loaded with 0 by the
+  edges inside core reset).
+* Weaknesses of the mends' tests (``runs/release_1_4_mends.rst``): the
+  75,000-sample dropout at the cluster is followed by a disable and enable,
+  so a resync search past such a window is not checked; the FIFO half of the
+  long-window mend cannot be seen at the ports; the long-window test checks
+  from D + 300 samples after the dropout's start, at ``EQ_TAPS`` 8; a stop
+  is tested only on an untriggered capture; the phase and first data bits
+  after the tone are checked on track 0 alone.
+* The acquisition run's gain-ratio bound (0.86 to 1.04): with a 6 LSB offset
+  GAIN near the tone's end reads 0.84 to 0.87 of its value on data at 25 LSB
+  and one seed each reads over 1.04 at 50 and 60 LSB. The tone is held at its
+  phase in those runs and the data has no error.
+* Design review E3 (minor, model only), the top's clock tree stage that is not
+  bit-repeatable, and the flat port offset, one figure for both corners, as
+  in release 1.3.

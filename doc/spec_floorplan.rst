@@ -492,39 +492,40 @@ The tree stage (``flow/scripts/cts.tcl`` with
 ``flow/release_1_4/rdc_cluster/clock_trunk.tcl``) moves the gates, builds the
 trunk and the top's root before the stock tree, and holds the track pins off the clock net
 while the tree builder runs, so that it neither buffers the spine nor
-balances the tracks' view latency. Afterwards it splits clock nets over the
-fanout limit, adds the spine and its taps, and makes the three balances. The
-trunk is kept from repair while it is built and released afterwards, since
-global route joins a guard diode to each track pin's net. Release 1.3's
-repeaters on clock nets over 300 um are not used, because the 400 um spacing
-of the tree builder already bounds every net.
+balances the tracks' view latency. Afterwards it puts a repeater in front of
+any register or macro clock pin more than 800 um (twice the builder's
+spacing) from its driver, splits clock nets over the fanout limit, adds the
+spine and its taps, and makes the three balances. The trunk is kept from
+repair while it is built and released afterwards, since global route joins a
+guard diode to each track pin's net. Release 1.3's repeaters on every clock
+net over 300 um are not used, since at the 400 um spacing they would go into
+the designed segments too.
 
-.. list-table:: Clock as built, late with the 5% derate (``make -C build/r14 clock-report``, C11 on S13, commit ``9e6f6b9``)
+.. list-table:: Clock as built, late with the 5% derate (``make -C build/r14 clock-report``, C12 on S14, commit ``e3dae03``)
    :header-rows: 1
 
    * - Sinks
      - Slow (ns)
      - Fast (ns)
    * - every register and SRAM clock pin, flat
-     - 2.716 to 3.607
-     - 1.241 to 1.613
+     - 2.908 to 3.552
+     - 1.340 to 1.626
    * - the top's registers and SRAMs
-     - 2.716 to 3.428
-     - 1.241 to 1.566
+     - 2.908 to 3.552
+     - 1.340 to 1.626
    * - a track's registers, in the track alone
-     - 2.430 to 2.928
-     - 1.034 to 1.254
+     - 2.424 to 2.700
+     - 1.033 to 1.189
    * - slew at the track pins
-     - 0.114 to 0.118
-     - 0.051 to 0.057
+     - 0.116 to 0.125
+     - 0.054 to 0.061
 
 The latest arrival is 0.9 ns inside its target, but the spread is not: the
-track's own tree spans 0.498 ns at slow (0.258 ns in the first layout, on
-other clock wire values), and the capture engine's registers lie at both
-ends of the top's window. Both are open (``signoff/pending``,
-``runs/release_1_4_second_layout.rst``).
+capture engine's registers lie at both ends of the top's window, and the
+track's own tree spans 0.276 ns at slow (0.498 ns in S13). Both are open
+(``signoff/pending``, ``runs/release_1_4_second_layout.rst``).
 
-Release 1.3 (kept buildable) clocks the top differently: its trunk ends at a
+Release 1.3 (built at commit ``96c0335``) clocks the top differently: its trunk ends at a
 spine buffer in the east column, below which the stock tree balances the
 track pins, by their view latency, together with the top's registers. Its
 registers of both levels arrive between 4.236 and 5.764 ns at slow.

@@ -448,6 +448,26 @@ the commit named is the one whose flow built the run.
      - clean
      - 257,788
      - ``release_1_4_second_layout.rst``
+   * - S14, commit ``e3dae03``, the mended function
+     - rdc_track
+     - ``signoff run signoff/rdc_track_14.toml --record``: SIGNOFF PASS, 30 checks
+     - +0.206
+     - 0
+     - +0.068
+     - 0
+     - clean
+     - 525,468
+     - ``release_1_4_mends.rst``
+   * - C12 on S14, commit ``e3dae03``
+     - rdc_cluster
+     - ``signoff run signoff/rdc_cluster_14.toml --record``: SIGNOFF PASS, 31 checks; flat clk 2.908 to 3.552 ns at slow; clock spread, margin table, RC inputs and full-load power missed
+     - +0.663
+     - 0
+     - +0.091
+     - 0
+     - clean
+     - 257,364
+     - ``release_1_4_mends.rst``
 
 Function runs of the sign-off command are recorded in ``mutants_first.rst``,
 ``mutants_second.rst``, ``mutants_third.rst``, ``mutants_fourth.rst`` and

@@ -158,3 +158,86 @@ Listed weaknesses
 * The phase and the first 2,000 data bits after the tone are checked on track
   0 alone; tracks 1 to 3 are judged by BASELINE, the taps, the GAIN ratio and
   their output streams.
+
+Layout
+------
+
+The mended RTL was laid out with release 1.4's flow and S13's and C11's
+settings (``make r14``). The first build failed two electrical checks that
+S13 and C11 had passed, both on clock nets:
+
+* In the track, a gate in the detector clocks 63 registers in a region about
+  150 by 85 um. The tree builder drew four H-tree levels there but put no
+  buffer on segments shorter than its 100 um spacing, so the gate's root
+  buffer drove all 16 leaf buffers (fanout 16, limit 8). The clock tree stage
+  now splits such nets at both levels (``split_clock_fanout``, which only the
+  top ran before, now in ``flow/scripts/clock_repair.tcl``); this net went
+  over two buffers.
+* At the top, seven registers of output stream 3 lie near track 3's pins, 1.2
+  mm south of the stream's other registers, and one of them hung on a leaf
+  1.2 mm from its buffer: 166.9 ps of slew at the typical corner (limit 150).
+  Release 1.3 put repeaters on every clock net over 300 um, which at release
+  1.4's 400 um spacing added 25 buffers to the trial's tree. The top now puts
+  a repeater only where a register or macro clock pin lies more than twice
+  the buffer spacing (800 um) from its driver: three nets in C12.
+
+::
+
+   clock net clknet_1_1_0_clock_top: 1 loads 1586 um away, repeater at (1104.7, 3186.3)
+   clock net clknet_3_0__leaf_ram_clk_regs: 1 loads 829 um away, repeater at (124.8, 3333.1)
+   clock net clknet_3_4__leaf_u_output_stream3.gated_clk: 6 loads 1054 um away, repeater at (1469.3, 1374.2)
+   clock net clknet_3_5__leaf_u_output_stream3.gated_clk: 1 loads 1459 um away, repeater at (1427.1, 1572.7)
+
+S14 and C12 (commit ``e3dae03``) then signed off with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup at slow (ns)
+     - Hold at fast (ns)
+     - Power (mW)
+   * - S14
+     - SIGNOFF PASS, 30 checks
+     - +0.206 (S13 +0.072)
+     - +0.068 (S13 +0.069)
+     - 57.333 (S13 57.142)
+   * - C12 on S14
+     - SIGNOFF PASS, 31 checks
+     - +0.663 (C11 +0.476)
+     - +0.091 (C11 +0.095)
+     - 242.955 (C11 241.934)
+
+The project's checks and release 1.4's target checks on S14 and C12
+(``make -C build/r14 -k FLAT_SOURCE=signoff``) pass but for the RC
+correlation, the margin table, the clock spread (0.644 ns), the RC inputs and
+full-load power, which is 0.053 mW over release 1.3's 242.902 mW. A rebuild of
+S13's sources on this machine before the mends gave S13's flow figures again
+(setup +0.072 ns, hold +0.069 ns).
+
+Function checks on the final sources
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``rdc_track_14``, commit ``e3dae03``
+     - 100% (890 of 890)
+     - 98.87% (350 of 354)
+     - 27 of 30
+     - 19 of 20
+   * - ``rdc_cluster_14``, commit ``3d8e4fb``
+     - 99.76%
+     - 99.01%
+     - 27 of 30
+     - 20 of 20
+
+Control mutant 99 of the top (``older_sign`` never updated) survived the
+mended sources at ``e3dae03`` and is caught by the capture run since
+``3d8e4fb`` (``mutants_fifth.rst``).
