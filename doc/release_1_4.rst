@@ -87,7 +87,16 @@ Verdicts
      - 242.955
 
 These are ``signoff run --record`` runs on the work folder's build at commit
-``e3dae03``. FRESHCLONE
+``e3dae03``. A fresh-clone ``make -k -j3 signoff SIGNOFF_FLAGS=--release``
+of commit ``5fc2c0a`` into an empty build folder rebuilt both levels to the
+same layout (each level's DEF equal to the work folder's), gave SIGNOFF PASS
+at both levels under the release bars with the same figures, ran every
+project check and release 1.4's target checks, and wrote the hand-off, in
+1 h 13 min 38 s. The checks that failed there are the misses listed below
+and the RC correlation. The clone lay outside the project's workplace, so
+its runs had no locked limits to compare (``lock`` not applicable);
+``signoff lock`` passes in the working checkout. Later commits change
+documents only.
 
 Function checks of the sign-off command on the mended sources (``make ci``
 runs them): the track's configuration reaches 100% of lines and 98.87% of

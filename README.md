@@ -4,7 +4,7 @@ DARKHAN-RDC is a four-track data detection cluster for a tape drive read chip, o
 
 <img src="doc/images/rdc_cluster_14_routed.png" alt="rdc_cluster of release 1.4 after routing" width="240">
 
-**Release 1.4 is the release that ships: release 1.3's function with six mends (`runs/release_1_4_mends.rst`), laid out again at both levels as runs S14 and C12 (commit `e3dae03`). Both levels give SIGNOFF PASS (`doc/release_1_4.rst`). Five of its own targets and the RC correlation are still missed, each listed in `signoff/pending`.** FRESHCLONE Release 1.3 (commit `81249b5`) was signed off by a fresh-clone release make; its layout and routed ECO now build only at commit `96c0335`. The picture is release 1.4's top; its track is `doc/images/rdc_track_14_routed.png`.
+**Release 1.4 is the release that ships: release 1.3's function with six mends (`runs/release_1_4_mends.rst`), laid out again at both levels as runs S14 and C12 (commit `e3dae03`). Both levels give SIGNOFF PASS (`doc/release_1_4.rst`), but the design is not signed off: four of release 1.4's own targets (the flat clock spread, the margin table over its runs, the RC inputs and full-load power) and the RC correlation are still missed, each listed in `signoff/pending`.** A fresh-clone `make -k -j3 signoff SIGNOFF_FLAGS=--release` of commit `5fc2c0a` rebuilt both levels to the same layout (each level's DEF equal to that of S14 and C12), gave SIGNOFF PASS at both levels under the release bars with the recorded figures, and wrote the hand-off, in 1 h 13 min 38 s; its project checks failed only on the listed misses. Release 1.3 (commit `81249b5`) was signed off by a fresh-clone release make; its layout and routed ECO now build only at commit `96c0335`. The picture is release 1.4's top; its track is `doc/images/rdc_track_14_routed.png`.
 
 ## Targets and measured results
 
