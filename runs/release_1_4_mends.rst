@@ -241,3 +241,20 @@ Function checks on the final sources
 Control mutant 99 of the top (``older_sign`` never updated) survived the
 mended sources at ``e3dae03`` and is caught by the capture run since
 ``3d8e4fb`` (``mutants_fifth.rst``).
+
+Release make and CI
+-------------------
+
+``make -k -j3 signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+``5fc2c0a`` into an empty build folder took 1 h 13 min 38 s. Both levels
+were rebuilt with the DEF of S14 and C12 to the byte, and both sign-off runs
+gave SIGNOFF PASS under the release bars with the recorded setup, hold and
+power figures. The make then failed only in ``clock-targets``,
+``margin-table``, ``rc-fit-input``, ``full-load-power`` and
+``rc-correlation``, with the figures of the work folder's checks, and wrote
+the hand-off.
+
+``.ci/run`` on a clean clone with an empty HOME printed "ci: 7 passed, 0
+failed": at commit ``c35a6af`` in about 13 minutes and at ``ae9c6de`` in 558
+s, with coverage and mutants of both release 1.4 configurations and the track
+testbench among its steps.
