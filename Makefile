@@ -261,9 +261,6 @@ $(CLUSTER)/views/rdc_cluster.lef: $(CLUSTER)/views.stamp $(CLUSTER)/final.gds
 	cp $(CLUSTER)/final.v $(CLUSTER)/final.spef $(CLUSTER)/final.gds $(CLUSTER)/views/
 	cp flow/sdc/rdc_cluster_func.sdc $(CLUSTER)/views/rdc_cluster.sdc
 
-# Functional ECO of release 1.3 on the released layout
-include eco/eco.mk
-
 # Release 1.4, laid out again on the RC fit with a planned clock
 include release_1_4.mk
 
@@ -438,6 +435,6 @@ signoff-rdc_track signoff-rdc_cluster: signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_RUN_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/$*.log
 
 clean:
-	rm -rf $(TECH) $(TRACK) $(CLUSTER) $(ECO)
+	rm -rf $(TECH) $(TRACK) $(CLUSTER)
 
 FORCE:

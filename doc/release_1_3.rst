@@ -10,10 +10,12 @@ The top's RTL and netlist are unchanged. Its released database is signed off
 again against the ECO's track views, and its GDS is merged again with the
 ECO's track.
 
-rtl/ and tb/ stay as released, so make still rebuilds release 1.2 and signs
-it off. eco/acquisition.patch holds the RTL, model and testbench changes,
-which make applies to a copy, and the ECO is a set of stages on the released
-track database (run E1, ``runs/eco_track.rst``).
+eco/acquisition.patch holds the RTL, model and testbench changes, which make
+applies to a copy, and the ECO is a set of stages on the released track
+database (run E1, ``runs/eco_track.rst``). rtl/ and tb/ now hold the patch
+and release 1.4's mends, so release 1.2's layout and the ECO (``eco/eco.mk``,
+``eco/scripts``) build and sign off at commit ``96c0335``, where ``make
+signoff`` runs them (doc/eco.rst, Sources).
 
 Verdicts
 --------

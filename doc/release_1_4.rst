@@ -101,7 +101,7 @@ documents only.
 Function checks of the sign-off command on the mended sources (``make ci``
 runs them): the track's configuration reaches 100% of lines and 98.87% of
 branches, the top's 99.76% and 99.01%. Mutants: track 27 of 30 and 19 of 20
-control caught, top 27 of 30 and 19 of 20. The survivors and why no test at
+control caught, top 27 of 30 and 20 of 20. The survivors and why no test at
 the ports reaches them are listed below.
 
 Targets of release 1.4 on S14 and C12

@@ -1,7 +1,11 @@
-# Functional ECO on the released layout
+# Functional ECO of release 1.3 on the released layout of release 1.2
 #
-# rtl/ and tb/ stay as released, so that the rules above still rebuild the
-# release. The patches in eco/ are applied to a copy in build/eco/src. The
+# The Makefile does not include this file. rtl/ and tb/ now hold
+# eco/acquisition.patch and release 1.4's mends, so these rules run at commit
+# 96c0335, where the Makefile includes them, rtl/ and tb/ hold release 1.2
+# and make rebuilds release 1.2 from them.
+#
+# At that commit the patches in eco/ are applied to a copy in build/eco/src. The
 # ECO's own stages run in build/eco, a work folder whose flow/, scripts/ and
 # build/tech are links to the project's and whose rtl/ and tb/ are the
 # patched copy, so that the released flow scripts run there unchanged and
