@@ -206,10 +206,18 @@ Still open
   from D + 300 samples after the dropout's start, at ``EQ_TAPS`` 8; a stop
   is tested only on an untriggered capture; the phase and first data bits
   after the tone are checked on track 0 alone.
-* The acquisition run's gain-ratio bound (0.86 to 1.04): with a 6 LSB offset
-  GAIN near the tone's end reads 0.84 to 0.87 of its value on data at 25 LSB
-  and one seed each reads over 1.04 at 50 and 60 LSB. The tone is held at its
-  phase in those runs and the data has no error.
+* The acquisition run's bounds are narrower than what the track reads over
+  the acquisition range of the track specification (``runs/acquisition_gain.rst``,
+  4,800 runs at ``EQ_TAPS`` 8, 11 and 14). Its gain-ratio bound (0.86 to
+  1.04) passes at the run's own settings (30 and 41 LSB, +0.12%), but GAIN
+  near the tone's end reads 0.81 to 1.23 of its value on data over the range
+  (0.83 to 1.15 at ``EQ_TAPS`` 8), so the bound would fail at 25 and 27 LSB and
+  in some runs from 45 to 60 LSB. Its BASELINE read, 1,400 cycles before the
+  tone's end, is within its 1 LSB of the offset in all but 25 of 19,200
+  tracks, which read 1.06 to 1.19 LSB short (one at ``EQ_TAPS`` 8, with an
+  offset of -8 LSB); read in the last 230 cycles every track is within 0.56
+  LSB. In all of these runs the tone is held at its phase and the data has no
+  error.
 * Design review E3 (minor, model only), the top's clock tree stage that is not
   bit-repeatable, and the flat port offset, one figure for both corners, as
   in release 1.3.

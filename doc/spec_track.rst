@@ -319,13 +319,16 @@ runs/eco_acquisition.rst.
 
 With the reset settings and 1 LSB rms of noise, acquisition holds at read
 levels (the PR4 levels of +-1) from 25 to 60 LSB with DC offsets of up to
-+-6 LSB, at speeds of -0.12% to +1.0%. The tone is held at the correct
-phase, ``BASELINE`` lies within 1 LSB of the offset near the tone's end, the
-taps do not move on the tone, and the data that follows is detected without
-error. Offsets of +-8 LSB were run at 30 and 41 LSB and +0.12% only, with
-the same result. The gain loop is the slowest to settle. Near the tone's end ``GAIN``
-reads 0.84 to 0.87 of its value on data at 25 LSB with an offset of 6 LSB, and
-0.89 to 1.05 of it from 30 to 60 LSB.
++-6 LSB, at speeds of -0.12% to +1.0%, at ``EQ_TAPS`` 8, 11 and 14. The tone
+is held at the correct phase, the taps do not move on the tone, and the data
+that follows is detected without error. ``BASELINE`` read in the last 230
+cycles before the tone's last sample reaches the loops lies within 0.6 LSB of
+the offset, and 1,400 cycles before it within 1.2 LSB. Offsets of +-8 LSB
+were run at 30 and 41 LSB and +0.12% only, with the same result. The gain
+loop is the slowest to settle. In the last 400 cycles of the tone ``GAIN``
+reads 0.81 to 1.23 of its value on data: 0.81 to 0.92 at 25 and 27 LSB, 0.86
+to 1.17 from 30 to 55 LSB and 0.95 to 1.23 at 57 and 60 LSB (the levels run
+in runs/acquisition_gain.rst). At ``EQ_TAPS`` 8 it reads 0.83 to 1.15 of it.
 
 The rule adds ten registers to the timing loop (acquiring, the 7-bit count,
 the tone flag and the sign of the sample two bits back), and the baseline

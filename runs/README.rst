@@ -485,4 +485,7 @@ check's layer resistances, are in ``ir_split_rise.rst``.
 
 The flat timing misses of C8 (the port budgets' reference and the views'
 input constraints) and their fix in C9 are in ``flat_port_budget.rst``. The
-acquisition probe after a core reset is in ``acquisition_after_reset.rst``.
+acquisition probe after a core reset is in ``acquisition_after_reset.rst``,
+and the probe of ``GAIN`` and ``BASELINE`` near the tone's end over the
+acquisition range (``tests/probes/acquisition_gain.sh``) in
+``acquisition_gain.rst``.
