@@ -257,4 +257,5 @@ the hand-off.
 ``.ci/run`` on a clean clone with an empty HOME printed "ci: 7 passed, 0
 failed": at commit ``c35a6af`` in about 13 minutes and at ``ae9c6de`` in 558
 s, with coverage and mutants of both release 1.4 configurations and the track
-testbench among its steps.
+testbench among its steps. The same at ``016c42f`` in 497 s and, after
+``eco/eco.mk`` left the Makefile, at ``524c1a7`` in 556 s.
