@@ -218,8 +218,9 @@ Still open
   tone's end, is within its 1 LSB of the offset in all but 25 of 19,200
   tracks, which read 1.06 to 1.19 LSB short (one at ``EQ_TAPS`` 8, with an
   offset of -8 LSB); read in the last 230 cycles every track is within 0.56
-  LSB. In all of these runs the tone is held at its phase and the data has no
-  error.
+  LSB. In all of these runs the track whose phase and data the run checks
+  (a different one each seed) held the tone at its phase and read its data
+  without error, and no track's taps moved on the tone.
 * Design review E3 (minor, model only), the top's clock tree stage that is not
   bit-repeatable, and the flat port offset, one figure for both corners, as
   in release 1.3.
