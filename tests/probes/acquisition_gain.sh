@@ -3,13 +3,16 @@
 # data, over the acquisition range of the track specification
 # (runs/acquisition_gain.rst). The cluster bench, with the probe's patch
 # (tests/probes/acquisition_gain.patch), runs its acquisition test over read
-# levels, DC offsets, speeds, seeds and delays. Each run reports every track's
-# BASELINE 1,400 cycles before the tone's end (the bench's read) and again
-# late on the tone, and its GAIN at the bench's read on the tone, again late
-# on the tone, and on data 5,000 and 6,000 cycles after the tone. The tone's
-# phase and the data after it are checked on the track that capture_track
-# names, seed modulo 4. It runs at EQ_TAPS 8 (the sources as they are), 11 and
-# 14 (copies whose rdc_track takes that default).
+# levels, DC offsets, speeds, seeds, delays and tone phases. Each run takes
+# every track's GAIN in every cycle of the last 400 before its tone's last
+# sample reaches the loops, and its BASELINE in every cycle of the last 230
+# and in the cycle 1,400 before, from the track's loop outputs, and reads
+# GAIN on data through the registers 5,000 and 6,000 cycles after the first
+# tone's end. The tone's phase and the data after it are checked on the track
+# that capture_track names, seed modulo 4. It runs at EQ_TAPS 8 (the sources
+# as they are), 11 and 14 (copies whose rdc_track takes that default).
+# PROBE_LIMIT=N runs only the first N runs of each EQ_TAPS (a short check of
+# the probe itself).
 #
 #   tests/probes/acquisition_gain.sh            build, run and summarize
 #   tests/probes/acquisition_gain.sh summary    summarize the logs again
@@ -56,40 +59,47 @@ if [[ ${1:-} != summary ]]; then
 
     # Runs: name and plusargs on each line. Read levels in LSB (40 LSB is the
     # bench's read level 1), each track at its own DC offset, every track at
-    # one speed, the delay cycling over 150, 400 and 700.
+    # one speed, the delay cycling over 150, 400 and 700, the tape moved by a
+    # phase drawn for each run (0 to 7.5 ns) plus a quarter clock period a
+    # track, so the tone starts at another sampling phase on each track.
     #   a, b  the grid: 25 to 60 LSB, offsets up to 6 LSB, -0.12% to +1.0%
     #   c     +-8 LSB at 30 and 41 LSB and +0.12%
-    #   d, e  57 and 60 LSB with offsets of 4 to 6 LSB of one sign, +0.48% to +1.0%
-    delays=(150 400 700)
-    run() {
-        local name=$1 level=$2 speed=$3 seed=$4; shift 4
-        echo "$name +seed=$seed +read_level=$(python3 -c "print($level / 40)") +offset=$speed" \
-            "+dc_offset_0=$1 +dc_offset_1=$2 +dc_offset_2=$3 +dc_offset_3=$4" \
-            "+probe_delay=${delays[$((seed % 3))]} +capture_track=$((seed % 4))"
-    }
-    for taps in "${taps_list[@]}"; do
-        for level in 25 27 30 35 41 45 50 55 57 60; do
-            for speed in -0.0012 0.0012 0.0030 0.0048 0.0065 0.0081 0.0100; do
-                for seed in $(seq 1 10); do
-                    run "t${taps}_l${level}_a_v${speed}_s${seed}" $level $speed $seed -6 6 -4 4
-                    run "t${taps}_l${level}_b_v${speed}_s${seed}" $level $speed $seed 0 6 -6 2
-                done
-            done
-        done
-        for level in 30 41; do
-            for seed in $(seq 1 20); do
-                run "t${taps}_l${level}_c_v0.0012_s${seed}" $level 0.0012 $seed -8 8 -8 8
-            done
-        done
-        for level in 57 60; do
-            for speed in 0.0048 0.0065 0.0081 0.0100; do
-                for seed in $(seq 1 10); do
-                    run "t${taps}_l${level}_d_v${speed}_s${seed}" $level $speed $seed 6 6 4 5
-                    run "t${taps}_l${level}_e_v${speed}_s${seed}" $level $speed $seed -6 -6 -4 -5
-                done
-            done
-        done
-    done > "$out/run_list.txt"
+    #   d, e  52 to 60 LSB with offsets of 4 to 6 LSB of one sign, +0.44% to +1.0%
+    #   f, g  25 to 28 LSB, the offsets of a and b, -0.12% to +1.0%
+    python3 - "${taps_list[@]}" > "$out/run_list.txt" <<'LIST'
+import random, sys
+random.seed(20261226)
+delays = (150, 400, 700)
+def run(taps, name, level, speed, seed, offsets):
+    phase = random.uniform(0.0, 7.5)
+    print(f"t{taps}_l{level}_{name}_v{speed}_s{seed} +seed={seed} +read_level={level / 40} +offset={speed}"
+          f" +dc_offset_0={offsets[0]} +dc_offset_1={offsets[1]} +dc_offset_2={offsets[2]} +dc_offset_3={offsets[3]}"
+          f" +probe_delay={delays[seed % 3]} +capture_track={seed % 4} +probe_phase={phase:.4f}")
+speeds = ("-0.0012", "0.0012", "0.0030", "0.0048", "0.0065", "0.0081", "0.0100")
+for taps in sys.argv[1:]:
+    for level in (25, 27, 30, 35, 41, 45, 50, 55, 57, 60):
+        for speed in speeds:
+            for seed in range(1, 11):
+                run(taps, "a", level, speed, seed, (-6, 6, -4, 4))
+                run(taps, "b", level, speed, seed, (0, 6, -6, 2))
+    for level in (30, 41):
+        for seed in range(1, 51):
+            run(taps, "c", level, "0.0012", seed, (-8, 8, -8, 8))
+    for level in range(52, 61):
+        for speed in ("0.0044", "0.0060", "0.0079", "0.0090", "0.0100"):
+            for seed in range(1, 7):
+                run(taps, "d", level, speed, seed, (6, 6, 4, 5))
+                run(taps, "e", level, speed, seed, (-6, -6, -4, -5))
+    for level in (25, 26, 27, 28):
+        for speed in speeds:
+            for seed in range(11, 17):
+                run(taps, "f", level, speed, seed, (-6, 6, -4, 4))
+                run(taps, "g", level, speed, seed, (0, 6, -6, 2))
+LIST
+    if [[ -n ${PROBE_LIMIT:-} ]]; then
+        awk -v n="$PROBE_LIMIT" '{ taps = $1; sub(/_.*/, "", taps); if (++count[taps] <= n) print }' "$out/run_list.txt" > "$out/run_list.short"
+        mv "$out/run_list.short" "$out/run_list.txt"
+    fi
     xargs -P "$jobs" -L 1 sh -c 'name=$0; taps=${name%%_*}; "'"$out"'/taps${taps#t}/bench/bench" +test=acquisition "$@" > "'"$out"'/runs/$name.log" 2>&1 || true' \
         < "$out/run_list.txt"
 fi
@@ -104,34 +114,45 @@ plusargs = {line[0]: dict(arg[1:].split("=", 1) for arg in line[1:]) for line in
 rows = []
 problems = []
 findings = []
+bench_bounds = {"gain": 0, "baseline": 0}
 for name in names:
     log = out / "runs" / f"{name}.log"
     if not log.exists():
         problems.append(f"{name}: no log")
         continue
     text = log.read_text()
-    taps, level, group = re.match(r"t(\d+)_l(\d+)_([a-e])_", name).groups()
+    taps, level, group = re.match(r"t(\d+)_l(\d+)_([a-g])_", name).groups()
     speed = float(plusargs[name]["offset"]) * 100.0
     offsets = {t: float(plusargs[name][f"dc_offset_{t}"]) for t in range(4)}
     baseline = {int(m.group(1)): float(m.group(2)) for m in re.finditer(r"ACQUISITION track (\d) BASELINE (-?[0-9.]+) LSB", text)}
     gains = {int(m.group(1)): (int(m.group(2), 16), int(m.group(3), 16))
              for m in re.finditer(r"ACQUISITION track (\d) .*GAIN ([0-9a-f]{3}) on the tone, ([0-9a-f]{3}) on data", text)}
-    late = {int(m.group(1)): (int(m.group(2), 16), int(m.group(3)), float(m.group(4)))
-            for m in re.finditer(r"PROBE track (\d) GAIN ([0-9a-f]{3}) late on the tone, read (-?\d+) cycles before its end .* BASELINE (-?[0-9.]+) LSB", text)}
     data5 = {int(m.group(1)): int(m.group(2), 16) for m in re.finditer(r"PROBE track (\d) GAIN ([0-9a-f]{3}) on data 5000", text)}
+    window = {int(m.group(1)): (int(m.group(2), 16), int(m.group(3), 16), int(m.group(4)), float(m.group(5)), float(m.group(6)), int(m.group(7)), float(m.group(8)))
+              for m in re.finditer(r"PROBE track (\d) window GAIN ([0-9a-f]{3}) to ([0-9a-f]{3}) in (\d+) cycles before its end, "
+                                   r"BASELINE (-?[0-9.]+) to (-?[0-9.]+) LSB in (\d+) cycles before its end and (-?[0-9.]+) LSB 1400 cycles before it", text)}
     phase = re.search(r"ACQUISITION track (\d) tone phase (correct|half a bit off)", text)
     errs = re.search(r"errors (\d+) of 2000 after the tone", text)
-    # every ERROR line but the bench's gain-ratio bound, which this probe measures
-    other = [l for l in text.splitlines() if l.startswith("ERROR") and "GAIN on the tone is" not in l]
-    if not (len(baseline) == len(gains) == len(late) == len(data5) == 4 and phase and errs
+    # every ERROR line but the bench's gain-ratio and BASELINE bounds, which this probe measures
+    errors = [l for l in text.splitlines() if l.startswith("ERROR")]
+    def bound(l):
+        return "GAIN on the tone is" in l or ("BASELINE reads" in l and "near the tone's end" in l)
+    bench_bounds["gain"] += sum(1 for l in errors if "GAIN on the tone is" in l)
+    bench_bounds["baseline"] += sum(1 for l in errors if "BASELINE reads" in l and "near the tone's end" in l)
+    other = [l for l in errors if not bound(l)]
+    if not (len(baseline) == len(gains) == len(window) == len(data5) == 4 and phase and errs
+            and all(window[t][2] == 400 and window[t][5] == 230 and abs(window[t][6]) < 999 for t in range(4))
             and int(phase.group(1)) == int(plusargs[name]["capture_track"])
             and ("BENCH PASS" in text or "BENCH FAIL" in text)):
-        problems.append(f"{name}: lines missing")
+        problems.append(f"{name}: lines missing or windows incomplete")
         continue
     for t in range(4):
+        w = window[t]
+        data6 = gains[t][1]
         rows.append(dict(name=name, track=t, taps=int(taps), level=int(level), group=group, offset=offsets[t], speed=speed,
-                         baseline=baseline[t] - offsets[t], late_baseline=late[t][2] - offsets[t],
-                         first=gains[t][0] / gains[t][1], late=late[t][0] / gains[t][1], late5=late[t][0] / data5[t], lead=late[t][1]))
+                         gain_low=min(w[0] / data6, w[0] / data5[t]), gain_high=max(w[1] / data6, w[1] / data5[t]),
+                         bench_baseline=baseline[t] - offsets[t], early=w[6] - offsets[t],
+                         late_low=w[3] - offsets[t], late_high=w[4] - offsets[t]))
     if phase.group(2) != "correct":
         findings.append(f"{name}: track {phase.group(1)} held the tone half a bit off")
     if int(errs.group(1)) != 0:
@@ -141,35 +162,34 @@ if problems:
     print("\n".join(problems[:20]))
     sys.exit(1)
 
-def rng(sel, key, fmt="{:.3f}"):
-    return f"{fmt.format(min(r[key] for r in sel))} to {fmt.format(max(r[key] for r in sel))}"
+def rng(sel, low, high, fmt="{:.3f}"):
+    return f"{fmt.format(min(r[low] for r in sel))} to {fmt.format(max(r[high] for r in sel))}"
 def cls(r):
     if abs(r["offset"]) > 6: return "30 and 41 LSB, +-8 LSB"
-    if r["level"] < 30: return "25 and 27 LSB, +-6 LSB" if abs(r["offset"]) == 6 else "25 and 27 LSB, other offsets"
-    if r["level"] < 57: return "30 to 55 LSB"
-    return "57 and 60 LSB"
-order = ["25 and 27 LSB, +-6 LSB", "25 and 27 LSB, other offsets", "30 to 55 LSB", "57 and 60 LSB", "30 and 41 LSB, +-8 LSB"]
-print(f"acquisition_gain: {len(names)} runs, {len(rows)} tracks; bench errors other than the gain-ratio bound: {len(findings)}")
+    if r["level"] <= 28: return "25 to 28 LSB"
+    if r["level"] <= 50: return "30 to 50 LSB"
+    return "52 to 60 LSB"
+order = ["25 to 28 LSB", "30 to 50 LSB", "52 to 60 LSB", "30 and 41 LSB, +-8 LSB"]
+print(f"acquisition_gain: {len(names)} runs, {len(rows)} tracks; bench errors other than its gain-ratio and BASELINE bounds: {len(findings)}")
 for line in findings:
     print(f"  {line}")
-print(f"late read: {rng(rows, 'lead', '{}')} cycles before the tone's end")
-print("BASELINE minus the offset, LSB | tracks | 1,400 cycles before the end | late read")
-for label, sel in (("offsets up to +-6 LSB", [r for r in rows if abs(r["offset"]) <= 6]), ("+-8 LSB", [r for r in rows if abs(r["offset"]) > 6])):
-    for taps in sorted(set(r["taps"] for r in rows)):
-        part = [r for r in sel if r["taps"] == taps]
-        print(f"EQ_TAPS {taps}, {label} | {len(part)} | {rng(part, 'baseline', '{:+.2f}')} | {rng(part, 'late_baseline', '{:+.2f}')}")
-        over = [r for r in part if abs(r["baseline"]) > 1.0 or abs(r["late_baseline"]) > 1.0]
-        if over:
-            print(f"  over 1 LSB: {len(over)} tracks ({sum(1 for r in over if abs(r['late_baseline']) > 1.0)} at the late read), "
-                  f"levels {sorted(set(r['level'] for r in over))}, offsets {sorted(set(r['offset'] for r in over))}")
-print("GAIN on the tone / GAIN on data | tracks | bench's read | late read | late read / data at +5000")
+print(f"bench's own bounds failed: gain ratio {bench_bounds['gain']} tracks, BASELINE at its read {bench_bounds['baseline']} tracks")
+print("BASELINE minus the offset, LSB | tracks | bench's read | 1,400 cycles before the end | every cycle of the last 230")
 for taps in sorted(set(r["taps"] for r in rows)) + [None]:
-    for g in (order + ["all"] if taps else ["all"]):
+    for label, sel in (("offsets up to +-6 LSB", [r for r in rows if abs(r["offset"]) <= 6]), ("+-8 LSB", [r for r in rows if abs(r["offset"]) > 6])):
+        part = [r for r in sel if taps is None or r["taps"] == taps]
+        if not part: continue
+        print(f"{'EQ_TAPS ' + str(taps) if taps else 'every EQ_TAPS'}, {label} | {len(part)} | {rng(part, 'bench_baseline', 'bench_baseline', '{:+.2f}')}"
+              f" | {rng(part, 'early', 'early', '{:+.2f}')} | {rng(part, 'late_low', 'late_high', '{:+.2f}')}")
+print("GAIN in every cycle of the last 400 / GAIN on data, the lower of the reads at +5,000 and +6,000 cycles for the low end, the higher for the high end | tracks | range")
+for taps in sorted(set(r["taps"] for r in rows)) + [None]:
+    for g in order + ["all"]:
         sel = [r for r in rows if (taps is None or r["taps"] == taps) and (g == "all" or cls(r) == g)]
         if not sel: continue
-        print(f"{'EQ_TAPS ' + str(taps) if taps else 'every EQ_TAPS'}, {g} | {len(sel)} | {rng(sel, 'first')} | {rng(sel, 'late')} | {rng(sel, 'late5')}")
-high = [r for r in rows if max(r["first"], r["late"]) > 1.06]
-if high:
-    print(f"over 1.06: {len(high)} tracks, EQ_TAPS {sorted(set(r['taps'] for r in high))}, levels {sorted(set(r['level'] for r in high))}, "
-          f"offsets {sorted(set(r['offset'] for r in high))}, speeds {sorted(set(round(r['speed'], 2) for r in high))}")
+        print(f"{'EQ_TAPS ' + str(taps) if taps else 'every EQ_TAPS'}, {g} | {len(sel)} | {rng(sel, 'gain_low', 'gain_high')}")
+for label, sel in (("under 0.85", sorted((r for r in rows if r["gain_low"] < 0.85), key=lambda r: r["gain_low"])),
+                   ("over 1.20", sorted((r for r in rows if r["gain_high"] > 1.20), key=lambda r: -r["gain_high"]))):
+    print(f"{label}: {len(sel)} tracks")
+    for r in sel[:12]:
+        print(f"  {r['name']} track {r['track']}: {r['gain_low']:.3f} to {r['gain_high']:.3f}, offset {r['offset']:+g} LSB, {r['speed']:+.2f}%")
 EOF
