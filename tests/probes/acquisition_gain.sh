@@ -66,6 +66,10 @@ if [[ ${1:-} != summary ]]; then
     #   c     +-8 LSB at 30 and 41 LSB and +0.12%
     #   d, e  52 to 60 LSB with offsets of 4 to 6 LSB of one sign, +0.44% to +1.0%
     #   f, g  25 to 28 LSB, the offsets of a and b, -0.12% to +1.0%
+    #   h, i  EQ_TAPS 11 and 14 only: 53 to 60 LSB, the offsets of d and e,
+    #         +0.44% to +0.84%, where set d and e read GAIN highest
+    #   j, k  EQ_TAPS 11 and 14 only: 25 LSB, the offsets of a and b, where
+    #         the other sets read GAIN lowest
     python3 - "${taps_list[@]}" > "$out/run_list.txt" <<'LIST'
 import random, sys
 random.seed(20261226)
@@ -95,6 +99,16 @@ for taps in sys.argv[1:]:
             for seed in range(11, 17):
                 run(taps, "f", level, speed, seed, (-6, 6, -4, 4))
                 run(taps, "g", level, speed, seed, (0, 6, -6, 2))
+    if taps in ("11", "14"):
+        for level in range(53, 61):
+            for speed in ("0.0044", "0.0052", "0.0060", "0.0068", "0.0076", "0.0084"):
+                for seed in range(21, 31):
+                    run(taps, "h", level, speed, seed, (6, 6, 4, 5))
+                    run(taps, "i", level, speed, seed, (-6, -6, -4, -5))
+        for speed in speeds:
+            for seed in range(21, 51):
+                run(taps, "j", 25, speed, seed, (-6, 6, -4, 4))
+                run(taps, "k", 25, speed, seed, (0, 6, -6, 2))
 LIST
     if [[ -n ${PROBE_LIMIT:-} ]]; then
         awk -v n="$PROBE_LIMIT" '{ taps = $1; sub(/_.*/, "", taps); if (++count[taps] <= n) print }' "$out/run_list.txt" > "$out/run_list.short"
@@ -121,7 +135,7 @@ for name in names:
         problems.append(f"{name}: no log")
         continue
     text = log.read_text()
-    taps, level, group = re.match(r"t(\d+)_l(\d+)_([a-g])_", name).groups()
+    taps, level, group = re.match(r"t(\d+)_l(\d+)_([a-k])_", name).groups()
     speed = float(plusargs[name]["offset"]) * 100.0
     offsets = {t: float(plusargs[name][f"dc_offset_{t}"]) for t in range(4)}
     baseline = {int(m.group(1)): float(m.group(2)) for m in re.finditer(r"ACQUISITION track (\d) BASELINE (-?[0-9.]+) LSB", text)}
