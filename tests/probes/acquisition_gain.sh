@@ -8,8 +8,10 @@
 # sample reaches the loops, and its BASELINE in every cycle of the last 230
 # and in the cycle 1,400 before, from the track's loop outputs, and reads
 # GAIN on data through the registers 5,000 and 6,000 cycles after the first
-# tone's end. The tone's phase and the data after it are checked on the track
-# that capture_track names, seed modulo 4. It runs at EQ_TAPS 8 (the sources
+# tone's end, and the largest tap beside the main tap held on the tone, 400
+# cycles before its end. The tone's phase and the data after it are checked on
+# the track that capture_track names, seed modulo 4, with the places of any
+# errors. It runs at EQ_TAPS 8 (the sources
 # as they are), 11 and 14 (copies whose rdc_track takes that default).
 # PROBE_LIMIT=N runs only the first N runs of each EQ_TAPS (a short check of
 # the probe itself).
@@ -145,6 +147,8 @@ for name in names:
     window = {int(m.group(1)): (int(m.group(2), 16), int(m.group(3), 16), int(m.group(4)), float(m.group(5)), float(m.group(6)), int(m.group(7)), float(m.group(8)))
               for m in re.finditer(r"PROBE track (\d) window GAIN ([0-9a-f]{3}) to ([0-9a-f]{3}) in (\d+) cycles before its end, "
                                    r"BASELINE (-?[0-9.]+) to (-?[0-9.]+) LSB in (\d+) cycles before its end and (-?[0-9.]+) LSB 1400 cycles before it", text)}
+    peaks = {int(m.group(1)): int(m.group(2)) for m in re.finditer(r"PROBE track (\d) taps beside the main tap at most (\d+) in magnitude", text)}
+    where = re.search(r"PROBE track (\d) data bits in error after the tone:(.*)", text)
     phase = re.search(r"ACQUISITION track (\d) tone phase (correct|half a bit off)", text)
     errs = re.search(r"errors (\d+) of 2000 after the tone", text)
     # every ERROR line but the bench's gain-ratio and BASELINE bounds, which this probe measures
@@ -154,7 +158,7 @@ for name in names:
     bench_bounds["gain"] += sum(1 for l in errors if "GAIN on the tone is" in l)
     bench_bounds["baseline"] += sum(1 for l in errors if "BASELINE reads" in l and "near the tone's end" in l)
     other = [l for l in errors if not bound(l)]
-    if not (len(baseline) == len(gains) == len(window) == len(data5) == 4 and phase and errs
+    if not (len(baseline) == len(gains) == len(window) == len(data5) == len(peaks) == 4 and phase and errs and where
             and all(window[t][2] == 400 and window[t][5] == 230 and abs(window[t][6]) < 999 for t in range(4))
             and int(phase.group(1)) == int(plusargs[name]["capture_track"])
             and ("BENCH PASS" in text or "BENCH FAIL" in text)):
@@ -166,11 +170,11 @@ for name in names:
         rows.append(dict(name=name, track=t, taps=int(taps), level=int(level), group=group, offset=offsets[t], speed=speed,
                          gain_low=min(w[0] / data6, w[0] / data5[t]), gain_high=max(w[1] / data6, w[1] / data5[t]),
                          bench_baseline=baseline[t] - offsets[t], early=w[6] - offsets[t],
-                         late_low=w[3] - offsets[t], late_high=w[4] - offsets[t]))
+                         late_low=w[3] - offsets[t], late_high=w[4] - offsets[t], peak=peaks[t]))
     if phase.group(2) != "correct":
         findings.append(f"{name}: track {phase.group(1)} held the tone half a bit off")
     if int(errs.group(1)) != 0:
-        findings.append(f"{name}: {errs.group(1)} data errors after the tone")
+        findings.append(f"{name}: {errs.group(1)} data errors after the tone, at bits{where.group(2)}")
     findings.extend(f"{name}: {line}" for line in other)
 if problems:
     print("\n".join(problems[:20]))
@@ -206,4 +210,9 @@ for label, sel in (("under 0.85", sorted((r for r in rows if r["gain_low"] < 0.8
     print(f"{label}: {len(sel)} tracks")
     for r in sel[:12]:
         print(f"  {r['name']} track {r['track']}: {r['gain_low']:.3f} to {r['gain_high']:.3f}, offset {r['offset']:+g} LSB, {r['speed']:+.2f}%")
+print("largest held tap beside the main tap, 400 cycles before the tone's end, by GAIN on the tone / GAIN on data | tracks | range | median")
+for label, low, high in (("under 0.85", 0.0, 0.85), ("0.85 to 1.15", 0.85, 1.15), ("over 1.15", 1.15, 9.0)):
+    sel = sorted(r["peak"] for r in rows if low <= (r["gain_low"] + r["gain_high"]) / 2.0 < high)
+    if sel:
+        print(f"{label} | {len(sel)} | {sel[0]} to {sel[-1]} | {sel[len(sel) // 2]}")
 EOF
