@@ -174,7 +174,7 @@ for name in names:
     if phase.group(2) != "correct":
         findings.append(f"{name}: track {phase.group(1)} held the tone half a bit off")
     if int(errs.group(1)) != 0:
-        findings.append(f"{name}: {errs.group(1)} data errors after the tone, at bits{where.group(2)}")
+        findings.append(f"{name}: {errs.group(1)} data errors after the tone, at bits {', '.join(where.group(2).split())}")
     findings.extend(f"{name}: {line}" for line in other)
 if problems:
     print("\n".join(problems[:20]))
