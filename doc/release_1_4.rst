@@ -210,17 +210,23 @@ Still open
   after the tone are checked on track 0 alone.
 * The acquisition run's bounds are narrower than what the track reads over
   the acquisition range of the track specification (``runs/acquisition_gain.rst``,
-  4,800 runs at ``EQ_TAPS`` 8, 11 and 14). Its gain-ratio bound (0.86 to
-  1.04) passes at the run's own settings (30 and 41 LSB, +0.12%), but GAIN
-  near the tone's end reads 0.81 to 1.23 of its value on data over the range
-  (0.83 to 1.15 at ``EQ_TAPS`` 8), so the bound would fail at 25 and 27 LSB and
-  in some runs from 45 to 60 LSB. Its BASELINE read, 1,400 cycles before the
-  tone's end, is within its 1 LSB of the offset in all but 25 of 19,200
-  tracks, which read 1.06 to 1.19 LSB short (one at ``EQ_TAPS`` 8, with an
-  offset of -8 LSB); read in the last 230 cycles every track is within 0.56
-  LSB. In all of these runs the track whose phase and data the run checks
-  (a different one each seed) held the tone at its phase and read its data
-  without error, and no track's taps moved on the tone.
+  9,888 runs at ``EQ_TAPS`` 8, 11 and 14). Its gain-ratio bound (0.86 to
+  1.04) passes at the run's own settings (30 and 41 LSB, +0.12%), but over the
+  range ``GAIN`` in the tone's last 400 cycles read 0.81 to 1.28 of its value
+  on data, and the bound fails on 6,853 of 39,552 tracks. The track
+  specification gives no bound for this reading. Its ``BASELINE`` read, 1,400
+  cycles before the tone's end, has a 1 LSB bound that 41 tracks miss, by up
+  to 1.19 LSB, where the baseline loop is still settling. In the last 230 cycles every track is within 0.56 LSB.
+* In the same runs the track whose phase and data a run checks (a different
+  one each seed) held the tone at its phase on every run, and read its first
+  2,000 data bits without error on every run but one. That one, at 25 LSB and
+  ``EQ_TAPS`` 14, read bits 2, 4, 6 and 8 after the tone in error, inside the
+  run's bound of 4 errors. Its cause was not traced. Design review E3 acts on
+  the first data bits after a tone too, but no link to it was shown. In a
+  first run of the probe (commit ``43f14b1``, 7,128 runs, other tone phases
+  at ``EQ_TAPS`` 14), the run's check that ``BASELINE`` holds on data at a baseline shift
+  of 5 failed on two tracks at 25 LSB and ``EQ_TAPS`` 14, one move in 12
+  reads each. That was not traced either.
 * Design review E3 (minor, model only), the top's clock tree stage that is not
   bit-repeatable, and the flat port offset, one figure for both corners, as
   in release 1.3.

@@ -320,15 +320,26 @@ runs/eco_acquisition.rst.
 With the reset settings and 1 LSB rms of noise, acquisition holds at read
 levels (the PR4 levels of +-1) from 25 to 60 LSB with DC offsets of up to
 +-6 LSB, at speeds of -0.12% to +1.0%, at ``EQ_TAPS`` 8, 11 and 14. The tone
-is held at the correct phase, the taps do not move on the tone, and the data
-that follows is detected without error. ``BASELINE`` read in the last 230
-cycles before the tone's last sample reaches the loops lies within 0.6 LSB of
-the offset, and 1,400 cycles before it within 1.2 LSB. Offsets of +-8 LSB
-were run at 30 and 41 LSB and +0.12% only, with the same result. The gain
-loop is the slowest to settle. In the last 400 cycles of the tone ``GAIN``
-reads 0.81 to 1.23 of its value on data: 0.81 to 0.92 at 25 and 27 LSB, 0.86
-to 1.17 from 30 to 55 LSB and 0.95 to 1.23 at 57 and 60 LSB (the levels run
-in runs/acquisition_gain.rst). At ``EQ_TAPS`` 8 it reads 0.83 to 1.15 of it.
+is held at the correct phase and the taps are held late in the tone.
+``BASELINE`` in the last 230 cycles before the tone's last sample reaches the
+loops lies within 0.6 LSB of the offset. Earlier in the tone the baseline
+loop is still settling, and no figure is given there. In the runs of
+runs/acquisition_gain.rst the data that follows was detected without error on
+every checked track but one, which read bits 2, 4, 6 and 8 after the tone in
+error (one error event at the start of the data, at 25 LSB and ``EQ_TAPS``
+14). Offsets of +-8 LSB were run at 30 and 41 LSB and +0.12% only, with the
+same result.
+
+The gain loop is the slowest to settle, and on the tone it also makes up for
+the taps. The taps adapt in the first part of the tone, until the slicer's
+tone run holds them, and keep the values they reached, so late in the tone
+``GAIN`` is the gain for the tone through those taps. On data the taps move
+on, and ``GAIN`` with them. ``GAIN`` near the tone's end therefore gives the
+data's amplitude only roughly, and no bound is given for it. In the same runs
+it read 0.81 to 1.28 of its value on data in the last 400 cycles of the tone.
+The tracks that read outside 0.85 to 1.15 had held larger taps beside the
+main tap than the others (a median of 41 to 51 for the largest, against 9,
+with the main tap at 1024).
 
 The rule adds ten registers to the timing loop (acquiring, the 7-bit count,
 the tone flag and the sign of the sample two bits back), and the baseline

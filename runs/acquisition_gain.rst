@@ -2,72 +2,101 @@ GAIN and BASELINE near the end of the preamble tone (release 1.4)
 =================================================================
 
 The track specification (Phase detector on a tone) gives the acquisition range
-and what ``GAIN`` and ``BASELINE`` read near the end of the tone. Its
-figures for ``GAIN`` had been measured on a few settings. An issue filed
-against release 1.4 reported a run at the ports of ``rdc_track`` (``EQ_TAPS``
-14) at 60 LSB with an offset of +6 LSB and a speed of +0.81% in which
-``GAIN`` near the tone's end read 1.22 of its value on data, outside the
-stated 0.89 to 1.05. This probe measures both readings over the whole stated
-range on the sources of commit ``910bad5`` (``rtl/`` and ``tb/`` as at
-``016c42f``, release 1.4's function).
+and what ``GAIN`` and ``BASELINE`` read near the end of the tone. Its earlier
+figures, 0.81 to 1.23 of the data's ``GAIN`` in the tone's last 400 cycles and
+``BASELINE`` within 1.2 LSB of the offset 1,400 cycles before the tone's end,
+were the extremes of a probe that read the registers twice on the tone at a
+few sampling phases. An issue filed against release 1.4 reported runs at the
+ports of ``rdc_track`` inside the range that read 1.254 to 1.261, and
+``BASELINE`` 1.44 LSB short at 41 LSB with an offset of -8 LSB. We widened
+the probe so that it takes every cycle of the windows that the sentences name,
+draws the tone's sampling phase for each run, and runs more seeds where the
+readings lie furthest out.
 
 Run
 ---
 
-``PROBE_JOBS=12 tests/probes/acquisition_gain.sh``, on the cluster bench with
-``tests/probes/acquisition_gain.patch`` applied to a copy of ``tb/``, at
-``EQ_TAPS`` 8 (the sources), 11 and 14 (copies of ``rtl/`` whose
-``rdc_track`` takes that default). Each run is the bench's acquisition test:
-the resets flow, then an enable onto a 2,400-bit 1100 tone followed by data,
-1 LSB rms of noise, every track at its own sampling phase. The runs:
+``PROBE_JOBS=12 tests/probes/acquisition_gain.sh`` at commit ``6f27b86``,
+summarized again by the script of ``5ae1c35`` (which only lists the error
+places with commas). The sources are ``rtl/`` and ``tb/`` as at ``016c42f``,
+release 1.4's function. The probe applies ``tests/probes/acquisition_gain.patch``
+to a copy of ``tb/`` and builds the cluster bench at ``EQ_TAPS`` 8 (the
+sources), 11 and 14 (copies of ``rtl/`` whose ``rdc_track`` takes that
+default). Each run is the bench's acquisition test: the resets flow, then an
+enable onto a 2,400-bit 1100 tone followed by data, with 1 LSB rms of noise.
+The tape of each run is moved by a phase drawn between 0 and 7.5 ns, plus a
+quarter clock period for each track, so that every track starts its tone at
+another sampling phase. ``DELAY`` is 150, 400 or 700 (seed modulo 3).
 
 .. list-table::
    :header-rows: 1
 
    * - Set
+     - ``EQ_TAPS``
      - Read levels (LSB)
      - DC offsets of tracks 0 to 3 (LSB)
      - Speeds
      - Seeds
    * - a and b
+     - 8, 11, 14
      - 25, 27, 30, 35, 41, 45, 50, 55, 57, 60
      - -6, +6, -4, +4 and 0, +6, -6, +2
      - -0.12%, +0.12%, +0.30%, +0.48%, +0.65%, +0.81%, +1.0%
      - 1 to 10
    * - c
+     - 8, 11, 14
      - 30 and 41
      - -8, +8, -8, +8
      - +0.12%
-     - 1 to 20
+     - 1 to 50
    * - d and e
-     - 57 and 60
+     - 8, 11, 14
+     - 52 to 60
      - +6, +6, +4, +5 and -6, -6, -4, -5
-     - +0.48%, +0.65%, +0.81%, +1.0%
-     - 1 to 10
+     - +0.44%, +0.60%, +0.79%, +0.90%, +1.0%
+     - 1 to 6
+   * - f and g
+     - 8, 11, 14
+     - 25 to 28
+     - as a and b
+     - as a and b
+     - 11 to 16
+   * - h and i
+     - 11, 14
+     - 53 to 60
+     - as d and e
+     - +0.44% to +0.84% in steps of 0.08%
+     - 21 to 30
+   * - j and k
+     - 11, 14
+     - 25
+     - as a and b
+     - as a and b
+     - 21 to 50
 
-``DELAY`` is 150, 400 or 700 (seed modulo 3). Each run reads, for every
-track, ``BASELINE`` 1,400 cycles before the tone's last sample reaches the
-loops (the bench's read), ``GAIN`` about 400 cycles before it (the bench's
-read), ``BASELINE`` and ``GAIN`` again late on the tone (48 to 228 cycles
-before its end), and ``GAIN`` on data 5,000 and 6,000 cycles after the first
-track's tone ends (the bench's read is the later). The bench checks, on every
-track, that the taps beside the main tap do not move over 700 cycles of the
-tone and that every stream aligns; on the track that ``capture_track`` names
-(seed modulo 4) the captured bits give the tone's phase and the first 2,000
-data bits, against the tape.
+For every track the patch takes, from the track's loop outputs at the falling
+clock edge, ``GAIN`` in every cycle of the last 400 before the tone's last
+sample reaches the loops, ``BASELINE`` in every cycle of the last 230 and in
+the cycle 1,400 before, and the largest tap beside the main tap 400 cycles
+before. ``GAIN`` on data is read through the registers 5,000 and 6,000 cycles
+after the first track's tone ends. A ratio's low end is taken against the
+higher of the two data reads and its high end against the lower. The bench
+checks on every track that the taps beside the main tap read the same 1,400
+and 700 cycles before the tone's end and that every stream aligns. On the
+track that ``capture_track`` names (seed modulo 4) the captured bits give the
+tone's phase and the first 2,000 data bits, against the tape.
 
-4,800 runs, 19,200 tracks: 7 minutes of builds, 10 minutes to write the run
-list and 5 minutes of runs.
+9,888 runs, 39,552 tracks, in 20 min 22 s (7 minutes of builds).
 
 Results
 -------
 
-Every checked track held the tone at its phase and read its first 2,000 data
-bits without error; no tap moved on the tone and every stream aligned. The
-only bench errors besides its gain-ratio bound are on ``BASELINE`` at the
-bench's read, 1,400 cycles before the tone's end: 25 tracks, 1.06 to 1.19 LSB
-short of the offset (one at ``EQ_TAPS`` 8, with -8 LSB). Late on the tone
-every track is within 0.56 LSB.
+Every checked track held the tone at its phase, no tap beside the main tap
+moved late in the tone, and every stream aligned. One checked track read data
+bits in error: ``t14_l25_j_v0.0081_s37`` (25 LSB, offset +6 LSB, +0.81%),
+at bits 2, 4, 6 and 8 after the tone, one error event at the start of the
+data and inside the bench's bound of 4. Its cause was not traced. Every other
+checked track read its 2,000 bits without error.
 
 ``BASELINE`` minus the offset (LSB):
 
@@ -77,159 +106,154 @@ every track is within 0.56 LSB.
    * - ``EQ_TAPS``, offsets
      - Tracks
      - 1,400 cycles before the end
-     - Late on the tone
+     - Every cycle of the last 230
    * - 8, up to +-6
-     - 6,240
-     - -0.81 to +1.00
-     - -0.31 to +0.50
+     - 9,104
+     - -1.06 to +1.19
+     - -0.38 to +0.50
    * - 11, up to +-6
-     - 6,240
-     - -0.81 to +1.06 (1 over 1 LSB, 45 LSB, -6 LSB)
-     - -0.31 to +0.50
+     - 14,624
+     - -1.06 to +1.25
+     - -0.38 to +0.50
    * - 14, up to +-6
-     - 6,240
-     - -0.81 to +1.06 (3 over 1 LSB, 45 and 57 LSB, -6 LSB)
+     - 14,624
+     - -1.12 to +1.31
      - -0.38 to +0.56
    * - 8, +-8
-     - 160
-     - -0.88 to +1.12 (1 over 1 LSB, 41 LSB, -8 LSB)
-     - -0.31 to +0.44
+     - 400
+     - -1.31 to +1.44
+     - -0.25 to +0.44
    * - 11, +-8
-     - 160
-     - -0.94 to +1.12 (9 over 1 LSB, 41 LSB, -8 LSB)
-     - -0.25 to +0.50
+     - 400
+     - -1.31 to +1.50
+     - -0.31 to +0.44
    * - 14, +-8
-     - 160
-     - -0.94 to +1.19 (11 over 1 LSB, 41 LSB, -8 LSB)
+     - 400
+     - -1.31 to +1.50
      - -0.31 to +0.50
 
-``GAIN`` on the tone as a fraction of ``GAIN`` on data (at the bench's data
-read; against the read at 5,000 cycles the late figures move by at most
-0.001):
+At 1,400 cycles the loop is still settling, and the earlier figure of 1.2 LSB
+does not hold there. The track specification now gives no figure at that
+point, and keeps 0.6 LSB for the last 230 cycles. The bench's own read, a
+little later than 1,400 cycles because it follows eight tap reads, missed its
+1 LSB bound on 41 tracks, by up to 1.19 LSB.
+
+``GAIN`` in every cycle of the tone's last 400 as a fraction of ``GAIN`` on
+data:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``EQ_TAPS``, read levels and offsets
+   * - Read levels
+     - ``EQ_TAPS`` 8
+     - ``EQ_TAPS`` 11
+     - ``EQ_TAPS`` 14
+   * - 25 to 28 LSB
+     - 0.832 to 0.919
+     - 0.823 to 0.920
+     - 0.810 to 0.917
+   * - 30 to 50 LSB
+     - 0.876 to 1.055
+     - 0.871 to 1.146
+     - 0.862 to 1.149
+   * - 52 to 60 LSB
+     - 0.949 to 1.141
+     - 0.950 to 1.241
+     - 0.950 to 1.275
+   * - 30 and 41 LSB, +-8 LSB
+     - 0.872 to 1.016
+     - 0.871 to 1.057
+     - 0.870 to 1.061
+
+The highest, 1.263 to 1.275, was track 1 of ``t14_l58_i_v0.0060_s22`` (58
+LSB, offset -6 LSB, +0.60%). Its ``GAIN`` on the tone was 0x486 to 0x491
+where the other three tracks of the run read 0x2FA to 0x32C, and on data
+0x395 against 0x317 to 0x325 (the reads at 5,000 cycles). Run again by hand
+on the bench of ``46eb875``'s run with ``+capture_track=1``, it held the tone
+at its phase and read its data without error. The tails come with taps
+that moved early in the tone and were then held: the largest held tap beside
+the main tap (the main tap is 1024) was
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``GAIN`` ratio (middle of the window)
      - Tracks
-     - Bench's read on the tone
-     - Late on the tone
-   * - 8, 25 and 27 LSB, +-6 LSB
-     - 560
-     - 0.834 to 0.890
-     - 0.841 to 0.900
-   * - 8, 25 and 27 LSB, other offsets
-     - 560
-     - 0.843 to 0.902
-     - 0.846 to 0.915
-   * - 8, 30 to 55 LSB
-     - 3,360
-     - 0.883 to 1.037
-     - 0.886 to 1.035
-   * - 8, 57 and 60 LSB
-     - 1,760
-     - 0.957 to 1.141
-     - 0.954 to 1.143
-   * - 8, 30 and 41 LSB, +-8 LSB
-     - 160
-     - 0.880 to 1.001
-     - 0.892 to 1.005
-   * - 11, 25 and 27 LSB, +-6 LSB
-     - 560
-     - 0.828 to 0.886
-     - 0.833 to 0.896
-   * - 11, 25 and 27 LSB, other offsets
-     - 560
-     - 0.834 to 0.902
-     - 0.836 to 0.912
-   * - 11, 30 to 55 LSB
-     - 3,360
-     - 0.873 to 1.133
-     - 0.878 to 1.137
-   * - 11, 57 and 60 LSB
-     - 1,760
-     - 0.960 to 1.224
-     - 0.957 to 1.226
-   * - 11, 30 and 41 LSB, +-8 LSB
-     - 160
-     - 0.881 to 1.030
-     - 0.888 to 1.038
-   * - 14, 25 and 27 LSB, +-6 LSB
-     - 560
-     - 0.814 to 0.879
-     - 0.818 to 0.887
-   * - 14, 25 and 27 LSB, other offsets
-     - 560
-     - 0.820 to 0.900
-     - 0.823 to 0.910
-   * - 14, 30 to 55 LSB
-     - 3,360
-     - 0.864 to 1.158
-     - 0.869 to 1.161
-   * - 14, 57 and 60 LSB
-     - 1,760
-     - 0.960 to 1.207
-     - 0.958 to 1.209
-   * - 14, 30 and 41 LSB, +-8 LSB
-     - 160
-     - 0.878 to 1.036
-     - 0.882 to 1.044
-   * - All
-     - 19,200
-     - 0.814 to 1.224
-     - 0.818 to 1.226
+     - Largest held tap, range
+     - Median
+   * - under 0.85
+     - 3,194
+     - 18 to 64
+     - 41
+   * - 0.85 to 1.15
+     - 36,285
+     - 0 to 93
+     - 9
+   * - over 1.15
+     - 73
+     - 37 to 82
+     - 51
 
-94 tracks read above 1.06, at all three ``EQ_TAPS``, from 45 to 60 LSB, with
-offsets of either sign and at every speed. The probe reads registers only;
-why the tone's reading lies further from the data's at the larger
-``EQ_TAPS`` and the higher read levels was not traced. The figures of the
-track specification and the interface are these ranges, rounded outward.
+Large held taps do not always move the ratio (up to 93 inside 0.85 to 1.15),
+so they do not bound it, and the tails kept growing as runs were added: the
+sets a to g alone reached 1.231. The track specification and the interface
+therefore give no bound for ``GAIN`` on the tone. They give the runs' 0.81 to
+1.28 as such and say that ``GAIN`` near the tone's end gives the data's
+amplitude only roughly. The bench's gain-ratio bound (0.86 to 1.04) is not
+changed. It fails on 6,853 of the 39,552 tracks here, and passes at the
+acquisition run's own settings. This is listed in release 1.4's note.
 
-The bench's gain-ratio bound (0.86 to 1.04) is not changed: the acquisition
-run's own settings (30 and 41 LSB, +0.12%) lie inside it. Over the range it
-would fail at 25 and 27 LSB and at 45 to 60 LSB, where the tone is held at
-its phase and the data has no error; this is listed in release 1.4's note.
+First run
+---------
 
-The probe's summary fails when a run's lines are missing: with the line of
-one track's late read taken out of one log (``t8_l25_a_v0.0012_s1``),
-``tests/probes/acquisition_gain.sh summary`` on a copy printed
-``t8_l25_a_v0.0012_s1: lines missing`` and
-``acquisition_gain: FAIL the summary could not be made``.
+The run of commit ``43f14b1`` had sets a to g only (7,128 runs). Its tone
+phases at ``EQ_TAPS`` 14 differ from the run above, since sets h to k draw
+theirs in between. It read ``GAIN`` 0.813 to 1.231 of its data value and
+``BASELINE`` at 1,400 cycles up to 1.56 LSB short with +-8 LSB, and every
+checked track read its data without error. The bench's check that
+``BASELINE`` holds on data at a baseline shift of 5 failed on two tracks at
+25 LSB and ``EQ_TAPS`` 14 (``t14_l25_b_v0.0030_s6`` track 1 and
+``t14_l25_g_v0.0048_s12`` track 2, one move in 12 reads each). This was not
+traced and is listed in release 1.4's note. The run of ``46eb875``, with sets
+h and i added, printed the same summary as the run above, which adds only
+the held taps and the error places.
 
-Summary as printed (``build/probes/acquisition_gain``), abridged to its
-tables::
+The earlier probe of commit ``524c1a7`` (4,800 runs, ``GAIN`` read twice
+through the registers) gave 0.814 to 1.226, the figures that the track
+specification gave until this change.
 
-   late read: 48 to 228 cycles before the tone's end
-   BASELINE minus the offset, LSB | tracks | 1,400 cycles before the end | late read
-   EQ_TAPS 8, offsets up to +-6 LSB | 6240 | -0.81 to +1.00 | -0.31 to +0.50
-   EQ_TAPS 11, offsets up to +-6 LSB | 6240 | -0.81 to +1.06 | -0.31 to +0.50
-     over 1 LSB: 1 tracks (0 at the late read), levels [45], offsets [-6.0]
-   EQ_TAPS 14, offsets up to +-6 LSB | 6240 | -0.81 to +1.06 | -0.38 to +0.56
-     over 1 LSB: 3 tracks (0 at the late read), levels [45, 57], offsets [-6.0]
-   EQ_TAPS 8, +-8 LSB | 160 | -0.88 to +1.12 | -0.31 to +0.44
-     over 1 LSB: 1 tracks (0 at the late read), levels [41], offsets [-8.0]
-   EQ_TAPS 11, +-8 LSB | 160 | -0.94 to +1.12 | -0.25 to +0.50
-     over 1 LSB: 9 tracks (0 at the late read), levels [41], offsets [-8.0]
-   EQ_TAPS 14, +-8 LSB | 160 | -0.94 to +1.19 | -0.31 to +0.50
-     over 1 LSB: 11 tracks (0 at the late read), levels [41], offsets [-8.0]
-   GAIN on the tone / GAIN on data | tracks | bench's read | late read | late read / data at +5000
-   EQ_TAPS 8, 25 and 27 LSB, +-6 LSB | 560 | 0.834 to 0.890 | 0.841 to 0.900 | 0.842 to 0.900
-   EQ_TAPS 8, 25 and 27 LSB, other offsets | 560 | 0.843 to 0.902 | 0.846 to 0.915 | 0.846 to 0.915
-   EQ_TAPS 8, 30 to 55 LSB | 3360 | 0.883 to 1.037 | 0.886 to 1.035 | 0.887 to 1.036
-   EQ_TAPS 8, 57 and 60 LSB | 1760 | 0.957 to 1.141 | 0.954 to 1.143 | 0.954 to 1.143
-   EQ_TAPS 8, 30 and 41 LSB, +-8 LSB | 160 | 0.880 to 1.001 | 0.892 to 1.005 | 0.892 to 1.005
-   EQ_TAPS 8, all | 6400 | 0.834 to 1.141 | 0.841 to 1.143 | 0.842 to 1.143
-   EQ_TAPS 11, 25 and 27 LSB, +-6 LSB | 560 | 0.828 to 0.886 | 0.833 to 0.896 | 0.834 to 0.896
-   EQ_TAPS 11, 25 and 27 LSB, other offsets | 560 | 0.834 to 0.902 | 0.836 to 0.912 | 0.836 to 0.913
-   EQ_TAPS 11, 30 to 55 LSB | 3360 | 0.873 to 1.133 | 0.878 to 1.137 | 0.878 to 1.138
-   EQ_TAPS 11, 57 and 60 LSB | 1760 | 0.960 to 1.224 | 0.957 to 1.226 | 0.958 to 1.226
-   EQ_TAPS 11, 30 and 41 LSB, +-8 LSB | 160 | 0.881 to 1.030 | 0.888 to 1.038 | 0.889 to 1.038
-   EQ_TAPS 11, all | 6400 | 0.828 to 1.224 | 0.833 to 1.226 | 0.834 to 1.226
-   EQ_TAPS 14, 25 and 27 LSB, +-6 LSB | 560 | 0.814 to 0.879 | 0.818 to 0.887 | 0.819 to 0.888
-   EQ_TAPS 14, 25 and 27 LSB, other offsets | 560 | 0.820 to 0.900 | 0.823 to 0.910 | 0.824 to 0.911
-   EQ_TAPS 14, 30 to 55 LSB | 3360 | 0.864 to 1.158 | 0.869 to 1.161 | 0.870 to 1.161
-   EQ_TAPS 14, 57 and 60 LSB | 1760 | 0.960 to 1.207 | 0.958 to 1.209 | 0.958 to 1.210
-   EQ_TAPS 14, 30 and 41 LSB, +-8 LSB | 160 | 0.878 to 1.036 | 0.882 to 1.044 | 0.882 to 1.044
-   EQ_TAPS 14, all | 6400 | 0.814 to 1.207 | 0.818 to 1.209 | 0.819 to 1.210
-   every EQ_TAPS, all | 19200 | 0.814 to 1.224 | 0.818 to 1.226 | 0.819 to 1.226
-   over 1.06: 94 tracks, EQ_TAPS [8, 11, 14], levels [45, 50, 55, 57, 60], offsets [-6.0, -5.0, -4.0, 0.0, 2.0, 4.0, 5.0, 6.0], speeds [-0.12, 0.12, 0.3, 0.48, 0.65, 0.81, 1.0]
+Checks of the probe
+-------------------
+
+The summary fails when a run's lines are missing or a window is short. On a
+copy of the logs, with one track's window line taken out of
+``t8_l25_a_v0.0012_s1``, with ``in 400 cycles`` changed to ``in 399 cycles``
+in ``t8_l30_a_v0.0012_s1``, and with one track's held-tap line taken out of
+``t11_l41_c_v0.0012_s7``, each in turn, ``tests/probes/acquisition_gain.sh
+summary`` printed the run's name with ``lines missing or windows incomplete``
+and ``acquisition_gain: FAIL the summary could not be made``.
+
+Summary as printed (``build/probes/acquisition_gain``), abridged::
+
+   acquisition_gain: 9888 runs, 39552 tracks; bench errors other than its gain-ratio and BASELINE bounds: 1
+     t14_l25_j_v0.0081_s37: 4 data errors after the tone, at bits 2, 4, 6, 8
+   bench's own bounds failed: gain ratio 6853 tracks, BASELINE at its read 41 tracks
+   BASELINE minus the offset, LSB | tracks | bench's read | 1,400 cycles before the end | every cycle of the last 230
+   every EQ_TAPS, offsets up to +-6 LSB | 38352 | -0.81 to +1.06 | -1.12 to +1.31 | -0.38 to +0.56
+   every EQ_TAPS, +-8 LSB | 1200 | -0.94 to +1.19 | -1.31 to +1.50 | -0.31 to +0.50
+   GAIN in every cycle of the last 400 / GAIN on data, the lower of the reads at +5,000 and +6,000 cycles for the low end, the higher for the high end | tracks | range
+   every EQ_TAPS, 25 to 28 LSB | 10752 | 0.810 to 0.920
+   every EQ_TAPS, 30 to 50 LSB | 8400 | 0.862 to 1.149
+   every EQ_TAPS, 52 to 60 LSB | 19200 | 0.949 to 1.275
+   every EQ_TAPS, 30 and 41 LSB, +-8 LSB | 1200 | 0.870 to 1.061
+   every EQ_TAPS, all | 39552 | 0.810 to 1.275
+   under 0.85: 4957 tracks
+     t14_l25_j_v0.0081_s48 track 0: 0.810 to 0.821, offset -6 LSB, +0.81%
+   over 1.20: 24 tracks
+     t14_l58_i_v0.0060_s22 track 1: 1.263 to 1.275, offset -6 LSB, +0.60%
+     t14_l56_i_v0.0052_s25 track 1: 1.232 to 1.245, offset -6 LSB, +0.52%
+     t14_l57_b_v0.0065_s4 track 2: 1.233 to 1.242, offset -6 LSB, +0.65%
+   largest held tap beside the main tap, 400 cycles before the tone's end, by GAIN on the tone / GAIN on data | tracks | range | median
+   under 0.85 | 3194 | 18 to 64 | 41
+   0.85 to 1.15 | 36285 | 0 to 93 | 9
+   over 1.15 | 73 | 37 to 82 | 51

@@ -45,4 +45,4 @@ Every miss stands in `signoff/pending` with its figure and cause.
 - RC correlation, missed after three attempts: coupling is known only after detailed routing (`doc/rc_correlation.rst`).
 - Release 1.4's own targets: the flat clock spread (second of three attempts), the margin table over its runs, the RC inputs against the fits of S14 and C12, and full-load power, 0.053 mW over release 1.3's.
 - Mutants that no test at the ports reaches: track 14, 20, 25 and 98, top 7, 18 and 23, each with its reason in `doc/release_1_4.rst`.
-- Weaknesses of the mends' tests, the acquisition run's gain-ratio and BASELINE bounds, narrower than what the track reads over the acquisition range (`runs/acquisition_gain.rst`), design review E3 (minor, model only), the top's clock tree stage that is not bit-repeatable and the flat port offset that is one figure for both corners (`doc/release_1_4.rst`).
+- Weaknesses of the mends' tests, the acquisition run's gain-ratio and BASELINE bounds, narrower than what the track reads over the acquisition range, one error event in the first data bits after the tone at 25 LSB and two BASELINE moves on data at 25 LSB in the probe's runs, not traced (`runs/acquisition_gain.rst`), design review E3 (minor, model only), the top's clock tree stage that is not bit-repeatable and the flat port offset that is one figure for both corners (`doc/release_1_4.rst`).
