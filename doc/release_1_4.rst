@@ -96,9 +96,9 @@ project check and release 1.4's target checks, and wrote the hand-off, in
 and the RC correlation. The clone lay outside the project's workplace, so
 its runs had no locked limits to compare (``lock`` not applicable);
 ``signoff lock`` passes in the working checkout. Later commits change
-documents, add the probe of ``runs/acquisition_gain.rst`` and take
+documents, add and widen the probe of ``runs/acquisition_gain.rst`` and take
 ``eco/eco.mk`` out of the Makefile (commit ``910bad5``); ``make -n signoff``
-and ``make -n ci`` print the same commands at ``016c42f`` and ``524c1a7``.
+and ``make -n ci`` print the same commands at ``016c42f`` and ``70b3606``.
 
 Function checks of the sign-off command on the mended sources (``make ci``
 runs them): the track's configuration reaches 100% of lines and 98.87% of
