@@ -258,4 +258,5 @@ the hand-off.
 failed": at commit ``c35a6af`` in about 13 minutes and at ``ae9c6de`` in 558
 s, with coverage and mutants of both release 1.4 configurations and the track
 testbench among its steps. The same at ``016c42f`` in 497 s and, after
-``eco/eco.mk`` left the Makefile, at ``524c1a7`` in 556 s.
+``eco/eco.mk`` left the Makefile, at ``524c1a7`` in 556 s, and after the
+probe of ``acquisition_gain.rst`` was widened, at ``bf2794a`` in 561 s.
