@@ -337,9 +337,6 @@ tone run holds them, and keep the values they reached, so late in the tone
 on, and ``GAIN`` with them. ``GAIN`` near the tone's end therefore gives the
 data's amplitude only roughly, and no bound is given for it. In the same runs
 it read 0.81 to 1.28 of its value on data in the last 400 cycles of the tone.
-The tracks that read outside 0.85 to 1.15 had held larger taps beside the
-main tap than the others (a median of 41 to 51 for the largest, against 9,
-with the main tap at 1024).
 
 The rule adds ten registers to the timing loop (acquiring, the 7-bit count,
 the tone flag and the sign of the sample two bits back), and the baseline
