@@ -88,11 +88,32 @@ module fir_equalizer #(
     end
   end
 
-  // Two half sums, then the total rounded to half LSB and saturated. The
-  // constant holds the rounding half and one unit for each adapted tap, which
-  // is the mean of the partial-product bits that the truncation drops.
+  // Cut compensation. The sum adds one unit for each adapted tap that is not
+  // 0, the mean of the partial-product bits that the truncation drops. A tap
+  // at 0 has an exact product, and counting it would add a bias to every
+  // sample while the taps are held at reset through acquisition.
+  logic [4:0] live_taps;
+  logic [4:0] cut_units;
+
+  always_comb begin
+    live_taps = '0;
+    for (int i = 0; i < EQ_TAPS; i++) begin
+      if (i != MAIN_TAP) begin
+        live_taps = live_taps + 5'(|accumulator[i][15:4]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_units <= '0;
+    end else begin
+      cut_units <= live_taps;
+    end
+  end
+
+  // Two half sums, then the total rounded to half LSB and saturated
   localparam int HALF = EQ_TAPS / 2;
-  localparam logic signed [19:0] SUM_OFFSET = 20'sd8 + 20'(EQ_TAPS - 1);
 
   logic signed [19:0] half_sum [2];
   logic               sum_hold;
@@ -100,7 +121,7 @@ module fir_equalizer #(
   logic signed [19:0] upper_sum;
 
   always_comb begin
-    lower_sum = SUM_OFFSET;
+    lower_sum = 20'sd8 + 20'(cut_units);
     upper_sum = '0;
     for (int i = 0; i < EQ_TAPS; i++) begin
       if (i < HALF) begin

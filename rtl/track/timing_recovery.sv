@@ -91,8 +91,10 @@ module timing_recovery (
 
   // Tone run. A preamble tone repeats every four bits, so each decision is
   // the negative of the one two bits before. We flag the error of a long run
-  // of such bits so that the equalizer does not adapt on one frequency, where
-  // its taps can trade phase with the timing loop and drift without bound.
+  // of such bits, and every error while acquiring, so that the equalizer does
+  // not adapt on one frequency, where its taps can trade phase with the
+  // timing loop and drift without bound. The run alone breaks at each flicker
+  // while the loop pulls in, and the taps then adapted on the tone.
   assign tone_bit = (decision_now == -older_decision);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,7 +149,7 @@ module timing_recovery (
           lock_run <= '0;
         end
         tone_held <= (tone_held || (tone_run == 4'hF)) && (tone_bit || (sample[9] != older_sign));
-        error_tone <= (tone_run == 4'hF);
+        error_tone <= acquiring || (tone_run == 4'hF);
         if (!tone_bit) begin
           tone_run <= '0;
         end else if (tone_run != 4'hF) begin
