@@ -1,12 +1,17 @@
 // Track-level runs at the ports of rdc_track, for the edges that the cluster
 // masks: cap_valid around an enable and a disable, the first dropout flag
-// after an enable, and a window longer than 32,767 samples.
+// after an enable, and a window longer than 32,767 samples. The acquisition
+// runs take many tones, each from a reset, at the corners of the
+// acquisition range.
 `timescale 1ns/1ps
 
-module rdc_track_tb;
+module rdc_track_tb #(
+  parameter int EQ_TAPS = 8
+);
 
   localparam real PERIOD_NS = 7.5;
   localparam int WATCHDOG_EDGES = 200_000;
+  localparam int TONE_EDGES_MAX = 7_000;
 
   localparam logic [5:0] ADDR_DELAY = 6'd0;
   localparam logic [5:0] ADDR_WINDOW = 6'd1;
@@ -14,6 +19,8 @@ module rdc_track_tb;
   localparam logic [5:0] ADDR_DROPOUT = 6'd3;
   localparam logic [5:0] ADDR_LOOP_SHIFT = 6'd5;
   localparam logic [5:0] ADDR_CAP_SOURCE = 6'd7;
+  localparam logic [5:0] ADDR_GAIN = 6'd8;
+  localparam logic [5:0] ADDR_TAP = 6'd16;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -33,7 +40,9 @@ module rdc_track_tb;
   logic        cap_valid;
   logic [7:0]  scan_out;
 
-  rdc_track dut (
+  rdc_track #(
+    .EQ_TAPS (EQ_TAPS)
+  ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (1'b0),
@@ -69,9 +78,16 @@ module rdc_track_tb;
     sample_at_edge[edge_count + 1] = sample_in;
   end
 
+  // Each acquisition tone adds its own share.
   initial begin
-    #(PERIOD_NS * WATCHDOG_EDGES);
-    $display("watchdog: no end after %0d edges", WATCHDOG_EDGES);
+    int tones;
+    longint edges;
+    edges = WATCHDOG_EDGES;
+    if ($value$plusargs("tones=%d", tones)) begin
+      edges += longint'(tones) * TONE_EDGES_MAX;
+    end
+    #(PERIOD_NS * edges);
+    $display("watchdog: no end after %0d edges", edges);
     $display("BENCH FAIL");
     $finish;
   end
@@ -105,7 +121,10 @@ module rdc_track_tb;
     wait_edges(3);
   endtask
 
+  // The samples of earlier edges are dropped, so that a run of many resets
+  // does not keep them all.
   task automatic core_reset();
+    sample_at_edge.delete();
     track_enable = 1'b0;
     rst_n = 1'b0;
     wait_edges(4);
@@ -308,6 +327,379 @@ module rdc_track_tb;
     end
   endtask
 
+  // Acquisition on a preamble tone at reset settings
+
+  localparam int  TONE_BITS = 2400;
+  localparam int  DATA_BITS_CHECKED = 2000;
+  localparam int  TONE_BITS_CHECKED = 256;
+  localparam int  TONE_BITS_MIN = 192;
+  localparam int  DATA_REPEAT_MAX = 10;
+  localparam int  DATA_SILENCE_MAX = 7;
+  localparam int  PULSE_SPAN = 64;
+  localparam int  TONE_READ_CYCLES = 150;
+  localparam real PI = 3.14159265358979;
+
+  typedef struct {
+    string       name;
+    real         level;
+    real         dc;
+    real         speed;
+    real         phase;
+    int unsigned delay;
+    int unsigned seed;
+  } tone_t;
+
+  // xorshift32, so that a tone seed gives the same tape and noise on any simulator
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  // Every seed lies on the one xorshift sequence, and the tone seeds are
+  // drawn from the run's own sequence a few words apart, so used directly
+  // they would give the next tone the same tape and noise a few words later.
+  // Each tone therefore starts from its seed through a mixing function.
+  function automatic int unsigned mixed(input int unsigned seed);
+    int unsigned value;
+    value = seed;
+    value ^= value >> 16;
+    value *= 32'h85EB_CA6B;
+    value ^= value >> 13;
+    value *= 32'hC2B2_AE35;
+    value ^= value >> 16;
+    return (value == 0) ? 32'h1234_5678 : value;
+  endfunction
+
+  function automatic real uniform();
+    return (real'(random_word() >> 8) + 1.0) / 16777217.0;
+  endfunction
+
+  function automatic real uniform_range(input real low, input real high);
+    return low + (high - low) * uniform();
+  endfunction
+
+  function automatic real gaussian();
+    return $sqrt(-2.0 * $ln(uniform())) * $cos(2.0 * PI * uniform());
+  endfunction
+
+  // Sample stream of the running tone, driven at every falling edge. Sample n
+  // is taken by the rising edge stream_edge_0 + n.
+  bit          streaming = 1'b0;
+  int unsigned stream_edge_0;
+  int          stream_samples [];
+  bit          detected [$];
+  bit          erased [$];
+  int unsigned defect_edges;
+
+  always @(negedge clk) begin
+    if (streaming) begin
+      longint index;
+      index = longint'(edge_count) + 1 - longint'(stream_edge_0);
+      sample_in = (index >= 0 && index < stream_samples.size()) ? 8'(stream_samples[index]) : 8'd0;
+      if (det_valid) begin
+        detected.push_back(det_bit);
+        erased.push_back(det_erasure);
+      end
+      if (defect_flag != 2'b00) begin
+        defect_edges++;
+      end
+    end
+  end
+
+  task automatic read_register(input logic [5:0] address, output logic [31:0] data);
+    next_edge();
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    next_edge();
+    reg_req = 1'b0;
+    repeat (4) begin
+      next_edge();
+      if (reg_ack) begin
+        break;
+      end
+    end
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for a read of address %0d", address));
+    end
+    data = reg_rdata;
+  endtask
+
+  // Tape: the 1100 tone, then random data in which no more than
+  // DATA_REPEAT_MAX bits in a row repeat the bit four before and no more than
+  // DATA_SILENCE_MAX repeat the bit two before. The first is the run that the
+  // slicer's tone rule counts, so a longer one would read as tone. The second
+  // is PR4 silence, and at 25 LSB with a 6 LSB offset 12 such bits already
+  // complete a dropout.
+  function automatic int repeats(ref bit tape [], input int k, input int distance);
+    int count;
+    count = 0;
+    for (int j = k - 1; j >= TONE_BITS && tape[j] == tape[j - distance]; j--) begin
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic void write_tape(ref bit tape [], input int bits);
+    tape = new[bits];
+    for (int k = 0; k < TONE_BITS; k++) begin
+      tape[k] = ((k / 2) % 2) == 0;
+    end
+    for (int k = TONE_BITS; k < bits; k++) begin
+      bit candidate;
+      candidate = random_word() >> 16;
+      if ((candidate == tape[k - 4] && repeats(tape, k, 4) >= DATA_REPEAT_MAX) ||
+          (candidate == tape[k - 2] && repeats(tape, k, 2) >= DATA_SILENCE_MAX)) begin
+        candidate = !candidate;
+      end
+      tape[k] = candidate;
+    end
+  endfunction
+
+  // Read-back of sample n at t = (n - p) / T bits: level / 2 times the sum of
+  // a_k (sinc(t - k) - sinc(t - k - 2)), with no bits before bit 0. The sum
+  // is cut PULSE_SPAN bits each side of t. The PR4 pulse falls off as the
+  // square of the distance, so the cut leaves under 0.1 LSB at 60 LSB. The
+  // sine is the same for every k up to its sign.
+  function automatic int read_sample(ref bit tape [], input tone_t tone, input int n);
+    real bit_samples;
+    real t;
+    real fraction;
+    real sine;
+    real value;
+    longint centre;
+    int result;
+    bit_samples = (10.0 / 9.0) / (1.0 + tone.speed);
+    t = (real'(n) - tone.phase) / bit_samples;
+    centre = longint'($floor(t));
+    fraction = t - real'(centre);
+    sine = $sin(PI * fraction);
+    value = 0.0;
+    for (longint k = centre - PULSE_SPAN; k <= centre + PULSE_SPAN; k++) begin
+      real pulse;
+      if (k < 0 || k >= tape.size()) begin
+        continue;
+      end
+      if (fraction == 0.0) begin
+        pulse = ((k == centre) ? 1.0 : 0.0) - ((k + 2 == centre) ? 1.0 : 0.0);
+      end else begin
+        pulse = ((((centre - k) % 2) == 0) ? sine : -sine) / PI * (1.0 / (t - real'(k)) - 1.0 / (t - real'(k) - 2.0));
+      end
+      value += tape[k] ? pulse : -pulse;
+    end
+    value = tone.level / 2.0 * value + tone.dc + gaussian();
+    result = (value >= 0.0) ? $rtoi(value + 0.5) : -$rtoi(-value + 0.5);
+    if (result > 127) result = 127;
+    if (result < -128) result = -128;
+    return result;
+  endfunction
+
+  function automatic string signed_text(input real value, input int digits);
+    string text;
+    text = (digits == 4) ? $sformatf("%0.4f", value) : $sformatf("%0.6f", value);
+    return (value < 0.0) ? text : {"+", text};
+  endfunction
+
+  // Enough digits to run the tone again alone
+  function automatic string tone_text(input tone_t tone);
+    return $sformatf("EQ_TAPS %0d, %s, A %0.4f LSB, dc %s LSB, speed %s%%, p %0.6f, DELAY %0d, seed %0d",
+                     EQ_TAPS, tone.name, tone.level, signed_text(tone.dc, 4), signed_text(100.0 * tone.speed, 6),
+                     tone.phase, tone.delay, tone.seed);
+  endfunction
+
+  // One tone from a core reset. Returns 1 when a data bit was wrong or erased
+  // or the tone was held off its phase.
+  task automatic run_tone(input tone_t tone, output bit failed);
+    bit          tape [];
+    real         bit_samples;
+    int          samples;
+    int unsigned edge_a;
+    int unsigned loop_end;
+    int unsigned stop_edge;
+    logic [31:0] value;
+    logic [31:0] gain;
+    string       taps_text;
+    longint      shift;
+    longint      best_shift;
+    int          best_errors;
+    int          tone_follows;
+    string       where;
+
+    bit_samples = (10.0 / 9.0) / (1.0 + tone.speed);
+    samples = int'(tone.phase + real'(TONE_BITS + DATA_BITS_CHECKED + 100) * bit_samples) + int'(tone.delay) + 150;
+    random_state = mixed(tone.seed);
+    write_tape(tape, int'(real'(samples) / bit_samples) + PULSE_SPAN + 8);
+    stream_samples = new[samples];
+    foreach (stream_samples[n]) begin
+      stream_samples[n] = read_sample(tape, tone, n);
+    end
+
+    core_reset();
+    write_register(ADDR_DELAY, 32'(tone.delay));
+    detected.delete();
+    erased.delete();
+    defect_edges = 0;
+    enable_track(edge_a);
+    stream_edge_0 = edge_a + 3;
+    streaming = 1'b1;
+
+    // GAIN and taps late in the tone, before its last sample reaches the gain
+    // loop behind the delay
+    loop_end = stream_edge_0 + int'(tone.phase + real'(TONE_BITS) * bit_samples) + tone.delay + 5;
+    while (edge_count < loop_end - TONE_READ_CYCLES) begin
+      next_edge();
+    end
+    read_register(ADDR_GAIN, gain);
+    taps_text = "";
+    for (int i = 0; i < EQ_TAPS; i++) begin
+      read_register(ADDR_TAP + 6'(i), value);
+      taps_text = {taps_text, $sformatf(" %0d", $signed(value))};
+    end
+    stop_edge = stream_edge_0 + samples;
+    while (edge_count < stop_edge) begin
+      next_edge();
+    end
+    streaming = 1'b0;
+    sample_in = '0;
+
+    // Alignment of the detected bits on tape, detected bit i being tape bit
+    // i + shift: the one with the fewest wrong or erased data bits
+    best_errors = DATA_BITS_CHECKED + 1;
+    best_shift = 0;
+    for (shift = TONE_BITS + DATA_BITS_CHECKED - longint'(detected.size()); shift <= TONE_BITS - TONE_BITS_CHECKED - 34; shift++) begin
+      int count;
+      count = 0;
+      for (int j = 0; j < DATA_BITS_CHECKED; j++) begin
+        longint i;
+        i = TONE_BITS + j - shift;
+        if (erased[i] || detected[i] != tape[TONE_BITS + j]) begin
+          count++;
+        end
+        if (count >= best_errors) begin
+          break;
+        end
+      end
+      if (count < best_errors) begin
+        best_errors = count;
+        best_shift = shift;
+      end
+    end
+
+    // Tone phase from the tone rule: each bit the negative of the one two before
+    tone_follows = 0;
+    where = "";
+    if (best_errors <= DATA_BITS_CHECKED) begin
+      for (longint i = TONE_BITS - 32 - TONE_BITS_CHECKED - best_shift; i < TONE_BITS - 32 - best_shift; i++) begin
+        if (detected[i] != detected[i - 2]) begin
+          tone_follows++;
+        end
+      end
+      for (int j = 0; j < DATA_BITS_CHECKED; j++) begin
+        longint i;
+        i = TONE_BITS + j - best_shift;
+        if (erased[i]) begin
+          where = {where, $sformatf(" %0d (erased)", j)};
+        end else if (detected[i] != tape[TONE_BITS + j]) begin
+          where = {where, $sformatf(" %0d", j)};
+        end
+      end
+    end
+
+    failed = (best_errors != 0) || (tone_follows < TONE_BITS_MIN);
+    if (failed || (tone.name.substr(0, 4) == "case ")) begin
+      string label;
+      label = failed ? "TONE FAIL" : "TONE";
+      $display("%s %s: %0d of %0d data bits after the tone wrong or erased:%s; %0d of %0d tone bits follow the tone; %0d detected bits, shift %0d, %0d edges with a defect flag; GAIN 0x%03x and taps%s %0d cycles before the tone's end",
+               label, tone_text(tone), best_errors, DATA_BITS_CHECKED, where,
+               tone_follows, TONE_BITS_CHECKED, detected.size(), best_shift, defect_edges, gain[11:0], taps_text, TONE_READ_CYCLES);
+    end
+  endtask
+
+  // Tone settings of one corner. DELAY and the instant of bit 0 are drawn
+  // for every tone, p over one bit period.
+  function automatic tone_t draw_tone(input string corner);
+    tone_t tone;
+    tone.name = corner;
+    case (corner)
+      "low": begin
+        tone.level = 25.0;
+        tone.dc = (random_word() & 1) ? 6.0 : -6.0;
+        tone.speed = uniform_range(0.0090, 0.0100);
+      end
+      "high": begin
+        tone.level = 60.0;
+        tone.dc = -6.0;
+        tone.speed = uniform_range(0.0070, 0.0080);
+      end
+      default: begin
+        tone.level = uniform_range(25.0, 60.0);
+        tone.dc = uniform_range(-6.0, 6.0);
+        tone.speed = uniform_range(-0.0012, 0.0100);
+      end
+    endcase
+    tone.delay = 150 + (random_word() % 551);
+    tone.phase = uniform() * (10.0 / 9.0) / (1.0 + tone.speed);
+    tone.seed = random_word();
+    return tone;
+  endfunction
+
+  // Four fixed settings at the corners, each tone with its own tape and noise
+  function automatic tone_t case_tone(input int index);
+    tone_t tone;
+    case (index % 4)
+      0: tone = '{"case a", 25.0, -6.0, 0.0098, 1.009, 549, 0};
+      1: tone = '{"case b", 60.0, -6.0, 0.0078, 0.612, 164, 0};
+      2: tone = '{"case c", 25.0, -6.0, 0.0098, 0.375, 661, 0};
+      default: tone = '{"case d", 25.0, 6.0, 0.0100, 0.238, 400, 0};
+    endcase
+    tone.seed = random_word();
+    return tone;
+  endfunction
+
+  task automatic test_acquisition(input string corner, input int unsigned seed, input int tones);
+    int failures;
+    bit failed;
+    tone_t tone;
+
+    if (corner != "low" && corner != "high" && corner != "range" && corner != "cases" && corner != "single") begin
+      fail($sformatf("unknown corner %s", corner));
+      return;
+    end
+    random_state = mixed(seed * 32'h9E37_79B9);
+    failures = 0;
+    for (int i = 0; i < tones; i++) begin
+      int unsigned run_state;
+      // A single tone takes its speed in percent, as the reports print it.
+      if (corner == "single") begin
+        tone.name = "single";
+        tone.seed = seed;
+        if (!$value$plusargs("level=%f", tone.level) || !$value$plusargs("dc=%f", tone.dc) ||
+            !$value$plusargs("speed=%f", tone.speed) || !$value$plusargs("phase=%f", tone.phase) ||
+            !$value$plusargs("delay=%d", tone.delay)) begin
+          fail("a single tone needs +level, +dc, +speed, +phase and +delay");
+          return;
+        end
+        tone.speed = tone.speed / 100.0;
+      end else if (corner == "cases") begin
+        tone = case_tone(i);
+      end else begin
+        tone = draw_tone(corner);
+      end
+      run_state = random_state;
+      run_tone(tone, failed);
+      random_state = run_state;
+      if (failed) begin
+        failures++;
+        fail($sformatf("tone %0d: %s", i, tone_text(tone)));
+      end
+    end
+    $display("ACQUISITION EQ_TAPS %0d, corner %s, seed %0d: %0d tones, %0d with errors", EQ_TAPS, corner, seed, tones, failures);
+  endtask
+
   // Runs
 
   initial begin
@@ -333,6 +725,17 @@ module rdc_track_tb;
       end
       "long_window": begin
         test_long_window(seed);
+      end
+      "acquisition": begin
+        string corner;
+        int    tones;
+        if (!$value$plusargs("corner=%s", corner)) begin
+          corner = "range";
+        end
+        if (!$value$plusargs("tones=%d", tones)) begin
+          tones = 1;
+        end
+        test_acquisition(corner, seed, tones);
       end
       default: begin
         fail($sformatf("unknown test %s", test));
