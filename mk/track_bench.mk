@@ -40,7 +40,8 @@ $(TRACK_BENCH)/obj_taps%/bench: $(TRACK_BENCH_SOURCES)
 
 # Every run must end on BENCH PASS. The runs go TRACK_BENCH_JOBS at a time,
 # the long ones first, each line of the list being a log name, a bench and
-# its plusargs.
+# its plusargs. The summary gives for each EQ_TAPS the tones, the failed
+# ones and the largest |BASELINE - dc| read near a tone's end.
 track-bench: $(TRACK_BENCH)/obj/bench $(TRACK_BENCH)/obj_taps11/bench $(TRACK_BENCH)/obj_taps14/bench
 	rm -rf $(TRACK_BENCH)/runs
 	mkdir -p $(TRACK_BENCH)/runs
@@ -66,7 +67,10 @@ track-bench: $(TRACK_BENCH)/obj/bench $(TRACK_BENCH)/obj_taps11/bench $(TRACK_BE
 	grep -h '^TONE FAIL' $(TRACK_BENCH)/runs/acquisition_*.log | sed 's/; GAIN .*//'; \
 	for taps in 14 11 8; do \
 		cat $(TRACK_BENCH)/runs/acquisition_t$${taps}_*.log | awk -v taps=$$taps \
-			'/^ACQUISITION / { tones += $$(NF - 4); failed += $$(NF - 2) } \
-			END { printf "acquisition at EQ_TAPS %d: %d tones, %d with errors\n", taps, tones, failed }'; \
+			'/^ACQUISITION / { for (i = 2; i < NF; i++) { \
+				if ($$i == "tones,") tones += $$(i - 1); \
+				if ($$i == "failed,") failed += $$(i - 1); \
+				if ($$i == "dc|" && $$(i + 1) + 0 > largest) largest = $$(i + 1) + 0 } } \
+			END { printf "acquisition at EQ_TAPS %d: %d tones, %d failed, largest |BASELINE - dc| %.4f LSB\n", taps, tones, failed, largest }'; \
 	done; \
 	exit $$status

@@ -20,6 +20,7 @@ module rdc_track_tb #(
   localparam logic [5:0] ADDR_LOOP_SHIFT = 6'd5;
   localparam logic [5:0] ADDR_CAP_SOURCE = 6'd7;
   localparam logic [5:0] ADDR_GAIN = 6'd8;
+  localparam logic [5:0] ADDR_BASELINE = 6'd9;
   localparam logic [5:0] ADDR_TAP = 6'd16;
 
   logic        clk = 1'b0;
@@ -336,7 +337,9 @@ module rdc_track_tb #(
   localparam int  DATA_REPEAT_MAX = 10;
   localparam int  DATA_SILENCE_MAX = 7;
   localparam int  PULSE_SPAN = 64;
-  localparam int  TONE_READ_CYCLES = 150;
+  localparam int  TONE_READ_CYCLES = 300;
+  localparam int  BASELINE_WINDOW = 230;
+  localparam real BASELINE_ERROR_MAX = 0.6;
   localparam real PI = 3.14159265358979;
 
   typedef struct {
@@ -429,6 +432,29 @@ module rdc_track_tb #(
     data = reg_rdata;
   endtask
 
+  // Read whose reg_req the track registers at edge request_edge. The track
+  // loads reg_rdata at the next edge with the value that the register holds
+  // in the cycle between the two, and raises reg_ack with it.
+  task automatic read_register_at(input logic [5:0] address, input int unsigned request_edge, output logic [31:0] data);
+    if (edge_count + 1 > request_edge) begin
+      fail($sformatf("a read of address %0d due at edge %0d came too late", address, request_edge));
+    end
+    while (edge_count + 1 < request_edge) begin
+      next_edge();
+    end
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    next_edge();
+    reg_req = 1'b0;
+    next_edge();
+    if (!reg_ack || (edge_count != request_edge + 1)) begin
+      fail($sformatf("no reg_ack after edge %0d for a read of address %0d registered at edge %0d",
+                     request_edge + 1, address, request_edge));
+    end
+    data = reg_rdata;
+  endtask
+
   // Tape: the 1100 tone, then random data in which no more than
   // DATA_REPEAT_MAX bits in a row repeat the bit four before and no more than
   // DATA_SILENCE_MAX repeat the bit two before. The first is the run that the
@@ -511,17 +537,23 @@ module rdc_track_tb #(
                      tone.phase, tone.delay, tone.seed);
   endfunction
 
-  // One tone from a core reset. Returns 1 when a data bit was wrong or erased
-  // or the tone was held off its phase.
-  task automatic run_tone(input tone_t tone, output bit failed);
+  // One tone from a core reset. Returns 1 when a data bit was wrong or
+  // erased, the tone was held off its phase or BASELINE near the tone's end
+  // was off the offset, and how far BASELINE was from it.
+  task automatic run_tone(input tone_t tone, output bit failed, output real baseline_miss);
     bit          tape [];
     real         bit_samples;
     int          samples;
+    int          tone_end;
+    int          last_sample;
     int unsigned edge_a;
     int unsigned loop_end;
+    int unsigned baseline_lead;
     int unsigned stop_edge;
     logic [31:0] value;
     logic [31:0] gain;
+    logic [31:0] baseline;
+    real         baseline_lsb;
     string       taps_text;
     longint      shift;
     longint      best_shift;
@@ -538,6 +570,15 @@ module rdc_track_tb #(
       stream_samples[n] = read_sample(tape, tone, n);
     end
 
+    // The tone runs on through any first data bits that happen to follow
+    // the 1100 pattern, as in the cluster testbench. Its last sample is the
+    // last one whose nearest bit instant is a tone bit.
+    tone_end = TONE_BITS;
+    while (tape[tone_end] == (((tone_end / 2) % 2) == 0)) begin
+      tone_end++;
+    end
+    last_sample = int'($ceil(tone.phase + (real'(tone_end) - 0.5) * bit_samples)) - 1;
+
     core_reset();
     write_register(ADDR_DELAY, 32'(tone.delay));
     detected.delete();
@@ -547,9 +588,14 @@ module rdc_track_tb #(
     stream_edge_0 = edge_a + 3;
     streaming = 1'b1;
 
-    // GAIN and taps late in the tone, before its last sample reaches the gain
-    // loop behind the delay
-    loop_end = stream_edge_0 + int'(tone.phase + real'(TONE_BITS) * bit_samples) + tone.delay + 5;
+    // Sample n enters the input register at edge stream_edge_0 + n, and
+    // lookahead_delay puts it in its output register, which gain_baseline
+    // takes, D + 2 edges later (one edge for the output index, one for the
+    // output register). loop_end is that edge for the tone's last sample.
+    // The figure is the RTL's, not the cluster testbench's D alone.
+    loop_end = stream_edge_0 + last_sample + tone.delay + 2;
+
+    // GAIN and taps late in the tone, ahead of the BASELINE window
     while (edge_count < loop_end - TONE_READ_CYCLES) begin
       next_edge();
     end
@@ -559,6 +605,15 @@ module rdc_track_tb #(
       read_register(ADDR_TAP + 6'(i), value);
       taps_text = {taps_text, $sformatf(" %0d", $signed(value))};
     end
+
+    // BASELINE once in the 230 cycles before loop_end. The request edge is
+    // drawn for each tone from loop_end - 230 to loop_end - 2, so that the
+    // reg_rdata load at the edge after it also falls inside.
+    baseline_lead = 2 + (random_word() % (BASELINE_WINDOW - 1));
+    read_register_at(ADDR_BASELINE, loop_end - baseline_lead, baseline);
+    baseline_lsb = real'($signed(baseline[11:0])) / 16.0;
+    baseline_miss = (baseline_lsb > tone.dc) ? baseline_lsb - tone.dc : tone.dc - baseline_lsb;
+
     stop_edge = stream_edge_0 + samples;
     while (edge_count < stop_edge) begin
       next_edge();
@@ -609,13 +664,14 @@ module rdc_track_tb #(
       end
     end
 
-    failed = (best_errors != 0) || (tone_follows < TONE_BITS_MIN);
+    failed = (best_errors != 0) || (tone_follows < TONE_BITS_MIN) || (baseline_miss > BASELINE_ERROR_MAX);
     if (failed || (tone.name.substr(0, 4) == "case ")) begin
       string label;
       label = failed ? "TONE FAIL" : "TONE";
-      $display("%s %s: %0d of %0d data bits after the tone wrong or erased:%s; %0d of %0d tone bits follow the tone; %0d detected bits, shift %0d, %0d edges with a defect flag; GAIN 0x%03x and taps%s %0d cycles before the tone's end",
-               label, tone_text(tone), best_errors, DATA_BITS_CHECKED, where,
-               tone_follows, TONE_BITS_CHECKED, detected.size(), best_shift, defect_edges, gain[11:0], taps_text, TONE_READ_CYCLES);
+      $display("%s %s: %0d of %0d data bits after the tone wrong or erased:%s; %0d of %0d tone bits follow the tone; BASELINE %s LSB %0d cycles before the tone's end, %0.4f LSB from dc (%0.1f allowed); %0d detected bits, shift %0d, %0d edges with a defect flag; GAIN 0x%03x and taps%s %0d cycles before the tone's end",
+               label, tone_text(tone), best_errors, DATA_BITS_CHECKED, where, tone_follows, TONE_BITS_CHECKED,
+               signed_text(baseline_lsb, 4), baseline_lead, baseline_miss, BASELINE_ERROR_MAX,
+               detected.size(), best_shift, defect_edges, gain[11:0], taps_text, TONE_READ_CYCLES);
     end
   endtask
 
@@ -661,9 +717,12 @@ module rdc_track_tb #(
   endfunction
 
   task automatic test_acquisition(input string corner, input int unsigned seed, input int tones);
-    int failures;
-    bit failed;
+    int    failures;
+    bit    failed;
     tone_t tone;
+    real   baseline_miss;
+    real   largest_miss;
+    int    largest_tone;
 
     if (corner != "low" && corner != "high" && corner != "range" && corner != "cases" && corner != "single") begin
       fail($sformatf("unknown corner %s", corner));
@@ -671,6 +730,8 @@ module rdc_track_tb #(
     end
     random_state = mixed(seed * 32'h9E37_79B9);
     failures = 0;
+    largest_miss = -1.0;
+    largest_tone = -1;
     for (int i = 0; i < tones; i++) begin
       int unsigned run_state;
       // A single tone takes its speed in percent, as the reports print it.
@@ -690,14 +751,19 @@ module rdc_track_tb #(
         tone = draw_tone(corner);
       end
       run_state = random_state;
-      run_tone(tone, failed);
+      run_tone(tone, failed, baseline_miss);
       random_state = run_state;
+      if (baseline_miss > largest_miss) begin
+        largest_miss = baseline_miss;
+        largest_tone = i;
+      end
       if (failed) begin
         failures++;
         fail($sformatf("tone %0d: %s", i, tone_text(tone)));
       end
     end
-    $display("ACQUISITION EQ_TAPS %0d, corner %s, seed %0d: %0d tones, %0d with errors", EQ_TAPS, corner, seed, tones, failures);
+    $display("ACQUISITION EQ_TAPS %0d, corner %s, seed %0d: %0d tones, %0d failed, largest |BASELINE - dc| %0.4f LSB (tone %0d)",
+             EQ_TAPS, corner, seed, tones, failures, largest_miss, largest_tone);
   endtask
 
   // Runs
