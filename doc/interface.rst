@@ -615,20 +615,22 @@ specification, Phase detector on a tone). In release 1.2 a track could hold
 it half a bit off, then start its data with a burst of detection errors and,
 in a few runs, align on a false sync. The change adds nothing to the register
 map, changes no field or reset value, and has no setting that turns it off.
-``GAIN`` read near the end of a tone gives the amplitude that data will be
-read with only roughly, because on the tone the gain loop also makes up for
-taps held at the values that they reached early in the tone. In the
-project's runs over the acquisition range that the track specification gives,
-it read 0.81 to 1.28 of the value that it takes on the data that follows, and
-no bound is given. ``GAIN`` read on data gives the data's amplitude. Release 1.2
-could hold the tone half a bit off and show about 0.71 of it. While a track is
-acquiring, its baseline loop follows the mean of the samples rather than the
-slicer error, so a DC offset is removed at any sampling phase.
-``BASELINE`` read in the last 230 cycles before a tone's last sample reaches
-the loops gives the input's offset to within 0.6 LSB, and earlier in the tone
-the loop is still settling. The read levels and offsets over which
-acquisition holds are given in the track specification. The sync search is
-unchanged.
+In release 1.4 the taps also keep their reset values while a track acquires
+and are held for the rest of the tone, so the data after the tone starts with
+the equalizer's reset response, and ``TAP_i`` read on that tone shows 0
+beside the main tap or close to it (within 15 in the project's runs).
+``GAIN`` read near the end of a tone is the gain for the tone through the main
+tap. On data the taps adapt and ``GAIN`` moves with them. In the project's
+runs over the acquisition range that the track specification gives, it read
+0.86 to 0.97 of the value that it takes on the data that follows. ``GAIN``
+read on data gives the data's amplitude. Release 1.2 could hold the tone half
+a bit off and show about 0.71 of it. While a track is acquiring, its baseline
+loop follows the mean of the samples rather than the slicer error, so a DC
+offset is removed at any sampling phase. ``BASELINE`` read in the last 230
+cycles before a tone's last sample reaches the loops gives the input's offset
+to within 0.6 LSB, and earlier in the tone the loop is still settling. The
+read levels and offsets over which acquisition holds are given in the track
+specification. The sync search is unchanged.
 
 Output streams
 --------------

@@ -154,9 +154,13 @@ Each product of an adapted tap is a radix-4 Booth product (five partial
 products of the tap value), and every partial product is cut below bit 6 of
 the 22-bit product, that is below 1/16 of the output's half LSB, before it is
 added. The products are registered as 16 bits. The sum adds back one unit of
-bit 6 for each adapted tap, which is the mean of what the cut drops, together
-with the rounding half. Over all operand values one cut product lies between
--0.104 and +0.063 half LSB from the exact one (standard deviation 0.035), so
+bit 6 for each adapted tap whose value is not 0, which is the mean of what the
+cut drops, together with the rounding half. A tap at 0 has an exact product,
+and counting it would offset every sample by one half LSB while the taps
+are at their reset values (``EQ_TAPS`` 11 and 14). The count of such taps is
+registered from the accumulators, so it follows them one cycle late. Over
+all operand values one cut product lies between -0.104 and +0.063 half LSB
+from the exact one (standard deviation 0.035), so
 with 8 taps the seven adapted products move the sum by -0.73 to +0.44 half LSB
 at worst and by 0.09 half LSB (one standard deviation) in practice, against a
 rounding step of 1.
@@ -170,16 +174,23 @@ gain output that stood at tap i when the error's sample was formed. That is
 the sample that served as x(0) in the interpolator, or x(1) when mu is 128 or
 more. The error is registered once for each group of four taps.
 
-The taps are also held during a preamble tone. On a single frequency the
-taps can shift the phase of the tone as well as the timing loop can, so
-sign-data LMS wanders off to taps that suit only the tone, and the first few
-hundred bits of data that follow are then read with a large slicer error. A
-1100 tone makes every decision the negative of the one two bits before, at
-either sampling phase (+, +, -, - or 0, +, 0, -). The slicer counts the bits
-in a row that follow this rule, and an error does not update the taps when
-the 15 bits before it all followed it. Random data gives such a run with a
-probability of about 2 to the power of -15 per bit. A run of zero decisions
-counts as well, which does no harm.
+The taps are also held on a preamble tone. On a single frequency the taps
+can shift the phase of the tone as well as the timing loop can, so sign-data
+LMS wanders off to taps that suit only the tone, and the data that follows is
+then read with a large slicer error. No error updates the taps while the
+track is acquiring (Phase detector on a tone), from the enable until the
+tone is held at the correct phase, so they keep their reset values through
+the pull-in. After that, a 1100 tone makes every
+decision the negative of the one two bits before, at either sampling phase
+(+, +, -, - or 0, +, 0, -). The slicer counts the bits in a row that follow
+this rule, and an error does not update the taps when the 15 bits before it
+all followed it. Random data gives such a run with a probability of about 2
+to the power of -15 per bit. A run of zero decisions counts as well, which
+does no harm. The run alone cannot hold the taps during the pull-in, because
+a sample near the slicer's threshold then flickers between 0 and +-1 and
+breaks it, and taps that adapt in those gaps suit only the tone. A tone
+that starts after acquiring is cleared updates the taps in its first 15
+bits, as data does.
 
 Interpolator
 ~~~~~~~~~~~~
@@ -320,29 +331,32 @@ runs/eco_acquisition.rst.
 With the reset settings and 1 LSB rms of noise, acquisition holds at read
 levels (the PR4 levels of +-1) from 25 to 60 LSB with DC offsets of up to
 +-6 LSB, at speeds of -0.12% to +1.0%, at ``EQ_TAPS`` 8, 11 and 14. The tone
-is held at the correct phase and the taps are held late in the tone.
-``BASELINE`` in the last 230 cycles before the tone's last sample reaches the
-loops lies within 0.6 LSB of the offset. Earlier in the tone the baseline
-loop is still settling, and no figure is given there. In the runs of
-runs/acquisition_gain.rst the data that follows was detected without error on
-every checked track but one, which read bits 2, 4, 6 and 8 after the tone in
-error (one error event at the start of the data, at 25 LSB and ``EQ_TAPS``
-14). Offsets of +-8 LSB were run at 30 and 41 LSB and +0.12% only, with the
-same result.
+is held at the correct phase, the taps stay at their reset values through the
+pull-in and are held late in the tone, and the data that follows is detected
+without error from its first bit. ``BASELINE`` in the last 230 cycles before
+the tone's last sample reaches the loops lies within 0.6 LSB of the offset.
+Earlier in the tone the baseline loop is still settling, and no figure is
+given there. The runs that measured these figures, 32,000 tones at the ports
+of ``rdc_track`` and 9,888 runs of the cluster's acquisition test at the
+three tap counts, are in runs/acquisition_mend.rst. In them ``BASELINE`` read
+within 0.44 LSB of the offset in the last 230 cycles, and offsets of +-8 LSB,
+run at 30 and 41 LSB and +0.12% only, gave the same results.
 
-The gain loop is the slowest to settle, and on the tone it also makes up for
-the taps. The taps adapt in the first part of the tone, until the slicer's
-tone run holds them, and keep the values they reached, so late in the tone
-``GAIN`` is the gain for the tone through those taps. On data the taps move
-on, and ``GAIN`` with them. ``GAIN`` near the tone's end therefore gives the
-data's amplitude only roughly, and no bound is given for it. In the same runs
-it read 0.81 to 1.28 of its value on data in the last 400 cycles of the tone.
+The gain loop is the slowest to settle. On the tone the taps are at or near
+their reset values (within 15 of 0 beside a main tap of 1,024 in those runs),
+so late in the tone ``GAIN`` is the gain for the tone through the main tap. On
+data the taps adapt to the channel and ``GAIN`` moves with them. In the same
+runs ``GAIN`` in the last 400 cycles of the tone read 0.86 to 0.97 of its
+value on data, lowest at 25 LSB.
 
 The rule adds ten registers to the timing loop (acquiring, the 7-bit count,
 the tone flag and the sign of the sample two bits back), and the baseline
 error adds eleven. Neither adds a cycle: the phase error and baseline error
 registers follow the interpolator output register by one cycle, and the
-timing loop keeps its 6 cycles. There is no new setting.
+timing loop keeps its 6 cycles. There is no new setting. Holding the taps
+while acquiring adds one gate to the tone flag that the equalizer takes, and
+the count of taps that are not 0 adds five registers to the equalizer, off
+both loops.
 
 Detector
 ~~~~~~~~

@@ -24,19 +24,19 @@ rdc_cluster_14,bench_idle_to_ns,61144
 rdc_cluster_14,bench_power_from_ns,30991
 rdc_cluster_14,bench_power_to_ns,251858
 rdc_cluster_14,bench_track_mbps,120.326
-rdc_cluster_14,cell_area_um2,257364
+rdc_cluster_14,cell_area_um2,254983
 rdc_cluster_14,core_area_um2,5.74722e+06
 rdc_cluster_14,die_area_um2,5.81049e+06
 rdc_cluster_14,excepted_endpoints,350
 rdc_cluster_14,exceptions,16
-rdc_cluster_14,hold_slack_ns,0.09089
+rdc_cluster_14,hold_slack_ns,0.092029
 rdc_cluster_14,max_delays_ns,17.5
 rdc_cluster_14,period_ns,7.5
-rdc_cluster_14,power_mw,242.955
-rdc_cluster_14,setup_slack_ns,0.662594
+rdc_cluster_14,power_mw,244.516
+rdc_cluster_14,setup_slack_ns,0.336679
 rdc_cluster_14,synth_cells,5239
 rdc_cluster_14,timed_endpoints,6825
-rdc_cluster_14,wire_length_um,1.396e+06
+rdc_cluster_14,wire_length_um,1.37191e+06
 rdc_cluster_eco,bench_cycles,33581
 rdc_cluster_eco,bench_idle_from_ns,962
 rdc_cluster_eco,bench_idle_to_ns,61144
@@ -80,18 +80,18 @@ rdc_track_14,bench_idle_to_ns,61144
 rdc_track_14,bench_power_from_ns,30991
 rdc_track_14,bench_power_to_ns,251858
 rdc_track_14,bench_track_mbps,120.326
-rdc_track_14,cell_area_um2,525468
+rdc_track_14,cell_area_um2,529054
 rdc_track_14,core_area_um2,1.03948e+06
 rdc_track_14,die_area_um2,1.06741e+06
 rdc_track_14,excepted_endpoints,0
 rdc_track_14,exceptions,4
-rdc_track_14,hold_slack_ns,0.068417
+rdc_track_14,hold_slack_ns,0.063609
 rdc_track_14,period_ns,7.5
-rdc_track_14,power_mw,57.3327
-rdc_track_14,setup_slack_ns,0.205781
-rdc_track_14,synth_cells,37470
-rdc_track_14,timed_endpoints,16828
-rdc_track_14,wire_length_um,1.43549e+06
+rdc_track_14,power_mw,57.7411
+rdc_track_14,setup_slack_ns,0.146597
+rdc_track_14,synth_cells,37373
+rdc_track_14,timed_endpoints,16848
+rdc_track_14,wire_length_um,1.43695e+06
 rdc_track_eco,bench_cycles,33581
 rdc_track_eco,bench_idle_from_ns,962
 rdc_track_eco,bench_idle_to_ns,61144
