@@ -59,8 +59,8 @@ Release 1.4
 -----------
 
 Release 1.4 (``doc/release_1_4.rst``) keeps release 1.3's outlines, pins and
-pin edges, mends six function defects, and changes the clock that the chip
-sees. Figures are from C12 on S14 (commit ``e3dae03``).
+pin edges, mends seven function defects, and changes the clock that the chip
+sees. Figures are from C13 on S15 (commit ``68e5b22``).
 
 .. list-table::
    :header-rows: 1
@@ -71,16 +71,16 @@ sees. Figures are from C12 on S14 (commit ``e3dae03``).
      - not moved: west edge, Metal3, y = 1719.90 um, at the middle of the
        channel between tracks 1 and 2
    * - Insertion delay of ``clk``, the top's views (rise, no derate)
-     - 2.686 to 3.300 ns at slow, 1.768 to 2.151 ns at typical, 1.246 to
-       1.518 ns at fast (release 1.3: 3.949 to 5.403, 2.540 to 3.474 and
+     - 2.662 to 3.297 ns at slow, 1.728 to 2.143 ns at typical, 1.205 to
+       1.508 ns at fast (release 1.3: 3.949 to 5.403, 2.540 to 3.474 and
        1.772 to 2.445 ns)
    * - Flat ``clk`` arrivals, late with 5% derate (``make clock-report``)
-     - 2.908 to 3.552 ns at slow and 1.340 to 1.626 ns at fast (release 1.3:
+     - 2.882 to 3.550 ns at slow and 1.298 to 1.616 ns at fast (release 1.3:
        4.236 to 5.764 and 1.894 to 2.601 ns)
    * - Track views
      - one clock slew at each corner for all four instances: 0.12 ns at slow,
        0.09 ns at typical, 0.07 ns at fast, the slew of the top's taps. The
-       built pins read 0.116 to 0.125 ns at slow and 0.054 to 0.061 ns at
+       built pins read 0.117 to 0.119 ns at slow and 0.052 to 0.055 ns at
        fast; ``make r14-track-clock-slew`` holds each within 0.03 ns of the
        view's figure.
    * - Ports and registers
@@ -91,7 +91,10 @@ sees. Figures are from C12 on S14 (commit ``e3dae03``).
        for its new trigger; a capture of samples across an enable starts with
        sample 0; the dropout detector counts from the first sample after an
        enable; windows of any length keep their erasures; a DC offset of up
-       to 6 LSB is removed during the preamble tone (``runs/release_1_4_mends.rst``)
+       to 6 LSB is removed during the preamble tone (``runs/release_1_4_mends.rst``);
+       the taps keep their reset values while a track acquires, so the first
+       data bits after the tone are read without error and ``TAP_i`` reads 0
+       or close to it on the tone (``runs/acquisition_mend.rst``)
    * - Views to take again
      - every view of both levels, since both are laid out again
 

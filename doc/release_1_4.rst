@@ -1,13 +1,16 @@
 Release 1.4
 ===========
 
-Release 1.4 is release 1.3's function with six mends, laid out again at both
-levels. The mends stop the capture engine from writing a word at a stop or
-keeping the old track's word and trigger at a restart, start ``cap_valid`` and
-the dropout detector at the first sample after an enable, keep the window bit
-on windows of any length, and let the baseline loop follow the sample itself
-while the preamble tone is acquired, so that a DC offset can no longer hold
-the tone off its phase (``runs/release_1_4_mends.rst``). The flow estimates
+Release 1.4 is release 1.3's function with seven mends, laid out again at
+both levels. The mends stop the capture engine from writing a word at a stop
+or keeping the old track's word and trigger at a restart, start ``cap_valid``
+and the dropout detector at the first sample after an enable, keep the window
+bit on windows of any length, and let the baseline loop follow the sample
+itself while the preamble tone is acquired, so that a DC offset can no longer
+hold the tone off its phase (``runs/release_1_4_mends.rst``). The seventh
+holds the equalizer's taps while a track acquires, so that they no longer
+adapt on the tone while the timing loop pulls in and the first data bits
+after the tone are read without error (``runs/acquisition_mend.rst``). The flow estimates
 every stage's parasitics on the project's own RC fit, and the top's clock is
 distributed by plan (``doc/spec_floorplan.rst``, clock structure) so that the
 registers of both levels are clocked together.
@@ -62,7 +65,12 @@ Layouts
        the fanout limit split at both levels and repeaters to registers more
        than 800 um from their clock driver at the top
      - SIGNOFF PASS at both levels (30 and 31 checks)
-       (``runs/release_1_4_mends.rst``)
+       (``runs/release_1_4_mends.rst``); the track can read unerased errors
+       in the first data bits after a tone
+   * - S15 and C13, commit ``68e5b22``
+     - the taps held through acquisition; S14's and C12's settings
+     - SIGNOFF PASS at both levels (30 and 31 checks)
+       (``runs/acquisition_mend.rst``)
 
 Verdicts
 --------
@@ -75,6 +83,16 @@ Verdicts
      - Setup at slow (ns)
      - Hold at fast (ns)
      - Power (mW)
+   * - ``rdc_track_14`` (S15)
+     - SIGNOFF PASS, 30 checks
+     - +0.147
+     - +0.064
+     - 57.741
+   * - ``rdc_cluster_14`` (C13 on S15)
+     - SIGNOFF PASS, 31 checks
+     - +0.337
+     - +0.092
+     - 244.516
    * - ``rdc_track_14`` (S14)
      - SIGNOFF PASS, 30 checks
      - +0.206
@@ -86,27 +104,29 @@ Verdicts
      - +0.091
      - 242.955
 
-These are ``signoff run --record`` runs on the work folder's build at commit
-``e3dae03``. A fresh-clone ``make -k -j3 signoff SIGNOFF_FLAGS=--release``
-of commit ``5fc2c0a`` into an empty build folder rebuilt both levels to the
-same layout (each level's DEF equal to the work folder's), gave SIGNOFF PASS
-at both levels under the release bars with the same figures, ran every
-project check and release 1.4's target checks, and wrote the hand-off, in
-1 h 13 min 38 s. The checks that failed there are the misses listed below
-and the RC correlation. The clone lay outside the project's workplace, so
-its runs had no locked limits to compare (``lock`` not applicable);
-``signoff lock`` passes in the working checkout. Later commits change
-documents, add and widen the probe of ``runs/acquisition_gain.rst`` and take
-``eco/eco.mk`` out of the Makefile (commit ``910bad5``); ``make -n signoff``
-and ``make -n ci`` print the same commands at ``016c42f`` and ``70b3606``.
+S15 and C13 are ``signoff run --record`` runs on the work folder's build of
+commit ``68e5b22``. The track's run took the testbench of that commit. The
+top's run began on it and overlapped the edit of commit ``a47ebbf`` to the
+capture run, so its bench, gate-level and mutant checks may have read either
+version of that file. No fresh-clone release make of S15 and C13 has been run.
 
-Function checks of the sign-off command on the mended sources (``make ci``
-runs them): the track's configuration reaches 100% of lines and 98.87% of
-branches, the top's 99.76% and 99.01%. Mutants: track 27 of 30 and 19 of 20
-control caught, top 27 of 30 and 20 of 20. The survivors and why no test at
-the ports reaches them are listed below.
+S14 and C12 are the same runs at commit ``e3dae03``. A fresh-clone
+``make -k -j3 signoff SIGNOFF_FLAGS=--release`` of commit ``5fc2c0a`` into
+an empty build folder rebuilt both levels to the same layout (each level's
+DEF equal to the work folder's), gave SIGNOFF PASS at both levels under the
+release bars with the same figures, ran every project check and release
+1.4's target checks, and wrote the hand-off, in 1 h 13 min 38 s. The clone
+lay outside the project's workplace, so its runs had no locked limits to
+compare (``lock`` not applicable); ``signoff lock`` passes in the working
+checkout.
 
-Targets of release 1.4 on S14 and C12
+Function checks of the sign-off command on the sources and testbench of
+commit ``3fa7312`` (``make ci`` runs them): the track's configuration reaches
+100% of lines and 98.88% of branches, the top's 99.77% and 99.02%. Mutants:
+track 27 of 30 and 19 of 20 control caught, top 27 of 30 and 20 of 20. The
+survivors and why no test at the ports reaches them are listed below.
+
+Targets of release 1.4 on S15 and C13
 -------------------------------------
 
 .. list-table::
@@ -119,17 +139,17 @@ Targets of release 1.4 on S14 and C12
      - Status
    * - flat clk spread at slow
      - 0.50 ns
-     - 0.644 ns (2.908 to 3.552 ns)
+     - 0.667 ns (2.882 to 3.550 ns)
      - 1.527 ns
      - missed
    * - latest clk arrival at slow
      - 4.50 ns
-     - 3.552 ns
+     - 3.550 ns
      - 5.764 ns
      - met
    * - the top's own spread at slow
      - 0.50 ns
-     - 0.644 ns
+     - 0.667 ns
      - 1.527 ns
      - missed
    * - top's stage margins
@@ -139,46 +159,50 @@ Targets of release 1.4 on S14 and C12
      - met; the margin table over release 1.4's runs misses
    * - cells added after synthesis
      - 30,398
-     - 28,319
+     - 28,565
      - 30,398
      - met
    * - full-load power
      - 242.902 mW
-     - 242.955 mW
+     - 244.516 mW
      - 242.902 mW
-     - missed by 0.053 mW
+     - missed by 1.614 mW
    * - hold buffers
      - 4,449
-     - 1,531
+     - 1,688
      - 4,449
      - met
    * - idle share of full-load power
      - 10.23%
-     - 9.80% (23.635 of 241.142 mW, typical corner)
+     - 9.26% (22.593 of 244.022 mW, typical corner)
      - 10.23%
      - met
    * - track clock slew against the views
      - 0.03 ns
-     - at most 0.016 ns off (0.116 to 0.125 ns at slow, 0.054 to 0.061 ns
+     - at most 0.018 ns off (0.117 to 0.119 ns at slow, 0.052 to 0.055 ns
        at fast)
      -
      - met
    * - RC input against the measured fit
      - 5%
-     - track 8.55%, top 13.76% (clock wire resistance)
+     - track 2.48%, top 4.59% (clock wire resistance)
      -
-     - missed
+     - met
 
-At fast the flat clk arrivals span 1.340 to 1.626 ns. The track's own tree
-spans 2.424 to 2.700 ns at slow (0.276 ns, S13 0.498 ns). The margin table
-of S14 and C12 alone is covered at every stage but the track's placement,
-which drifted 0.476 ns against its 0.35 ns; over S13 and C11 as well the
-table needs 0.50, 0.35 and 1.35 ns. Other project checks on S14 and C12:
-flat timing passes (func setup +0.206 ns, hold +0.079 ns at fast, crossings
-+0.790 and +0.103 ns), ir-split gives VDD 0.309% and VSS 0.331%, and
-scan-flush, reset-x-check, loop-latency (1 and 6 cycles), channel-width
-(22.68 um, 52.5%) and idle-clocks pass. The RC correlation is missed as in
-every release: track 47.1% and 896 of 1,000 paths, top 39.2% and 857.
+At fast the flat clk arrivals span 1.298 to 1.616 ns. The track's own tree
+spans 2.448 to 2.847 ns at slow (0.399 ns, S14 0.276 ns, S13 0.498 ns). The
+margin table of S15 and C13 alone is covered at every stage of the top, and
+at the track's global route, but the track's placement drifted 0.517 ns
+against its 0.35 ns and its clock tree 0.385 ns against 0.30 ns; over every
+run the table needs 0.55, 0.40 and 1.35 ns. Other project checks on S15 and
+C13 (``make -C build/r14 -k FLAT_SOURCE=signoff``): flat timing passes (func
+setup +0.147 ns, hold +0.073 ns at fast, crossings +0.938 and +0.100 ns),
+ir-split gives VDD 0.334% and VSS 0.389%, and scan-flush, reset-x-check,
+loop-latency (1 and 6 cycles), channel-width (22.68 um, 52.7%) and
+idle-clocks (0 of 66 gated clock nets toggle) pass. The RC inputs are within
+5% of the fits measured on S15 and C13. The RC correlation is missed as in
+every release: track 47.6% and 908 of 1,000 paths, top 38.7% and 849. The
+figures of S14 and C12 are in ``runs/release_1_4_mends.rst``.
 
 Still open
 ----------
@@ -187,10 +211,9 @@ Still open
   attempts: the track's tree and the capture engine's branch, which spans
   the top's window.
 * The margin table over release 1.4's runs (``margin_table``).
-* The RC inputs against the fits of S14 and C12 (``rc_fit_input``). The next
-  layout takes them as its inputs.
-* Full-load power (``full_load_power``), 0.053 mW over release 1.3's, from the
-  mends' registers and clock buffers.
+* Full-load power (``full_load_power``), 1.614 mW over release 1.3's. The
+  mends' registers and clock buffers take part of it; the rise from S14 to
+  S15 (0.408 mW a track) was not traced.
 * Mutants that no legal input at the ports shows, each with its reason
   (``runs/mutants_fifth.rst`` and the function run records): track 14 (the
   root gate's test enable, open only while the track's datapath is held in
@@ -206,27 +229,17 @@ Still open
   so a resync search past such a window is not checked; the FIFO half of the
   long-window mend cannot be seen at the ports; the long-window test checks
   from D + 300 samples after the dropout's start, at ``EQ_TAPS`` 8; a stop
-  is tested only on an untriggered capture; the phase and first data bits
-  after the tone are checked on track 0 alone.
-* The acquisition run's bounds are narrower than what the track reads over
-  the acquisition range of the track specification (``runs/acquisition_gain.rst``,
-  9,888 runs at ``EQ_TAPS`` 8, 11 and 14). Its gain-ratio bound (0.86 to
-  1.04) passes at the run's own settings (30 and 41 LSB, +0.12%), but over the
-  range ``GAIN`` in the tone's last 400 cycles read 0.81 to 1.28 of its value
-  on data, and the bound fails on 6,853 of 39,552 tracks. The track
-  specification gives no bound for this reading. Its ``BASELINE`` read, 1,400
-  cycles before the tone's end, has a 1 LSB bound that 41 tracks miss, by up
-  to 1.19 LSB, where the baseline loop is still settling. In the last 230 cycles every track is within 0.56 LSB.
-* In the same runs the track whose phase and data a run checks (a different
-  one each seed) held the tone at its phase on every run, and read its first
-  2,000 data bits without error on every run but one. That one, at 25 LSB and
-  ``EQ_TAPS`` 14, read bits 2, 4, 6 and 8 after the tone in error, inside the
-  run's bound of 4 errors. Its cause was not traced. Design review E3 acts on
-  the first data bits after a tone too, but no link to it was shown. In a
-  first run of the probe (commit ``43f14b1``, 7,128 runs, other tone phases
-  at ``EQ_TAPS`` 14), the run's check that ``BASELINE`` holds on data at a baseline shift
-  of 5 failed on two tracks at 25 LSB and ``EQ_TAPS`` 14, one move in 12
-  reads each. That was not traced either.
+  is tested only on an untriggered capture.
+* After the seventh mend the acquisition run's bounds hold over the
+  acquisition range (``runs/acquisition_mend.rst``, 9,888 runs of the probe
+  at ``EQ_TAPS`` 8, 11 and 14): ``GAIN`` in the tone's last 400 cycles read
+  0.857 to 0.972 of its value on data, and no track missed the gain-ratio or
+  ``BASELINE`` bound. Two tracks at 25 LSB and ``EQ_TAPS`` 14 failed the
+  run's check that ``BASELINE`` holds on data at a baseline shift of 5, one
+  move in 12 reads each, as two tracks had in a probe run before the mend.
+  The cause was not traced.
+* A tone that starts after acquiring is cleared updates the taps in its first
+  15 bits, as data does. No test runs a second tone without an enable.
 * Design review E3 (minor, model only), the top's clock tree stage that is not
   bit-repeatable, and the flat port offset, one figure for both corners, as
   in release 1.3.
