@@ -12,8 +12,10 @@ lists and margins, the RC input that each level's flow estimated on
 (``rc_estimate_LEVEL.tcl``), the fit measured on each routed level and the
 correlation report of the input, and release 1.4's margin table. Release 1.3
 (the ECO's layout) was the hand-off before it, made by the release make of
-commit ``81249b5``; it builds only at commit ``96c0335``. The release make of commit ``5fc2c0a`` (``doc/release_1_4.rst``) wrote the
-hand-off of release 1.4 from S14 and C12.
+commit ``81249b5``; it builds only at commit ``96c0335``. The release make
+of commit ``5fc2c0a`` (``doc/release_1_4.rst``) wrote the hand-off of
+release 1.4 from S14 and C12, the layout before the taps' hold through
+acquisition. No release make has written it from S15 and C13 yet.
 
 Views of each level
 -------------------

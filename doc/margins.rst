@@ -281,19 +281,34 @@ follow its own drift.
      - +0.924
      - +0.294
      - +0.019
+   * - S15
+     - ``make r14`` at commit ``68e5b22``, the taps held through acquisition
+     - ``rdc_track``
+     - 0.35, 0.30, 0.15
+     - +0.517
+     - +0.385
+     - +0.067
+   * - C13
+     - as S15, on S15
+     - ``rdc_cluster``
+     - 1.00, 0.80, 0.40
+     - +0.956
+     - +0.521
+     - +0.183
 
 S11 and C10 estimated placement with the mean of the fit's layer values,
 0.44 ohm/um for a signal wire, which leaves out the vias and detours that a
 Steiner estimate cannot see. The fit now gives the placement estimate values
 fitted on it (1.86 ohm/um on the track), and the inputs of S13 and C11 came
-from S11 and C10. The table holds S13, C11, S14 and C12, because S11 and C10 were
-built on an estimate that the flow no longer makes
+from S11 and C10. The table holds S13, C11, S14, C12, S15 and C13, because
+S11 and C10 were built on an estimate that the flow no longer makes
 (``runs/release_1_4_first_layout.rst``). Fitting the placement values took
 the track's placement drift from 0.834 to 0.499 ns and the top's from 1.720
 to 1.350 ns.
 
-``make -C build/r14 margin-table`` fails over S13, C11, S14 and C12: the track needs
-0.50 ns at placement and 0.35 ns at the clock tree (margins 0.35 and 0.30),
+``make -C build/r14 margin-table`` fails over S13 to S15 and C11 to C13: the
+track needs 0.55 ns at placement and 0.40 ns at the clock tree (margins 0.35
+and 0.30),
 and the top 1.35 ns at placement (margin 1.00, which is also the most the top
 may carry). The miss is listed in ``signoff/pending``. The top's worst
 endpoints at sign-off have about 1 ns of slack, and their drift lies in the

@@ -50,6 +50,16 @@ Results
      - Paths within 5%
      - Net error, 5th to 95th percentile
    * - release 1.4's input fit (from C10), the flow's own estimate
+     - top, C13
+     - 38.7% (2,191 of 5,655)
+     - 849 (-9.74% to +20.27%)
+     - -31.2% to +48.5%
+   * - release 1.4's input fit (from S11), the flow's own estimate
+     - track, S15
+     - 47.6% (3,288 of 6,912)
+     - 908 (-5.25% to +9.44%)
+     - -24.7% to +30.1%
+   * - release 1.4's input fit (from C10), the flow's own estimate
      - top, C12
      - 39.2% (2,252 of 5,750)
      - 857 (-10.60% to +20.38%)
@@ -111,13 +121,12 @@ Results
      - -28.8% to +32.3%
 
 The release rows come from ``make rc-correlation`` in each release run, and
-release 1.4's from ``make -C build/r14 rc-correlation`` on S13 and C11 and on
-S14 and C12. The fit measured on S14 differs from its input by -8.55% in
-clock wire resistance, and the one measured on C12 by +6.76% in Metal5
-capacitance, +5.21% in TopMetal1 capacitance and -13.76% in clock wire
-resistance (``make -C build/r14 rc-fit-input``; on S13 and C11, 2.71% and
-7.53%), so by the rule above both levels take new inputs and a new layout,
-which has not been made yet. The
+release 1.4's from ``make -C build/r14 rc-correlation`` on S13 and C11, on
+S14 and C12 and on S15 and C13. The fits measured on S15 and C13 lie within
+5% of their inputs (largest -2.48% on the track and -4.59% on the top, both
+in clock wire resistance, ``make -C build/r14 rc-fit-input``), so the inputs
+stand. On S14 and C12 the fits differed by -8.55% and by up to -13.76%, and
+on S13 and C11 by 2.71% and 7.53%. The
 others are the recorded attempts on the databases of S5 and C4
 (``runs/rc_attempt2.rst`` and ``runs/rc_attempt3.rst``).
 

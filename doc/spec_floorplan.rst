@@ -501,28 +501,28 @@ guard diode to each track pin's net. Release 1.3's repeaters on every clock
 net over 300 um are not used, since at the 400 um spacing they would go into
 the designed segments too.
 
-.. list-table:: Clock as built, late with the 5% derate (``make -C build/r14 clock-report``, C12 on S14, commit ``e3dae03``)
+.. list-table:: Clock as built, late with the 5% derate (``make -C build/r14 clock-report``, C13 on S15, commit ``68e5b22``)
    :header-rows: 1
 
    * - Sinks
      - Slow (ns)
      - Fast (ns)
    * - every register and SRAM clock pin, flat
-     - 2.908 to 3.552
-     - 1.340 to 1.626
+     - 2.882 to 3.550
+     - 1.298 to 1.616
    * - the top's registers and SRAMs
-     - 2.908 to 3.552
-     - 1.340 to 1.626
+     - 2.882 to 3.550
+     - 1.298 to 1.616
    * - a track's registers, in the track alone
-     - 2.424 to 2.700
-     - 1.033 to 1.189
+     - 2.448 to 2.847
+     - 1.045 to 1.224
    * - slew at the track pins
-     - 0.116 to 0.125
-     - 0.054 to 0.061
+     - 0.117 to 0.119
+     - 0.052 to 0.055
 
-The latest arrival is 0.9 ns inside its target, but the spread is not: the
+The latest arrival is 0.95 ns inside its target, but the spread is not: the
 capture engine's registers lie at both ends of the top's window, and the
-track's own tree spans 0.276 ns at slow (0.498 ns in S13). Both are open
+track's own tree spans 0.399 ns at slow (0.276 ns in S14, 0.498 ns in S13). Both are open
 (``signoff/pending``, ``runs/release_1_4_second_layout.rst``).
 
 Release 1.3 (built at commit ``96c0335``) clocks the top differently: its trunk ends at a

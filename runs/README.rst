@@ -468,6 +468,26 @@ the commit named is the one whose flow built the run.
      - clean
      - 257,364
      - ``release_1_4_mends.rst``
+   * - S15, commit ``68e5b22``, the taps held through acquisition
+     - rdc_track
+     - ``signoff run signoff/rdc_track_14.toml --record``: SIGNOFF PASS, 30 checks
+     - +0.147
+     - 0
+     - +0.064
+     - 0
+     - clean
+     - 529,054
+     - ``acquisition_mend.rst``
+   * - C13 on S15, commit ``68e5b22``
+     - rdc_cluster
+     - ``signoff run signoff/rdc_cluster_14.toml --record``: SIGNOFF PASS, 31 checks; flat clk 2.882 to 3.550 ns at slow; clock spread, margin table and full-load power missed
+     - +0.337
+     - 0
+     - +0.092
+     - 0
+     - clean
+     - 254,983
+     - ``acquisition_mend.rst``
 
 Function runs of the sign-off command are recorded in ``mutants_first.rst``,
 ``mutants_second.rst``, ``mutants_third.rst``, ``mutants_fourth.rst`` and
@@ -488,4 +508,6 @@ input constraints) and their fix in C9 are in ``flat_port_budget.rst``. The
 acquisition probe after a core reset is in ``acquisition_after_reset.rst``,
 and the probe of ``GAIN`` and ``BASELINE`` near the tone's end over the
 acquisition range (``tests/probes/acquisition_gain.sh``) in
-``acquisition_gain.rst``.
+``acquisition_gain.rst``. The unerased errors after the tone, the taps' hold
+through acquisition that mends them, the testbench runs before and after, and
+the same probe on the mended track are in ``acquisition_mend.rst``.
