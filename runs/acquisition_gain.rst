@@ -1,6 +1,10 @@
 GAIN and BASELINE near the end of the preamble tone (release 1.4)
 =================================================================
 
+These runs are of release 1.4 before the taps were held through acquisition
+(commit ``68e5b22``). The same probe on the mended track, and how its figures
+moved, are in ``runs/acquisition_mend.rst``.
+
 The track specification (Phase detector on a tone) gives the acquisition range
 and what ``GAIN`` and ``BASELINE`` read near the end of the tone. Its earlier
 figures, 0.81 to 1.23 of the data's ``GAIN`` in the tone's last 400 cycles and
