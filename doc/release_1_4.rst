@@ -237,7 +237,9 @@ Still open
   ``BASELINE`` bound. Two tracks at 25 LSB and ``EQ_TAPS`` 14 failed the
   run's check that ``BASELINE`` holds on data at a baseline shift of 5, one
   move in 12 reads each, as two tracks had in a probe run before the mend.
-  The cause was not traced.
+  Each came from one slicer error of exactly 32 half LSB, the smallest that
+  steps the loop at that shift, with the data right; why those samples lay
+  that far from their level was not traced.
 * A tone that starts after acquiring is cleared updates the taps in its first
   15 bits, as data does. No test runs a second tone without an enable.
 * Design review E3 (minor, model only), the top's clock tree stage that is not

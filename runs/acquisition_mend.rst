@@ -174,7 +174,16 @@ data at a baseline shift of 5, one move in 12 reads each, on track 0 of
 ``t14_l25_a_v0.0081_s7`` and track 3 of ``t14_l25_j_v0.0048_s25`` (both 25
 LSB, ``EQ_TAPS`` 14). The first probe run before the mend had two such
 moves at the same read level and tap count. A move needs a slicer error of 32
-half LSB or more on data; its cause was not traced, and it stays listed.
+half LSB or more on data, where the shift of 5 gives a step of 1. Both runs
+were repeated on the probe's bench with a trace of the track's baseline error
+(a copy of the bench, not committed): each had exactly one error of that
+size in the 6,000 cycles, -32 at cycle 32,729 on track 0 and +32 at cycle
+35,883 on track 3, a sample of 48 decided as +1 and one of -48 decided as -1.
+The data bits were right in both. So the bench's premise that the slicer
+error on data stays under 32 fails by the smallest step at 25 LSB and
+``EQ_TAPS`` 14 (``GAIN`` near 0x6C0, so one LSB of input is about 3.4 half
+LSB there). Why those samples lay 32 from their level was not traced, and the
+weakness stays listed.
 
 Not checked
 -----------

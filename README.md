@@ -45,4 +45,4 @@ Every miss stands in `signoff/pending` with its figure and cause.
 - RC correlation, missed after three attempts: coupling is known only after detailed routing (`doc/rc_correlation.rst`).
 - Release 1.4's own targets: the flat clock spread (second of three attempts), the margin table over its runs, and full-load power, 1.614 mW over release 1.3's. The RC inputs are within 5% of the fits of S15 and C13 (`rc-fit-input`).
 - Mutants that no test at the ports reaches: track 14, 20, 25 and 98, top 7, 18 and 23, each with its reason in `doc/release_1_4.rst`.
-- Weaknesses of the mends' tests, two BASELINE moves on data at 25 LSB in the probe's runs after the seventh mend, not traced, and a tone after acquisition that still updates the taps in its first 15 bits, which no test runs (`runs/acquisition_mend.rst`), design review E3 (minor, model only), the top's clock tree stage that is not bit-repeatable and the flat port offset that is one figure for both corners (`doc/release_1_4.rst`).
+- Weaknesses of the mends' tests, two BASELINE moves on data at 25 LSB in the probe's runs after the seventh mend, each from one slicer error of exactly 32, whose cause was not traced further, and a tone after acquisition that still updates the taps in its first 15 bits, which no test runs (`runs/acquisition_mend.rst`), design review E3 (minor, model only), the top's clock tree stage that is not bit-repeatable and the flat port offset that is one figure for both corners (`doc/release_1_4.rst`).
