@@ -79,7 +79,9 @@ Runs
 
 All figures come from ``tests/probes/acquisition_after_reset.sh`` at commit
 ``956c761``, which patches a copy of the bench (``tests/probes/acquisition_probe.patch``)
-and runs it two at a time on Verilator. The probe is not part of ``make ci``.
+and runs it two at a time on Verilator. The probe is not part of ``make ci``,
+and it runs at that commit: its patch no longer applies to the bench of
+later commits, and the script then stops with a failure.
 It adds run options for the ``pclk`` phase, the final wait, the tape length,
 the enable instant and a disable in place of the final core reset, and prints
 the phase at which each track's timing loop holds the tone and its slicer
