@@ -185,6 +185,53 @@ error on data stays under 32 fails by the smallest step at 25 LSB and
 LSB there). Why those samples lay 32 from their level was not traced, and the
 weakness stays listed.
 
+Layout and sign-off
+-------------------
+
+The mended RTL was laid out with S14's and C12's settings (``make r14`` at
+``68e5b22`` into an empty build folder, 8 threads: the track in about 20
+minutes and the top in about 30). The routed ECO stage of the track repaired
+a setup miss of -0.222 ns at the slow corner, as its settings expect. Both
+levels then signed off with ``--record``:
+
+::
+
+   SIGNOFF PASS rdc_track_14: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS rdc_cluster_14: 31 passed; not applicable: frozen, faults, record
+   setup/func/slow_1p08V_125C  0.1466 ns  u_equalizer.step[10]$_DFF_PN0_/Q to u_equalizer.tap_msbs[30]$_DFFE_PN0P_/D
+   hold/func/fast_1p32V_m40C   0.063609 ns  reg_addr[2] to u_regs.address[2]$_DFFE_PN0P_/D
+   acs_recursion: PASS 1 cycle, u_detector.metric feeds itself through logic alone
+   timing_loop: PASS 6 cycles from the interpolator input register to mu (limit 8), 7 around the loop
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S14 and C12 (``e3dae03``)
+     - S15 and C13 (``68e5b22``)
+   * - Track setup, hold (ns)
+     - +0.206, +0.068
+     - +0.147, +0.064
+   * - Top setup, hold (ns)
+     - +0.663, +0.091
+     - +0.337, +0.092
+   * - Track, top power (mW)
+     - 57.333, 242.955
+     - 57.741, 244.516
+   * - Track cell area (um2)
+     - 525,468
+     - 529,054
+   * - Flat clk spread at slow (ns)
+     - 0.644
+     - 0.667
+   * - RC input against the measured fit
+     - 8.55% and 13.76%
+     - 2.48% and 4.59%
+
+The worst setup path of the track runs from the equalizer's scaled error to a
+tap accumulator. The rest of the project's checks and release 1.4's targets are in
+``doc/release_1_4.rst``.
+
 Not checked
 -----------
 
