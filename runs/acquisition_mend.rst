@@ -229,8 +229,8 @@ levels then signed off with ``--record``:
      - 2.48% and 4.59%
 
 The worst setup path of the track runs from the equalizer's scaled error to a
-tap accumulator. The rest of the project's checks and release 1.4's targets are in
-``doc/release_1_4.rst``.
+tap accumulator. The rest of the project's checks and release 1.4's targets
+are in ``doc/release_1_4.rst``.
 
 Not checked
 -----------
