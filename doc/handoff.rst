@@ -15,7 +15,8 @@ correlation report of the input, and release 1.4's margin table. Release 1.3
 commit ``81249b5``; it builds only at commit ``96c0335``. The release make
 of commit ``5fc2c0a`` (``doc/release_1_4.rst``) wrote the hand-off of
 release 1.4 from S14 and C12, the layout before the taps' hold through
-acquisition. No release make has written it from S15 and C13 yet.
+acquisition, and the release make of commit ``3fa7312`` wrote it from S15 and
+C13.
 
 Views of each level
 -------------------

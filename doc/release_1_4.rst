@@ -108,7 +108,14 @@ S15 and C13 are ``signoff run --record`` runs on the work folder's build of
 commit ``68e5b22``. The track's run took the testbench of that commit. The
 top's run began on it and overlapped the edit of commit ``a47ebbf`` to the
 capture run, so its bench, gate-level and mutant checks may have read either
-version of that file. No fresh-clone release make of S15 and C13 has been run.
+version of that file. A fresh-clone ``make -k -j3 signoff
+SIGNOFF_FLAGS=--release`` of commit ``3fa7312``, which holds the final
+testbench, into an empty build folder rebuilt both levels with the DEF of S15
+and C13 to the byte, gave SIGNOFF PASS at both levels under the release bars
+with the same setup, hold, power, coverage and mutant figures, ran every
+project check and release 1.4's target checks, and wrote the hand-off, in
+1 h 52 min 55 s next to a CI run. Its checks failed only on the misses listed
+below and the RC correlation.
 
 S14 and C12 are the same runs at commit ``e3dae03``. A fresh-clone
 ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` of commit ``5fc2c0a`` into

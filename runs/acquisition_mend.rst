@@ -228,6 +228,14 @@ levels then signed off with ``--record``:
      - 8.55% and 13.76%
      - 2.48% and 4.59%
 
+A fresh-clone ``make -k -j3 signoff SIGNOFF_FLAGS=--release`` of commit
+``3fa7312`` (the final testbench) rebuilt both levels with the same DEF,
+gave SIGNOFF PASS at both levels under the release bars with the same
+figures (track mutants 27 of 30 and 19 of 20 control, top 27 of 30 and 20 of
+20), and wrote the hand-off in 1 h 52 min 55 s. Its project checks failed on
+``full-load-power``, ``margin-table``, ``rc-correlation`` and
+``clock-targets`` only.
+
 The worst setup path of the track runs from the equalizer's scaled error to a
 tap accumulator. The rest of the project's checks and release 1.4's targets
 are in ``doc/release_1_4.rst``.

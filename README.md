@@ -4,7 +4,7 @@ DARKHAN-RDC is a four-track data detection cluster for a tape drive read chip, o
 
 <img src="doc/images/rdc_cluster_14_routed.png" alt="rdc_cluster of release 1.4 after routing" width="240">
 
-**Release 1.4 is the release that ships: release 1.3's function with seven mends (`runs/release_1_4_mends.rst`, `runs/acquisition_mend.rst`), laid out again at both levels as runs S15 and C13 (commit `68e5b22`). Both levels give SIGNOFF PASS (`doc/release_1_4.rst`), but the design is not signed off: three of release 1.4's own targets (the flat clock spread, the margin table over its runs and full-load power) and the RC correlation are still missed, each listed in `signoff/pending`.** The seventh mend holds the equalizer's taps while a track acquires the preamble tone; before it, the track could read unerased errors in the first data bits after the tone. S14 and C12 (commit `e3dae03`) are the last layout without it; a fresh-clone `make -k -j3 signoff SIGNOFF_FLAGS=--release` of commit `5fc2c0a` rebuilt them. Release 1.3 (commit `81249b5`) was signed off by a fresh-clone release make; its layout and routed ECO now build only at commit `96c0335`. The picture is release 1.4's top; its track is `doc/images/rdc_track_14_routed.png`.
+**Release 1.4 is the release that ships: release 1.3's function with seven mends (`runs/release_1_4_mends.rst`, `runs/acquisition_mend.rst`), laid out again at both levels as runs S15 and C13 (commit `68e5b22`). Both levels give SIGNOFF PASS (`doc/release_1_4.rst`), but the design is not signed off: three of release 1.4's own targets (the flat clock spread, the margin table over its runs and full-load power) and the RC correlation are still missed, each listed in `signoff/pending`.** A fresh-clone `make -k -j3 signoff SIGNOFF_FLAGS=--release` of commit `3fa7312` rebuilt both levels to the same layout (each level's DEF equal to that of S15 and C13), gave SIGNOFF PASS at both levels under the release bars with the recorded figures, and wrote the hand-off, in 1 h 52 min 55 s; its project checks failed only on the listed misses. The seventh mend holds the equalizer's taps while a track acquires the preamble tone; before it, the track could read unerased errors in the first data bits after the tone. S14 and C12 (commit `e3dae03`) are the last layout without it. Release 1.3 (commit `81249b5`) was signed off by a fresh-clone release make; its layout and routed ECO now build only at commit `96c0335`. The picture is release 1.4's top; its track is `doc/images/rdc_track_14_routed.png`.
 
 ## Targets and measured results
 
