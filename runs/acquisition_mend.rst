@@ -240,6 +240,15 @@ The worst setup path of the track runs from the equalizer's scaled error to a
 tap accumulator. The rest of the project's checks and release 1.4's targets
 are in ``doc/release_1_4.rst``.
 
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME printed "ci: 7 passed, 0
+failed" at ``3fa7312`` in 613 s, at ``48b2a60`` in 841 s (next to the release
+make) and at ``1c84e11`` in 639 s. Its track testbench step runs the 32,000
+tones above, and its function checks catch track mutant 22 again (27 of 30
+and 19 of 20 control).
+
 Not checked
 -----------
 
