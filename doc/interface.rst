@@ -618,7 +618,9 @@ map, changes no field or reset value, and has no setting that turns it off.
 In release 1.4 the taps also keep their reset values while a track acquires
 and are held for the rest of the tone, so the data after the tone starts with
 the equalizer's reset response, and ``TAP_i`` read on that tone shows 0
-beside the main tap or close to it (within 15 in the project's runs).
+beside the main tap or close to it (within 15 in the project's runs). Only a
+tone ends acquisition, so a track enabled onto data with no preamble keeps
+its taps at their reset values until the next enable.
 ``GAIN`` read near the end of a tone is the gain for the tone through the main
 tap. On data the taps adapt and ``GAIN`` moves with them. In the project's
 runs over the acquisition range that the track specification gives, it read

@@ -190,7 +190,8 @@ does no harm. The run alone cannot hold the taps during the pull-in, because
 a sample near the slicer's threshold then flickers between 0 and +-1 and
 breaks it, and taps that adapt in those gaps suit only the tone. A tone
 that starts after acquiring is cleared updates the taps in its first 15
-bits, as data does.
+bits, as data does. Only a tone clears acquiring, so on data read without a
+preamble after an enable the taps keep their reset values.
 
 Interpolator
 ~~~~~~~~~~~~
