@@ -124,9 +124,11 @@ APB side through ``u_apb_reset_sync``.
        core output port goes to 0 at once.
    * - ``rst_n`` asserted while an access waits for the core
      - Within four ``pclk`` cycles the access ends with ``apb_pslverr`` = 1
-       and read data 0, and request falls. If the response had already
-       crossed back, the access ends normally instead. A write that the core
-       had taken may or may not have landed before the reset.
+       and read data 0, and request falls. If the acknowledge had already
+       reached the first flop of its ``pclk`` synchronizer, the access ends
+       normally instead, and a read returns the value that the core read
+       before the reset. A write that the core had taken may or may not have
+       landed before the reset.
    * - ``rst_n`` asserted, new access
      - It ends in its first access cycle with ``apb_pslverr`` = 1 and read
        data 0.
