@@ -132,6 +132,12 @@ commit ``3fa7312`` (``make ci`` runs them): the track's configuration reaches
 100% of lines and 98.88% of branches, the top's 99.77% and 99.02%. Mutants:
 track 27 of 30 and 19 of 20 control caught, top 27 of 30 and 20 of 20. The
 survivors and why no test at the ports reaches them are listed below.
+The cluster testbench of commit ``1839ce8`` also sweeps ``rst_n`` over the
+end of a read, where a response that the core gave before the reset must
+still reach the port (``runs/mutant_bridge_response.rst``). The top's
+function checks on it gave the same mutant figures, 27 of 30 and 20 of 20,
+with lines at 99.766% and branches at 99.022%. The layout was not rebuilt
+for it, since no RTL changed.
 
 Targets of release 1.4 on S15 and C13
 -------------------------------------

@@ -488,10 +488,20 @@ the commit named is the one whose flow built the run.
      - clean
      - 254,983
      - ``acquisition_mend.rst``
+   * - Mutant round 6, commit ``1839ce8``
+     - rdc_cluster
+     - ``signoff run --only design,bench,coverage,mutants -j 4``, all four pass: 27 of 30 and 20 of 20 mutants caught; the bridge's response line changed in a scratch copy fails the resets and acquisition runs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``mutant_bridge_response.rst``
 
 Function runs of the sign-off command are recorded in ``mutants_first.rst``,
-``mutants_second.rst``, ``mutants_third.rst``, ``mutants_fourth.rst`` and
-``mutants_fifth.rst``.
+``mutants_second.rst``, ``mutants_third.rst``, ``mutants_fourth.rst``,
+``mutants_fifth.rst`` and ``mutant_bridge_response.rst``.
 
 The RC check's attempts on the routed databases of runs S5 and C4 are
 recorded in ``rc_attempt2.rst`` and ``rc_attempt3.rst``, the first attempt in
