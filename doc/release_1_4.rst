@@ -136,8 +136,10 @@ The cluster testbench of commit ``1839ce8`` also sweeps ``rst_n`` over the
 end of a read, where a response that the core gave before the reset must
 still reach the port (``runs/mutant_bridge_response.rst``). The top's
 function checks on it gave the same mutant figures, 27 of 30 and 20 of 20,
-with lines at 99.766% and branches at 99.022%. The layout was not rebuilt
-for it, since no RTL changed.
+with lines at 99.766% and branches at 99.022%. ``make signoff-14`` at
+commit ``534b9db`` in a new work folder rebuilt both levels and gave SIGNOFF
+PASS at both, with S15's and C13's figures and the new bench in ``bench`` and
+``gatesim``.
 
 Targets of release 1.4 on S15 and C13
 -------------------------------------

@@ -490,7 +490,7 @@ the commit named is the one whose flow built the run.
      - ``acquisition_mend.rst``
    * - Mutant round 6, commit ``1839ce8``
      - rdc_cluster
-     - ``signoff run --only design,bench,coverage,mutants -j 4``, all four pass: 27 of 30 and 20 of 20 mutants caught; the bridge's response line changed in a scratch copy fails the resets and acquisition runs
+     - ``signoff run --only design,bench,coverage,mutants -j 4``, all four pass: 27 of 30 and 20 of 20 mutants caught; the bridge's response line changed in a scratch copy fails the resets and acquisition runs; ``make signoff-14`` at ``534b9db``: SIGNOFF PASS at both levels with S15's and C13's figures
      - not run
      - not run
      - not run

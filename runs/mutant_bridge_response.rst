@@ -102,5 +102,22 @@ them, so the scratch copy above is what shows that the bench now catches it.
 The survivors of the draw are still 7, 18 and 23, whose reasons are in
 ``mutants_fourth.rst`` and ``mutants_fifth.rst``.
 
-Not run: ``gatesim``, ``lock`` and the layout checks. The layout of S15 and
-C13 is not rebuilt, since no RTL changed.
+``make signoff-14`` at commit ``534b9db`` in a new work folder rebuilt
+both levels from the sources with S15's and C13's settings and ran the whole
+sign-off on the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+   * - rdc_track_14
+     - SIGNOFF PASS, 31 checks; setup +0.147 ns, hold +0.064 ns, 57.741 mW;
+       bench 15 of 15, gatesim 24 of 24
+   * - rdc_cluster_14
+     - SIGNOFF PASS, 32 checks; setup +0.337 ns, hold +0.092 ns, 244.52 mW;
+       bench 16 of 16, gatesim 24 of 24, mutants 27 of 30 and 20 of 20
+
+The figures are those of S15 and C13, and the ``rebuilt`` check found the
+routed pictures and the RC fits equal to the committed copies. The project's
+own checks (``r14-checks``) and the release bars were not run again.
